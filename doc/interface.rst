@@ -1,0 +1,304 @@
+Etesian-XPIC interface
+======================
+
+This document specifies what is seen at the block's ports and registers. The
+function behind them is specified in the block plan (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 106.25 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rxh_clk``, ``rxv_clk``
+     - in
+     - 1
+     -
+     - receiver clocks, 53.125 MHz +/- 100 ppm
+   * - ``rxh_rst_n``, ``rxv_rst_n``
+     - in
+     - 1
+     - async
+     - receiver resets, active low
+   * - ``rxh_valid``, ``rxv_valid``
+     - in
+     - 1
+     - receiver
+     - word valid
+   * - ``rxh_data``, ``rxv_data``
+     - in
+     - 64
+     - receiver
+     - sample 1 in bits 63:32, sample 0 in bits 31:0
+   * - ``dmh_valid``, ``dmv_valid``
+     - out
+     - 1
+     - core
+     - symbol valid, one cycle per symbol
+   * - ``dmh_data``, ``dmv_data``
+     - out
+     - 32
+     - core
+     - Q in bits 31:16, I in bits 15:0
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 25 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1
+     - register
+     - request, write (1) or read (0)
+   * - ``reg_addr``
+     - in
+     - 16
+     - register
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - register
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - register
+     - acknowledge, one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - register
+     - read data, valid with ``reg_ack``
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - scan shift enable, test mode; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     -
+     - scan chains; ``scan_out`` is 0 until the chains are stitched
+
+Receiver streams
+----------------
+
+A word is taken at a rising edge of the receiver clock where ``rx*_valid`` is
+1. There is no backpressure. Words may come on consecutive cycles, but the
+sustained rate must stay below one word every four core cycles, and a burst
+must not exceed the buffer's room above the target fill. Words offered while
+the receiver reset is asserted, or in the first two receiver cycles after it
+rises, are dropped.
+
+Demapper outputs
+----------------
+
+``dm*_valid`` is 1 for one core cycle per symbol, exactly 24 core cycles after
+the strobe of that symbol, with at least four cycles between pulses. The data
+is the canceled symbol while the direction is in RUN and the main symbol
+otherwise. Both outputs are 0 during a core reset. ``dm*_data`` holds its last
+value between pulses.
+
+Register port
+-------------
+
+A transfer starts at a rising edge of ``reg_clk`` where ``reg_req`` is 1 and
+the port is idle. The requester keeps ``reg_req``, ``reg_write``, ``reg_addr``
+and ``reg_wdata`` stable until it sees ``reg_ack``, and drops ``reg_req`` in the
+cycle after. The port raises ``reg_ack`` for exactly one cycle, with
+``reg_rdata`` valid in that cycle for a read, and takes no new request until it
+has seen ``reg_req`` low. Reads of the configuration registers, and all
+accesses to ``ID``, ``BUILD``, ``REG_STATUS`` and unlisted addresses, answer
+in two cycles. A configuration write is answered once the core has copied
+it, within 12 cycles, or in two cycles while the core is in reset (the copy
+is then taken when the core leaves reset). Accesses marked core below take
+up to 20 ``reg_clk`` cycles, more while the tap store serves reloads and
+saves.
+
+While the core is in reset, and for at least two and at most four
+``reg_clk`` cycles after ``core_rst_n`` rises, a core access is answered at
+once with ``reg_rdata`` = 0xFFFF_FFFF; the write is dropped and
+``REG_STATUS.CORE_ERROR`` is set. An access that is waiting for the core when
+the core reset is asserted is answered the same way. Addresses not listed
+read 0 and ignore writes.
+
+Register map
+------------
+
+Reset values are those after ``reg_rst_n``. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5850_4943
+   * - 0x0001
+     - ``BUILD``
+     - RO
+     - 7:0 ``TAPS``; 15:8 revision 1
+   * - 0x0002
+     - ``CONTROL``
+     - RW
+     - 0 ``BYPASS_H`` (1); 1 ``BYPASS_V`` (1); 2 ``FREEZE_H`` (0);
+       3 ``FREEZE_V`` (0); 4 ``AUTO_SAVE_H`` (0); 5 ``AUTO_SAVE_V`` (0)
+   * - 0x0003
+     - ``QAM``
+     - RW
+     - 2:0 bits per axis H (2); 6:4 bits per axis V (2); values outside 1
+       to 4 act as 4
+   * - 0x0004
+     - ``MU``
+     - RW
+     - 3:0 ``MU_H`` (6); 7:4 ``MU_V`` (6)
+   * - 0x0005
+     - ``MAIN_FILL_H``
+     - RW
+     - 8:0 (8); values 0 and above 480 act as 1 and 480
+   * - 0x0006
+     - ``MAIN_FILL_V``
+     - RW
+     - 8:0 (8); as ``MAIN_FILL_H``
+   * - 0x0007
+     - ``CROSS_OFFSET_H``
+     - RW
+     - 9:0, signed (0)
+   * - 0x0008
+     - ``CROSS_OFFSET_V``
+     - RW
+     - 9:0, signed (0)
+   * - 0x0009
+     - ``TIMING_LOOP``
+     - RW
+     - 4:0 ``TKP`` (12); 12:8 ``TKI`` (18); 20:16 ``RATE_SHIFT`` (6);
+       31:24 ``DEADBAND`` (16)
+   * - 0x000A
+     - ``PHASE_LOOP``
+     - RW
+     - 4:0 ``PKP`` (4); 12:8 ``PKI`` (10)
+   * - 0x000B
+     - ``FADE_THRESHOLD``
+     - RW
+     - 15:0 (0x2000)
+   * - 0x000C
+     - ``LOSS``
+     - RW
+     - 7:0 ``LOSS_STROBES`` (32); 15:8 ``MAIN_TIMEOUT`` in units of 16 core
+       cycles (16)
+   * - 0x000D
+     - ``RESTART``
+     - RW
+     - 7:0 ``ACQ_SYMBOLS`` (64); 23:8 ``RETRY_SYMBOLS`` (4096)
+   * - 0x000E
+     - ``TAP_SET``
+     - RW
+     - 2:0 ``TAP_SET_H`` (0); 6:4 ``TAP_SET_V`` (0); 11:8 ``SAVE_EXP`` (12)
+   * - 0x000F
+     - ``COMMAND``
+     - WO, core
+     - 0 ``SAVE_H``; 1 ``SAVE_V``; writing 1 queues a save
+   * - 0x0010
+     - ``REG_STATUS``
+     - RO, W1C
+     - 0 ``CORE_ERROR`` sticky; 1 ``CORE_IN_RESET`` (live)
+   * - 0x0100, 0x0101
+     - ``STATE_H``, ``STATE_V``
+     - RO, core
+     - 1:0 state (0 RUN, 1 BYPASS, 2 RELOAD, 3 SETTLE); 8 FORCE;
+       9 MAIN_LOSS; 10 CROSS_LOSS; 11 CROSS_RESET; 12 FADE; 13 REALIGN
+   * - 0x0102, 0x0103
+     - ``FILL_H``, ``FILL_V``
+     - RO, core
+     - 9:0 main fill; 25:16 cross fill
+   * - 0x0104, 0x0105
+     - ``ERROR_POWER_H``, ``_V``
+     - RO, core
+     - 15:0 P
+   * - 0x0106, 0x0107
+     - ``SYMBOLS_H``, ``_V``
+     - RO, core
+     - 31:0 strobes since the core reset
+   * - 0x0108, 0x0109
+     - ``RESTART_SYMBOL_H``, ``_V``
+     - RO, core
+     - 31:0 first symbol r of the last restart
+   * - 0x010A, 0x010B
+     - ``JOIN_SYMBOL_H``, ``_V``
+     - RO, core
+     - 31:0 symbol J of the last join
+   * - 0x010C, 0x010D
+     - ``BYPASS_SYMBOL_H``, ``_V``
+     - RO, core
+     - 31:0 first bypassed symbol b of the last bypass entry
+   * - 0x010E, 0x010F
+     - ``CROSS_START_H``, ``_V``
+     - RO, core
+     - 9:0 cross read pointer set at the last restart
+   * - 0x0110
+     - ``EVENTS``
+     - RO, W1C, core
+     - 0 main overflow H; 1 main overflow V; 2 cross overflow H; 3 cross
+       overflow V; 4 cross underflow H; 5 cross underflow V
+   * - 0x1000 to 0x10FF
+     - ``TAP_STORE``
+     - RW, core
+     - word ``{dir, set[2:0], tap[3:0]}`` of the tap store, ``{c_Q, c_I}``
+
+The write pointer of a buffer counts the words written since its receiver's
+reset, modulo 1024. The word that the cross reader takes first after a
+restart is therefore the word whose count modulo 1024 is
+``CROSS_START_x``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - register access to the tap store during a reload or save
+     - waits; the reload or save finishes first, then the access is served
+   * - register write to a tap store word that a queued save also writes
+     - the save is served first, so the register's value stays
+   * - reload and save of the same direction
+     - the reload is served first; the save then stores the reloaded taps
+   * - saves of both directions
+     - H first, then V
+   * - ``COMMAND`` save while the direction is not in RUN
+     - the save is done and stores the current coefficients
+   * - core access during a core reset
+     - answered at once with 0xFFFF_FFFF and ``CORE_ERROR``
+   * - core access during a register reset
+     - the transfer is dropped; the port is in reset and answers nothing
+   * - write to a configuration register while the core uses it
+     - the core takes all fields at once, in one cycle before ``reg_ack``; a
+       loop or reader uses the new value from its next update
+   * - ``CONTROL.BYPASS_x`` cleared while a restart of x is running
+     - no effect; set during a restart, the restart stops and x bypasses
