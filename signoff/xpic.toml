@@ -1,0 +1,66 @@
+include = "signoff/xpic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/xpic/synth/xpic.v"
+def = "build/xpic/final/xpic.def"
+gds = "build/xpic/final/xpic.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xpic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xpic_shift.sdc"]
+
+# run-time copies of the kit's views, with ANTENNAGATEAREA on every input pin
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/xpic/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/xpic/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[timing]
+max_slew_ns = 0.5
+
+[[timing.macro_pin]]
+name = ["*.u_sram/addr0", "*.u_sram/addr1", "*.u_sram/wmask0"]
+reason = "The SRAM Liberty limits these pins to 0.04 ns, which no cell meets at the slow corner, and its setup and hold tables do not change with slew. The SDC holds them to the 0.5 ns that the view gives its other inputs."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rxh_rst_n", "rxv_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "Each reset is asserted asynchronously and released through the reset synchronizer of its domain. Receiver and register resets also set flags in the core through reset synchronizers on the core clock, and the core reset sets one in the register domain."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rxh_rst_n", "rxv_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "The reset synchronizers are bypassed by scan_mode, so the tester drives the reset pins of the flops directly and holds them inactive while the chains shift."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_writer_h.write_pointer_gray", "u_rx_writer_v.write_pointer_gray"]
+stages = 4
+reason = "Gray-coded write pointers, in which one bit changes for each word, pass four core stages."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.core_request_toggle", "u_clock_ctrl.core_ack_toggle"]
+stages = 3
+reason = "Request and acknowledge toggles of the register handshake, one stage longer than the reset flags."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.core_address", "u_reg_if.core_write", "u_reg_if.core_write_data", "u_reg_if.config_bus*", "u_clock_ctrl.core_read_data"]
+reason = "Request, configuration and response words stay unchanged from before their toggle until the other side has taken them, on the edge that the synchronized toggle selects."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "The scan chains are stitched after placement, and scan_en opens every clock gate through its test enable."
