@@ -293,6 +293,10 @@ Requests that meet
      - H first, then V
    * - ``COMMAND`` save while the direction is not in RUN
      - the save is done and stores the current coefficients
+   * - save while the direction adapts (RUN, update not frozen)
+     - taps are copied one per cycle, so the stored set can hold taps from
+       two consecutive updates; a save from a frozen or bypassed direction
+       is exact
    * - core access during a core reset
      - answered at once with 0xFFFF_FFFF and ``CORE_ERROR``
    * - core access during a register reset

@@ -103,7 +103,10 @@ covers a delay difference between the two radios in either direction.
 Main path and output
 ~~~~~~~~~~~~~~~~~~~~
 
-The main symbol ``m(n)`` is sample 0 of the word that strobe n reads. When the
+The main symbol ``m(n)`` is sample 0 of the word that strobe n reads. Sample 1
+of the main buffers is written with every word but not read, because each
+buffer keeps the organization of two 512 x 32 macros that the cross buffers
+need. When the
 direction is joined (state RUN), the output is the canceled symbol
 
     y_I = sat16(m_I + ((Z_r + 2^14) >>> 15)),
