@@ -1,0 +1,924 @@
+package xpic_model;
+
+  localparam int MAX_TAPS = 14;
+  localparam int LINE_SIZE = MAX_TAPS + 4;
+
+  // visibility of one symbol's updates, in core cycles after its strobe
+  localparam int SEE_COEFFICIENTS = 12;
+  localparam int SEE_POWER = 26;
+  localparam int SEE_STEPS = 27;
+  localparam int RATE_SAMPLE = 25;
+
+  // a written word reaches the core fill between these delays, in core cycles
+  localparam int LAG_MIN = 3;
+  localparam int LAG_MAX = 14;
+
+  typedef enum int {
+    ST_RUN = 0,
+    ST_BYPASS = 1,
+    ST_RELOAD = 2,
+    ST_SETTLE = 3
+  } state_t;
+
+  typedef struct {
+    int i;
+    int q;
+  } cplx_t;
+
+  typedef struct {
+    int i[MAX_TAPS];
+    int q[MAX_TAPS];
+  } coeffs_t;
+
+  typedef struct {
+    int taps;
+    int qam_bits;
+    int mu;
+    int tkp;
+    int tki;
+    int rate_shift;
+    int deadband;
+    int pkp;
+    int pki;
+    int fade_threshold;
+    int acq_symbols;
+    bit freeze;
+    int main_fill;
+    int cross_target;
+  } direction_config_t;
+
+  // register image kept by the testbench, by word address
+  typedef struct {
+    logic [31:0] control;
+    logic [31:0] qam;
+    logic [31:0] mu;
+    logic [31:0] main_fill[2];
+    logic [31:0] cross_offset[2];
+    logic [31:0] timing_loop;
+    logic [31:0] phase_loop;
+    logic [31:0] fade_threshold;
+    logic [31:0] loss;
+    logic [31:0] restart;
+    logic [31:0] tap_set;
+  } register_image_t;
+
+  // number formats
+
+  function automatic longint sat(longint value, int bits);
+    longint limit;
+    limit = longint'(1) << (bits - 1);
+    if (value >= limit) return limit - 1;
+    if (value < -limit) return -limit;
+    return value;
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  function automatic cplx_t unpack_sample(logic [31:0] word);
+    cplx_t sample;
+    sample.i = int'($signed(word[15:0]));
+    sample.q = int'($signed(word[31:16]));
+    return sample;
+  endfunction
+
+  function automatic logic [31:0] pack_sample(cplx_t sample);
+    logic [15:0] part_i;
+    logic [15:0] part_q;
+    part_i = sample.i[15:0];
+    part_q = sample.q[15:0];
+    return {part_q, part_i};
+  endfunction
+
+  function automatic string show(logic [31:0] word);
+    cplx_t sample;
+    sample = unpack_sample(word);
+    return $sformatf("%08h (%0d,%0d)", word, sample.i, sample.q);
+  endfunction
+
+  // register decoding
+
+  function automatic int main_fill_value(logic [31:0] register);
+    int value;
+    value = int'(register[8:0]);
+    if (value == 0) return 1;
+    if (value > 480) return 480;
+    return value;
+  endfunction
+
+  function automatic int cross_target_value(logic [31:0] fill_register, logic [31:0] offset_register);
+    int value;
+    value = main_fill_value(fill_register) + int'($signed(offset_register[9:0]));
+    if (value < 4) return 4;
+    if (value > 480) return 480;
+    return value;
+  endfunction
+
+  function automatic direction_config_t decode_config(register_image_t image, int direction, int taps);
+    direction_config_t cfg;
+    int field;
+    cfg.taps = taps;
+    field = (direction == 0) ? int'(image.qam[2:0]) : int'(image.qam[6:4]);
+    cfg.qam_bits = (field >= 1 && field <= 4) ? field : 4;
+    cfg.mu = (direction == 0) ? int'(image.mu[3:0]) : int'(image.mu[7:4]);
+    cfg.tkp = int'(image.timing_loop[4:0]);
+    cfg.tki = int'(image.timing_loop[12:8]);
+    cfg.rate_shift = int'(image.timing_loop[20:16]);
+    cfg.deadband = int'(image.timing_loop[31:24]);
+    cfg.pkp = int'(image.phase_loop[4:0]);
+    cfg.pki = int'(image.phase_loop[12:8]);
+    cfg.fade_threshold = int'(image.fade_threshold[15:0]);
+    cfg.acq_symbols = int'(image.restart[7:0]);
+    cfg.freeze = image.control[2 + direction];
+    cfg.main_fill = main_fill_value(image.main_fill[direction]);
+    cfg.cross_target = cross_target_value(image.main_fill[direction], image.cross_offset[direction]);
+    return cfg;
+  endfunction
+
+  function automatic register_image_t reset_image();
+    register_image_t image;
+    image.control = 32'h0000_0003;
+    image.qam = 32'h0000_0022;
+    image.mu = 32'h0000_0066;
+    image.main_fill[0] = 32'd8;
+    image.main_fill[1] = 32'd8;
+    image.cross_offset[0] = 32'd0;
+    image.cross_offset[1] = 32'd0;
+    image.timing_loop = {8'd16, 3'd0, 5'd6, 3'd0, 5'd18, 3'd0, 5'd12};
+    image.phase_loop = {19'd0, 5'd10, 3'd0, 5'd4};
+    image.fade_threshold = 32'h0000_2000;
+    image.loss = {16'd0, 8'd16, 8'd32};
+    image.restart = {8'd0, 16'd4096, 8'd64};
+    image.tap_set = {20'd0, 4'd12, 1'b0, 3'd0, 1'b0, 3'd0};
+    return image;
+  endfunction
+
+  // sine table of the derotator
+
+  function automatic int sine_entry(int index);
+    real value;
+    value = 32767.0 * $sin(2.0 * 3.14159265358979323846 * (real'(index) + 0.5) / 1024.0);
+    return int'($floor(value + 0.5));
+  endfunction
+
+  // cubic Farrow interpolator, one part
+
+  function automatic int farrow_part(int a, int b0, int c0, int d, longint mu);
+    longint k1;
+    longint k2;
+    longint k3;
+    longint mu2;
+    longint mu3;
+    longint v;
+    k3 = -longint'(a) + 3 * longint'(b0) - 3 * longint'(c0) + longint'(d);
+    k2 = 3 * longint'(a) - 6 * longint'(b0) + 3 * longint'(c0);
+    k1 = -2 * longint'(a) - 3 * longint'(b0) + 6 * longint'(c0) - longint'(d);
+    mu2 = (mu * mu) >>> 12;
+    mu3 = (mu2 * mu) >>> 12;
+    v = 6 * longint'(b0) + ((k1 * mu) >>> 12) + ((k2 * mu2) >>> 12) + ((k3 * mu3) >>> 12);
+    return int'(sat((v * 10923 + (longint'(1) << 15)) >>> 16, 16));
+  endfunction
+
+  function automatic int decide(int value, int bits);
+    int level;
+    level = 2 * (value >>> (16 - bits)) + 1;
+    return level * (1 << (15 - bits));
+  endfunction
+
+  // words of one receiver stream, in the order the writer took them
+
+  class stream_log;
+    logic [63:0] words[$];
+    longint cycles[$];
+    longint epoch_first[$];
+
+    function new();
+      epoch_first.push_back(0);
+    endfunction
+
+    function void add(logic [63:0] word, longint cycle);
+      words.push_back(word);
+      cycles.push_back(cycle);
+    endfunction
+
+    // a receiver reset starts a new word count
+    function void start_epoch();
+      epoch_first.push_back(words.size());
+    endfunction
+
+    function longint epoch_start();
+      return epoch_first[epoch_first.size() - 1];
+    endfunction
+
+    function longint size();
+      return words.size();
+    endfunction
+
+    function logic [31:0] sample0(longint index);
+      return words[index][31:0];
+    endfunction
+
+    // number of words taken at or before a core cycle
+    function longint written_by(longint cycle);
+      longint low;
+      longint high;
+      longint middle;
+      low = 0;
+      high = words.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (cycles[middle] <= cycle) low = middle + 1;
+        else high = middle;
+      end
+      return low;
+    endfunction
+
+    // first epoch word counted from, for a word index
+    function longint epoch_of(longint index);
+      longint first;
+      first = 0;
+      foreach (epoch_first[e]) if (epoch_first[e] <= index) first = epoch_first[e];
+      return first;
+    endfunction
+
+    // the most recent word whose count since the receiver reset is count modulo 1024
+    function longint index_of_count(int count, longint latest);
+      longint first;
+      longint index;
+      first = epoch_of(latest);
+      index = first + ((latest - first) / 1024) * 1024 + count;
+      if (index > latest) index -= 1024;
+      return index;
+    endfunction
+  endclass
+
+  // one direction of the canceller, symbol by symbol
+
+  class direction_model;
+    string name;
+    stream_log cross_stream;
+    int sine[256];
+    int errors;
+
+    // inputs of the session
+    longint strobe[$];
+    int bypass_events[$];
+    int fade_expected[$];
+    int restart_symbol[$];
+    longint restart_cross[$];
+    coeffs_t restart_coeffs[$];
+    direction_config_t restart_cfg[$];
+
+    // results of the strobe step, by symbol
+    state_t state[$];
+    cplx_t pair0[$];
+    cplx_t pair1[$];
+    longint cross_after[$];
+    int restart_of[$];
+
+    // results of the filter and update step, by symbol
+    longint z_r[$];
+    longint z_i[$];
+    coeffs_t coeffs_after[$];
+    int step_after[$];
+    int freq_after[$];
+    int power_after[$];
+    bit loops_known[$];
+    int predicted_fade[$];
+    int joined[$];
+
+    // strobe step state
+    int a_next;
+    state_t a_state;
+    int a_restart;
+    int a_join;
+    direction_config_t a_cfg;
+    cplx_t history[6];
+    longint phase;
+    int theta;
+    longint cross_next;
+
+    // filter and update step state
+    int b_next;
+    int b_restart;
+    direction_config_t cfg;
+    cplx_t line[LINE_SIZE];
+    longint acc_i[MAX_TAPS];
+    longint acc_q[MAX_TAPS];
+    coeffs_t reload_coeffs;
+    longint timing_filter;
+    longint phase_filter;
+    int power;
+
+    // symbols that cannot be predicted, from a symbol up to the next restart
+    int lost_from[$];
+    int lost_to[$];
+    string lost_reason[$];
+    bit b_loops_known;
+
+    function new(string name, stream_log cross_stream);
+      this.name = name;
+      this.cross_stream = cross_stream;
+      foreach (sine[k]) sine[k] = sine_entry(k);
+      errors = 0;
+      begin_session();
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 20) $display("ERROR: model %s: %s", name, text);
+    endfunction
+
+    // after a core reset the symbol count starts again and both directions are bypassed
+    function void begin_session();
+      strobe.delete();
+      bypass_events.delete();
+      fade_expected.delete();
+      restart_symbol.delete();
+      restart_cross.delete();
+      restart_coeffs.delete();
+      restart_cfg.delete();
+      state.delete();
+      pair0.delete();
+      pair1.delete();
+      cross_after.delete();
+      restart_of.delete();
+      z_r.delete();
+      z_i.delete();
+      coeffs_after.delete();
+      step_after.delete();
+      freq_after.delete();
+      power_after.delete();
+      loops_known.delete();
+      predicted_fade.delete();
+      joined.delete();
+      a_next = 0;
+      a_state = ST_BYPASS;
+      a_restart = -1;
+      a_join = -1;
+      b_next = 0;
+      b_restart = -1;
+      cross_next = 0;
+      lost_from.delete();
+      lost_to.delete();
+      lost_reason.delete();
+      b_loops_known = 1;
+    endfunction
+
+    // events of the session, given ahead of the symbols they name
+
+    function void add_strobe(longint cycle);
+      strobe.push_back(cycle);
+    endfunction
+
+    function void add_bypass(int symbol);
+      if (symbol < a_next) fail($sformatf("bypass at symbol %0d given after the model passed it", symbol));
+      bypass_events.push_back(symbol);
+    endfunction
+
+    function void expect_fade(int symbol);
+      fade_expected.push_back(symbol);
+    endfunction
+
+    function void add_restart(int symbol, longint cross_index, coeffs_t coeffs, direction_config_t restart_config);
+      if (symbol < a_next) fail($sformatf("restart at symbol %0d given after the model passed it", symbol));
+      restart_symbol.push_back(symbol);
+      restart_cross.push_back(cross_index);
+      restart_coeffs.push_back(coeffs);
+      restart_cfg.push_back(restart_config);
+    endfunction
+
+    function int find(int list[$], int value);
+      foreach (list[k]) if (list[k] == value) return k;
+      return -1;
+    endfunction
+
+    function int symbols();
+      return strobe.size();
+    endfunction
+
+    // history and complex arithmetic
+
+    function void shift_history(cplx_t sample);
+      for (int k = 0; k < 5; k++) history[k] = history[k + 1];
+      history[5] = sample;
+    endfunction
+
+    function cplx_t interpolate(int base, longint mu);
+      cplx_t u;
+      u.i = farrow_part(history[base - 1].i, history[base].i, history[base + 1].i, history[base + 2].i, mu);
+      u.q = farrow_part(history[base - 1].q, history[base].q, history[base + 1].q, history[base + 2].q, mu);
+      return u;
+    endfunction
+
+    function cplx_t derotate(cplx_t u, int angle);
+      int j;
+      int quadrant;
+      int index;
+      longint s;
+      longint c;
+      cplx_t x;
+      j = (angle >> 6) & 1023;
+      quadrant = j >> 8;
+      index = j & 255;
+      case (quadrant)
+        0: begin s = sine[index]; c = sine[255 - index]; end
+        1: begin s = sine[255 - index]; c = -sine[index]; end
+        2: begin s = -sine[index]; c = -sine[255 - index]; end
+        default: begin s = -sine[255 - index]; c = sine[index]; end
+      endcase
+      x.i = int'(sat((longint'(u.i) * c + longint'(u.q) * s + (longint'(1) << 14)) >>> 15, 16));
+      x.q = int'(sat((longint'(u.q) * c - longint'(u.i) * s + (longint'(1) << 14)) >>> 15, 16));
+      return x;
+    endfunction
+
+    // latest processed symbol of the restart whose update a strobe sees
+    function int seen_by(longint cycle, int first, int below, int distance);
+      for (int j = below - 1; j >= first && j >= 0; j--) begin
+        if (cycle - strobe[j] >= distance && state[j] != ST_BYPASS) begin
+          if (j >= power_after.size()) begin
+            fail($sformatf("symbol %0d needed before its update", j));
+            return -1;
+          end
+          return j;
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit is_lost(int symbol);
+      foreach (lost_from[k]) if (symbol >= lost_from[k] && (lost_to[k] < 0 || symbol < lost_to[k])) return 1;
+      return 0;
+    endfunction
+
+    function void lose(int symbol, string reason);
+      if (is_lost(symbol)) return;
+      lost_from.push_back(symbol);
+      lost_to.push_back(-1);
+      lost_reason.push_back(reason);
+    endfunction
+
+    function void end_losses(int symbol);
+      foreach (lost_to[k]) if (lost_to[k] < 0) lost_to[k] = symbol;
+    endfunction
+
+    // strobe step: state, consumption, phase and the cross pair of symbol m
+    function void strobe_step();
+      int m;
+      int restart_index;
+      int seen;
+      longint step;
+      longint sum;
+      int consumed;
+      longint available_low;
+      longint available_high;
+      longint mu;
+      int base;
+      state_t next;
+      int latched;
+      cplx_t zero;
+
+      m = a_next;
+      zero.i = 0;
+      zero.q = 0;
+      next = a_state;
+
+      // bypass entry and join
+      if (find(bypass_events, m) >= 0) begin
+        next = ST_BYPASS;
+      end else if (a_state == ST_RUN) begin
+        seen = seen_by(strobe[m], a_restart, m, SEE_POWER);
+        if (seen >= 0 && power_after[seen] > a_cfg.fade_threshold) begin
+          next = ST_BYPASS;
+          predicted_fade.push_back(m);
+        end
+      end else if (a_state == ST_SETTLE && m == a_join) begin
+        latched = (a_cfg.acq_symbols == 0) ? 0 : power_after[a_restart + a_cfg.acq_symbols - 1];
+        if (latched <= a_cfg.fade_threshold) begin
+          next = ST_RUN;
+          joined.push_back(m);
+        end else begin
+          next = ST_BYPASS;
+          predicted_fade.push_back(m);
+        end
+      end
+
+      // restart: realign the cross reader and clear the history and loops
+      restart_index = find(restart_symbol, m);
+      if (restart_index >= 0) begin
+        next = ST_SETTLE;
+        a_restart = m;
+        a_cfg = restart_cfg[restart_index];
+        a_join = m + a_cfg.acq_symbols + 8;
+        foreach (history[k]) history[k] = zero;
+        phase = 0;
+        theta = 0;
+        cross_next = restart_cross[restart_index];
+        end_losses(m);
+      end
+
+      state.push_back(next);
+      restart_of.push_back(a_restart);
+      a_state = next;
+
+      if (next == ST_BYPASS || is_lost(m)) begin
+        pair0.push_back(zero);
+        pair1.push_back(zero);
+        cross_after.push_back(cross_next);
+        a_next++;
+        return;
+      end
+
+      // loop steps seen at this strobe
+      seen = seen_by(strobe[m], a_restart, m, SEE_STEPS);
+      if (seen >= 0 && !loops_known[seen]) begin
+        lose(m, $sformatf("loop steps of symbol %0d unknown", seen));
+        pair0.push_back(zero);
+        pair1.push_back(zero);
+        cross_after.push_back(cross_next);
+        a_next++;
+        return;
+      end
+      step = (seen >= 0) ? step_after[seen] : 0;
+
+      sum = phase + step;
+      if (sum >= (longint'(1) << 21)) begin
+        consumed = 2;
+        phase = sum - (longint'(1) << 21);
+      end else if (sum < 0) begin
+        consumed = 0;
+        phase = sum + (longint'(1) << 21);
+      end else begin
+        consumed = 1;
+        phase = sum;
+      end
+
+      // the words must have been visible to the reader
+      available_high = cross_stream.written_by(strobe[m] - LAG_MIN);
+      available_low = cross_stream.written_by(strobe[m] - LAG_MAX);
+      if (cross_next + consumed > available_high) begin
+        lose(m, $sformatf("cross underflow at symbol %0d (word %0d, %0d visible)", m, cross_next + consumed - 1, available_high));
+      end else if (cross_next + consumed > available_low) begin
+        lose(m, $sformatf("cross words of symbol %0d too close to their write", m));
+      end
+      if (is_lost(m)) begin
+        pair0.push_back(zero);
+        pair1.push_back(zero);
+        cross_after.push_back(cross_next);
+        a_next++;
+        return;
+      end
+
+      repeat (consumed) begin
+        shift_history(unpack_sample(cross_stream.words[cross_next][31:0]));
+        shift_history(unpack_sample(cross_stream.words[cross_next][63:32]));
+        cross_next++;
+      end
+      theta = (theta + ((seen >= 0) ? freq_after[seen] : 0)) & 16'hFFFF;
+
+      mu = (phase >> 8) & 12'hFFF;
+      base = int'(phase >> 20);
+      pair0.push_back(derotate(interpolate(1 + base, mu), theta));
+      pair1.push_back(derotate(interpolate(2 + base, mu), theta));
+      cross_after.push_back(cross_next);
+      a_next++;
+    endfunction
+
+    // strobes up to this cycle must be known before a symbol's loops update
+    function bit ready(int n, bit final_part);
+      if (n >= strobe.size()) return 0;
+      if (final_part) return 1;
+      return strobe[strobe.size() - 1] > strobe[n] + RATE_SAMPLE;
+    endfunction
+
+    function void run_ahead(longint cycle);
+      while (a_next < strobe.size() && strobe[a_next] <= cycle) strobe_step();
+    endfunction
+
+    function bit canceled(int n);
+      return state[n] == ST_RUN;
+    endfunction
+
+    function bit processed(int n);
+      return state[n] != ST_BYPASS;
+    endfunction
+
+    function coeffs_t coefficients_seen(int n);
+      int seen;
+      seen = seen_by(strobe[n], b_restart, n, SEE_COEFFICIENTS);
+      return (seen >= 0) ? coeffs_after[seen] : reload_coeffs;
+    endfunction
+
+    // filter step of symbol n, up to the sum Z
+    function void front(int n);
+      coeffs_t used;
+      longint sum_r;
+      longint sum_i;
+      int restart_index;
+      cplx_t zero;
+
+      if (z_r.size() > n) return;
+      if (z_r.size() != n) fail($sformatf("symbol %0d filtered out of order", n));
+      run_ahead(strobe[n] + RATE_SAMPLE);
+      zero.i = 0;
+      zero.q = 0;
+
+      restart_index = find(restart_symbol, n);
+      if (restart_index >= 0) begin
+        b_restart = n;
+        cfg = restart_cfg[restart_index];
+        reload_coeffs = restart_coeffs[restart_index];
+        for (int k = 0; k < MAX_TAPS; k++) begin
+          acc_i[k] = longint'(reload_coeffs.i[k]) * 256;
+          acc_q[k] = longint'(reload_coeffs.q[k]) * 256;
+        end
+        foreach (line[k]) line[k] = zero;
+        timing_filter = 0;
+        phase_filter = 0;
+        power = 0;
+        b_loops_known = 1;
+      end
+
+      if (!processed(n) || is_lost(n)) begin
+        z_r.push_back(0);
+        z_i.push_back(0);
+        return;
+      end
+
+      for (int k = LINE_SIZE - 1; k >= 2; k--) line[k] = line[k - 2];
+      line[0] = pair1[n];
+      line[1] = pair0[n];
+
+      used = coefficients_seen(n);
+      sum_r = 0;
+      sum_i = 0;
+      for (int k = 0; k < cfg.taps; k++) begin
+        sum_r += longint'(used.i[k]) * line[k].i - longint'(used.q[k]) * line[k].q;
+        sum_i += longint'(used.i[k]) * line[k].q + longint'(used.q[k]) * line[k].i;
+      end
+      z_r.push_back(sum_r);
+      z_i.push_back(sum_i);
+    endfunction
+
+    function cplx_t canceled_symbol(int n, logic [31:0] main_word);
+      cplx_t main;
+      cplx_t y;
+      main = unpack_sample(main_word);
+      y.i = int'(sat(longint'(main.i) + ((z_r[n] + (longint'(1) << 14)) >>> 15), 16));
+      y.q = int'(sat(longint'(main.q) + ((z_i[n] + (longint'(1) << 14)) >>> 15), 16));
+      return y;
+    endfunction
+
+    // output of symbol n for a main word; x when it cannot be predicted
+    function logic [31:0] predict(int n, logic [31:0] main_word);
+      front(n);
+      if (!canceled(n)) return main_word;
+      if (is_lost(n)) return 'x;
+      return pack_sample(canceled_symbol(n, main_word));
+    endfunction
+
+    // rate term from the cross fill when the loop of symbol n updates
+    function int rate_term(int n, output bit known);
+      longint sample_cycle;
+      longint read_low;
+      longint read_high;
+      longint fill_low;
+      longint fill_high;
+      int last;
+      known = 1;
+      sample_cycle = strobe[n] + RATE_SAMPLE;
+      read_low = cross_after[n];
+      read_high = cross_after[n];
+      last = n;
+      for (int m = n + 1; m < a_next && strobe[m] <= sample_cycle; m++) begin
+        if (restart_of[m] != restart_of[n] || state[m] == ST_BYPASS) return 0;
+        if (strobe[m] <= sample_cycle - 2) read_low = cross_after[m];
+        read_high = cross_after[m];
+      end
+      fill_low = cross_stream.written_by(sample_cycle - LAG_MAX) - read_high;
+      fill_high = cross_stream.written_by(sample_cycle - LAG_MIN) - read_low;
+      if (fill_low - cfg.cross_target > cfg.deadband) return 1;
+      if (cfg.cross_target - fill_high > cfg.deadband) return -1;
+      if (fill_high - cfg.cross_target <= cfg.deadband && cfg.cross_target - fill_low <= cfg.deadband) return 0;
+      known = 0;
+      return 0;
+    endfunction
+
+    // slicer, error, tap update, loops and error power of symbol n
+    function void commit(int n, logic [31:0] main_word);
+      cplx_t y;
+      cplx_t error;
+      cplx_t scaled;
+      coeffs_t used;
+      coeffs_t after;
+      longint gradient_r;
+      longint gradient_i;
+      longint energy;
+      longint timing_error;
+      longint step;
+      longint z_round_i;
+      longint z_round_q;
+      longint detector;
+      longint freq;
+      longint error_magnitude;
+      int rate;
+      bit rate_known;
+
+      front(n);
+      if (b_next != n) fail($sformatf("symbol %0d committed out of order", n));
+      b_next = n + 1;
+
+      if (!processed(n) || is_lost(n)) begin
+        coeffs_after.push_back(reload_coeffs);
+        step_after.push_back(0);
+        freq_after.push_back(0);
+        power_after.push_back(0);
+        loops_known.push_back(0);
+        return;
+      end
+
+      y = canceled_symbol(n, main_word);
+
+      error.i = decide(y.i, cfg.qam_bits) - y.i;
+      error.q = decide(y.q, cfg.qam_bits) - y.q;
+      scaled.i = int'(sat(longint'(error.i) >>> cfg.mu, 12));
+      scaled.q = int'(sat(longint'(error.q) >>> cfg.mu, 12));
+
+      used = coefficients_seen(n);
+
+      // tap update
+      if (state[n] == ST_RUN && !cfg.freeze) begin
+        for (int k = 0; k < cfg.taps; k++) begin
+          gradient_r = longint'(scaled.i) * line[k].i + longint'(scaled.q) * line[k].q;
+          gradient_i = longint'(scaled.q) * line[k].i - longint'(scaled.i) * line[k].q;
+          acc_i[k] = sat(acc_i[k] + (gradient_r >>> 8), 24);
+          acc_q[k] = sat(acc_q[k] + (gradient_i >>> 8), 24);
+        end
+      end
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        after.i[k] = (k < cfg.taps) ? int'(acc_i[k] >>> 8) : 0;
+        after.q[k] = (k < cfg.taps) ? int'(acc_q[k] >>> 8) : 0;
+      end
+      coeffs_after.push_back(after);
+
+      // timing loop
+      timing_error = 0;
+      for (int k = 0; k < cfg.taps; k++) begin
+        energy = magnitude(used.i[k]) + magnitude(used.q[k]);
+        if (k < cfg.taps / 2) timing_error += energy;
+        else timing_error -= energy;
+      end
+      rate = rate_term(n, rate_known);
+      timing_filter = sat(timing_filter + (timing_error >>> cfg.tki) + longint'(rate) * (longint'(1) << cfg.rate_shift), 24);
+      step = (timing_filter >>> 4) + (timing_error >>> cfg.tkp);
+      if (step > (1 << 20) - 1) step = (1 << 20) - 1;
+      if (step < -((1 << 20) - 1)) step = -((1 << 20) - 1);
+      step_after.push_back(int'(step));
+      b_loops_known = b_loops_known && rate_known;
+      loops_known.push_back(b_loops_known);
+
+      // phase loop
+      z_round_i = (z_r[n] + (longint'(1) << 14)) >>> 15;
+      z_round_q = (z_i[n] + (longint'(1) << 14)) >>> 15;
+      detector = longint'(error.i) * ((z_round_q >= 0) ? 1 : -1) - longint'(error.q) * ((z_round_i >= 0) ? 1 : -1);
+      phase_filter = sat(phase_filter + (detector >>> cfg.pki), 24);
+      freq = sat((phase_filter >>> 8) + (detector >>> cfg.pkp), 16);
+      freq_after.push_back(int'(freq));
+
+      // error power
+      error_magnitude = magnitude(error.i) + magnitude(error.q);
+      if (error_magnitude > 65535) error_magnitude = 65535;
+      power = int'(longint'(power) + ((error_magnitude - longint'(power)) >>> 4));
+      power_after.push_back(power);
+    endfunction
+
+    // bypass entries that the model found itself must be the ones the registers report
+    function void check_fades(int upto);
+      foreach (predicted_fade[k]) begin
+        if (predicted_fade[k] < upto && find(fade_expected, predicted_fade[k]) < 0 && find(bypass_events, predicted_fade[k]) < 0)
+          fail($sformatf("fade predicted at symbol %0d was not reported", predicted_fade[k]));
+      end
+      foreach (fade_expected[k]) begin
+        if (fade_expected[k] < upto && find(predicted_fade, fade_expected[k]) < 0)
+          fail($sformatf("reported fade at symbol %0d was not predicted", fade_expected[k]));
+      end
+    endfunction
+
+    // coefficients as they stand after the updates committed by a core cycle
+    function coeffs_t coefficients_at(longint cycle);
+      for (int j = b_next - 1; j >= 0; j--) begin
+        if (state[j] != ST_BYPASS && strobe[j] + 29 <= cycle) begin
+          if (b_restart > j) return reload_coeffs;
+          return coeffs_after[j];
+        end
+      end
+      return reload_coeffs;
+    endfunction
+
+    function int power_at(longint cycle);
+      for (int j = b_next - 1; j >= 0; j--) begin
+        if (state[j] != ST_BYPASS && strobe[j] + SEE_POWER <= cycle) return power_after[j];
+      end
+      return 0;
+    endfunction
+  endclass
+
+  // stimulus: QAM symbols of both radios with interference from the other one
+
+  class stream_source;
+    int stream;
+    int bits;
+    real cross_gain;
+    real cross_angle;
+    real cross_drift;
+    int cross_delay;
+    int noise;
+    int seed;
+
+    function new(int stream);
+      this.stream = stream;
+      bits = 2;
+      cross_gain = 0.15;
+      cross_angle = (stream == 0) ? 0.7 : -1.9;
+      cross_drift = (stream == 0) ? 2.0e-6 : -3.0e-6;
+      cross_delay = 4;
+      noise = 64;
+      seed = 0;
+    endfunction
+
+    static function int unsigned mix(int unsigned x);
+      x = x ^ (x >> 16);
+      x = x * 32'h7feb352d;
+      x = x ^ (x >> 15);
+      x = x * 32'h846ca68b;
+      x = x ^ (x >> 16);
+      return x;
+    endfunction
+
+    function int unsigned draw(int source, longint index, int salt);
+      return mix(int'(index) * 4 + source + salt * 32'h9e37_79b9 + seed * 32'h2545_f491);
+    endfunction
+
+    function int level(int unsigned raw);
+      int count;
+      count = 1 << bits;
+      return (2 * int'(raw % count) - (count - 1)) * (1 << (15 - bits));
+    endfunction
+
+    // clean half-symbol samples of a radio
+    function void clean(int source, longint half, output real part_i, output real part_q);
+      longint symbol;
+      int unsigned raw;
+      int unsigned next_raw;
+      symbol = half >>> 1;
+      raw = draw(source, symbol, 1);
+      if (half % 2 == 0) begin
+        part_i = level(raw);
+        part_q = level(raw >> 8);
+      end else begin
+        next_raw = draw(source, symbol + 1, 1);
+        part_i = 0.5 * (level(raw) + level(next_raw));
+        part_q = 0.5 * (level(raw >> 8) + level(next_raw >> 8));
+      end
+    endfunction
+
+    function int part(real value, int unsigned raw);
+      int dither;
+      dither = (noise == 0) ? 0 : int'(raw % (2 * noise + 1)) - noise;
+      return int'(sat(longint'($floor(value + 0.5)) + dither, 16));
+    endfunction
+
+    function logic [31:0] sample(longint half);
+      real own_i;
+      real own_q;
+      real other_i;
+      real other_q;
+      real sum_i;
+      real sum_q;
+      real angle;
+      real taps[3];
+      cplx_t result;
+      taps[0] = 0.3;
+      taps[1] = 1.0;
+      taps[2] = 0.4;
+      clean(stream, half, own_i, own_q);
+      sum_i = 0.0;
+      sum_q = 0.0;
+      for (int j = 0; j < 3; j++) begin
+        clean(1 - stream, half - 2 * cross_delay + 1 - j, other_i, other_q);
+        sum_i += taps[j] * other_i;
+        sum_q += taps[j] * other_q;
+      end
+      angle = cross_angle + 6.283185307179586 * cross_drift * real'(half);
+      result.i = part(own_i + cross_gain * (sum_i * $cos(angle) - sum_q * $sin(angle)), draw(stream, half, 2));
+      result.q = part(own_q + cross_gain * (sum_i * $sin(angle) + sum_q * $cos(angle)), draw(stream, half, 3));
+      return pack_sample(result);
+    endfunction
+
+    function logic [63:0] word(longint index);
+      return {sample(2 * index + 1), sample(2 * index)};
+    endfunction
+  endclass
+
+endpackage
