@@ -1,6 +1,6 @@
 package xpic_pkg;
 
-  parameter int TAPS = 12;
+  parameter int TAPS = 6;
   parameter int LINE = TAPS + 4;
 
   // direction states

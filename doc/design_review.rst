@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Findings R1 to R12 came from the first
+review and S1 to S6 from a second one; each row gives the failing case, the
+fix now in the specification and what covers it. Bench runs are named by
+their ``+test`` value (doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After 100 us of idle the cross reader cancelled against words written
+       before idle, and loops and in-flight symbols resumed from frozen state.
+     - high
+     - Writers write both buffers in every state; leaving bypass runs the
+       restart sequence (reload, realign, clear, settle, join).
+     - ``bypass``, ``idle``
+   * - R2
+     - With V stopped, H strobes stopped because they waited for cross data,
+       and ``u_main_buf_h`` overflowed.
+     - high
+     - Strobes depend on the direction's own main buffer alone; a cross
+       stream that stops sets CROSS_LOSS.
+     - ``loss``
+   * - R3
+     - Fade detection sat under the gates it controls, so bypass was never
+       left once both directions were bypassed.
+     - high
+     - Direction states, P, loss and fade live in ``clock_ctrl`` on the
+       ungated branch.
+     - ``fade``, ``loss``
+   * - R4
+     - A register read of the tap store during bypass never got ``reg_ack``,
+       and a core in reset accepted requests.
+     - high
+     - ``clock_ctrl`` opens the root and region gates for an access; a core
+       reset flag in the register domain answers core accesses at once with
+       an error.
+     - ``tapstore``, ``resets``
+   * - R5
+     - A receiver reset at pointer 682 dropped all ten Gray bits at once and
+       the core read 342 stale words.
+     - high
+     - A receiver reset flag stops both readers of the stream before the
+       pointer jump can pass the four-stage synchronizer.
+     - ``resets``
+   * - R6
+     - An offset kept as a pointer difference drifted by 531 words in 0.1 s
+       at 200 ppm.
+     - medium
+     - Readers keep target fills and realign to the synchronized write
+       pointer minus the target.
+     - ``delay``, ``faults``
+   * - R7
+     - A Gardner detector on the cross stream never saw the rate difference,
+       and the cross buffer overflowed within 0.1 s.
+     - high
+     - The interpolator is steered by the tap-energy balance and a rate term
+       from the cross fill error.
+     - ``sustained`` (opposite ppm ends)
+   * - R8
+     - At full rate the update for symbol n read delay-line positions that
+       later strobes had shifted past.
+     - high
+     - The update reads the samples that the filter of symbol n used, at
+       position k + 2s of a line of TAPS + 4.
+     - ``sustained``, ``lowrate``
+   * - R9
+     - Regional gates were enabled on every cycle while symbols flowed.
+     - medium
+     - Fine-grain gates per stage group, enabled by the delayed strobe;
+       regional gates close for bypass and gaps.
+     - ``idle`` power run against ``sustained``
+   * - R10
+     - A 512-flop line behind one gate, separate macro trees and a far hub
+       broke skew and insertion.
+     - high
+     - Bounded gate loads with trees below them, one insertion target, SRAM
+       clock pins joined to leaf nets, hub on the midline.
+     - trunk report on the routed layout
+   * - R11
+     - The middle write channel had room for about 175 tracks against 172
+       nets before rails.
+     - medium
+     - Channels of 50, 80, 100 and 60 um with blockages; the core is at least
+       2.03 mm tall.
+     - floorplan check, global route
+   * - R12
+     - One word every two receiver cycles at +100 ppm exceeded the core's
+       capacity, and regular strobes hid R8.
+     - medium
+     - The workload runs at 25 Mbaud with the receivers at opposite ppm ends;
+       the capacity figure comes from a burst below capacity.
+     - ``sustained``
+   * - S1
+     - With H 100 symbols later than V, the V canceller needed a cross
+       target of -92 words, and a fixed main fill could not wait for H.
+     - high
+     - The main target fill is programmable up to 480 words, and strobes
+       issue only while the fill exceeds it.
+     - ``delay``
+   * - S2
+     - A direction in fade bypass saw no new errors behind its closed gate
+       and never left bypass.
+     - high
+     - A retry counter in ``clock_ctrl`` restarts the direction after
+       ``RETRY_SYMBOLS``; the settle phase measures P with the reloaded taps
+       and joins or returns to bypass.
+     - ``fade``
+   * - S3
+     - With H down, the overflow of ``u_cross_buf_h`` realigned the V main
+       reader every 20 us, and H never bypassed.
+     - high
+     - Only the reader that overflowed realigns, overflow is ignored while
+       a reader is stopped, and MAIN_LOSS bypasses a direction whose own
+       stream stops.
+     - ``loss``, ``faults``
+   * - S4
+     - Starting the update on strobe n + 2 used the wrong error at low rates
+       and committed after 14 cycles.
+     - high
+     - The update starts at a fixed cycle after strobe n and commits by
+       cycle 28 (29), 13 cycles after the pair enters; visibility is a rule
+       on strobe cycles, which the bench reads from ``dm*_valid``.
+     - ``lowrate``, ``sustained``
+   * - S5
+     - Asynchronously set reset flags reached clocked logic without a
+       synchronizer, and a flag synchronized like the pointer would race it.
+     - high
+     - Every flag passes a two-stage synchronizer before use, and the write
+       pointers pass four stages.
+     - ``resets``; the crossings check
+   * - S6
+     - The output depended on clock phase through the fill error and the
+       restart position, so a bit-exact model could not predict it.
+     - medium
+     - The rate term acts only outside a dead band; restart position and
+       symbols are registers that the bench reads and gives the model.
+     - ``sustained``, ``fade``

@@ -1,0 +1,80 @@
+FLOW_DIR ?= build/xpic
+DESIGN_JSON ?= design.json
+SDC_FUNC ?= constraints/xpic_func.sdc
+RTL_LIST ?= $(FLOW_DIR)/synth/rtl.f
+
+ifndef PNR_RUN
+include tools/tools.mk
+endif
+
+SDC_USED = $(wildcard $(SDC_FUNC))
+STAMP_DIR = $(FLOW_DIR)/stamps
+LOG_DIR = $(FLOW_DIR)/logs
+NETLIST = $(FLOW_DIR)/synth/xpic.v
+MACRO_VIEWS = $(FLOW_DIR)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) SDC_FILES="$(SDC_USED)"
+
+.PHONY: synth floorplan place placed_def picture floorplan_check FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/03_pdn.odb
+place: $(FLOW_DIR)/07_detail_place.odb
+placed_def: $(FLOW_DIR)/placed.def
+picture: $(FLOW_DIR)/placed.png
+
+# A stamp holds the checksums of a step's inputs and is rewritten only when they change,
+# so a step runs again on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# source list from the design description, unless a list is given
+$(FLOW_DIR)/synth/rtl.f: $(DESIGN_JSON) FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# run-time copies of the SRAM views
+$(STAMP_DIR)/macros.sum: FORCE
+	$(call content_stamp,flow/macro_views.tcl,$(PDK_ROOT))
+
+$(MACRO_VIEWS): $(STAMP_DIR)/macros.sum
+	tclsh flow/macro_views.tcl $(FLOW_DIR)/macros
+
+# synthesis
+$(STAMP_DIR)/synth.sum: $(RTL_LIST) $(MACRO_VIEWS) FORCE
+	$(call content_stamp,$(RTL_LIST) $(shell cat $(RTL_LIST) 2>/dev/null) $(SDC_USED) $(wildcard constraints/*.tcl) tools/synth.tcl tools/tools.mk $(MACRO_VIEWS),$(SYNTH_VERSION))
+
+$(NETLIST): $(STAMP_DIR)/synth.sum
+	@mkdir -p $(LOG_DIR)
+	$(SYNTH_RUN) files $(RTL_LIST) out $(FLOW_DIR)/synth macros $(FLOW_DIR)/macros sdc "$(SDC_USED)" > $(LOG_DIR)/synth.log 2>&1
+	$(SYNTH_RUN) files $(RTL_LIST) out $(FLOW_DIR)/synth macros $(FLOW_DIR)/macros sdc "$(SDC_USED)" by_module 1 > $(LOG_DIR)/synth_by_module.log 2>&1
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(STAMP_DIR)/$(1).sum: $(2) FORCE
+	$$(call content_stamp,$(2) flow/settings.tcl flow/$(1).tcl $$(SDC_USED) $$(wildcard constraints/*.tcl),$$(PNR_VERSION))
+
+$(3) &: $(STAMP_DIR)/$(1).sum
+	@mkdir -p $(LOG_DIR)
+	$$(FLOW_ENV) $$(PNR_RUN) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST) $(MACRO_VIEWS),$(FLOW_DIR)/01_floorplan.odb $(FLOW_DIR)/floorplan.def))
+$(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/01_floorplan.odb,$(FLOW_DIR)/02_scan_swap.odb))
+$(eval $(call layout_stage,pdn,$(FLOW_DIR)/02_scan_swap.odb,$(FLOW_DIR)/03_pdn.odb))
+$(eval $(call layout_stage,global_place,$(FLOW_DIR)/03_pdn.odb,$(FLOW_DIR)/04_global_place.odb))
+$(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/04_global_place.odb,$(FLOW_DIR)/05_scan_stitch.odb))
+$(eval $(call layout_stage,clock_plan,$(FLOW_DIR)/05_scan_stitch.odb,$(FLOW_DIR)/06_clock_plan.odb))
+$(eval $(call layout_stage,detail_place,$(FLOW_DIR)/06_clock_plan.odb,$(FLOW_DIR)/07_detail_place.odb $(FLOW_DIR)/placed.def))
+
+# picture of the placed layout
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# floorplan and scan targets
+floorplan_check: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/placed.def
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit checks/floorplan_check.tcl

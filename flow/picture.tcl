@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master [list $buffer_master $tap_store_master] {
+  read_lef $macro_dir/$master.lef
+}
+read_def $flow_dir/placed.def
+
+# the straps hide the cells at this scale
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+# the whole die in one call fails to render without an explicit area
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -width 1600 [file normalize $flow_dir/placed.png]

@@ -1,0 +1,135 @@
+set top xpic
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set kit_dir $::env(PDK_ROOT)/sky130A
+set macro_dir $flow_dir/macros
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $kit_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set rc_rules $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set buffer_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tap_store_master sky130_sram_1kbyte_1rw1r_32x256_8
+set sdc_files {}
+if {[info exists ::env(SDC_FILES)]} {
+  set sdc_files $::env(SDC_FILES)
+}
+set_thread_count 8
+
+# floorplan
+set site unithd
+set target_utilization 0.55
+set core_aspect 1.5
+set core_margin 10.0
+set macro_halo 4.0
+set channel(west) 60.0
+set channel(edge) 50.0
+set channel(read) 80.0
+set channel(middle) 100.0
+set channel(column) 60.0
+set stack_height [expr {4 * 416.54 + 2 * $channel(edge) + 2 * $channel(read) + $channel(middle)}]
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set write_register_rows 4
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set pin_layer(horizontal) met3
+set pin_layer(vertical) met2
+set tracks {
+  li1  0.23 0.46 0.17 0.34
+  met1 0.17 0.34 0.17 0.34
+  met2 0.23 0.46 0.23 0.46
+  met3 0.34 0.68 0.34 0.68
+  met4 0.46 0.92 0.46 0.92
+  met5 1.70 3.40 1.70 3.40
+}
+
+# power grid
+set rail_width 0.48
+set stripe(met4) {1.6 27.14 13.57}
+set stripe(met5) {1.6 27.2 13.6}
+
+# placement
+set place_density 0.62
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+}
+
+# scan
+set scan_column_width 40.0
+set scan_enable_buffer sky130_fd_sc_hd__buf_8
+set scan_enable_fanout 20
+
+# clock plan
+set trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_buffer_distance 300.0
+set gate_spacing 25.0
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# slow-corner wire values from the kit's extraction rules, with both neighbours at the routing pitch
+# the rules number li1 as metal 1, so their level equals the routing level
+proc layer_rc_from_rules {rules_file level width spacing} {
+  set channel [open $rules_file r]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -exact $lines "Metal $level OVER 0"]
+  if {$start < 0} {
+    error "no table for metal $level in $rules_file"
+  }
+  set rows {}
+  foreach line [lrange $lines [expr {$start + 2}] end] {
+    if {[string match "END*" $line]} {
+      break
+    }
+    lappend rows $line
+  }
+  set previous [lindex $rows 0]
+  foreach row $rows {
+    lassign $row distance coupling ground resistance
+    if {$distance >= $spacing} {
+      lassign $previous last_distance last_coupling last_ground
+      set share [expr {$distance > $last_distance ? ($spacing - $last_distance) / ($distance - $last_distance) : 0.0}]
+      set coupling [expr {$last_coupling + $share * ($coupling - $last_coupling)}]
+      set ground [expr {$last_ground + $share * ($ground - $last_ground)}]
+      return [list $resistance [expr {$ground + 2.0 * $coupling}]]
+    }
+    set previous $row
+  }
+  error "spacing $spacing beyond the table for metal $level"
+}
+
+proc set_wire_values {} {
+  global rc_rules tracks
+  foreach {layer_name x_offset x_pitch y_offset y_pitch} $tracks {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set width [expr {[$layer getWidth] / 1000.0}]
+    set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? $y_pitch : $x_pitch}]
+    lassign [layer_rc_from_rules $rc_rules [$layer getRoutingLevel] $width [expr {$pitch - $width}]] resistance capacitance
+    set_layer_rc -layer $layer_name -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met3 met4}
+}
+
+proc read_libraries {} {
+  global slow_lib macro_dir buffer_master tap_store_master
+  read_liberty $slow_lib
+  foreach master [list $buffer_master $tap_store_master] {
+    read_liberty $macro_dir/${master}_TT_1p8V_25C.lib
+  }
+}
+
+proc load_stage {odb_file} {
+  global sdc_files dont_use
+  read_libraries
+  read_db $odb_file
+  foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+  }
+  set_wire_values
+  set_dont_use $dont_use
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
