@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is the worst setup slack
+(WNS) and its total (TNS) at the slow corner on core_clk, hold the worst hold
+slack at the fast corner, overflow the global-route overflow in tracks, and
+area the standard-cell area of the netlist. Clocks are ideal until the tree is
+built. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (mm2)
+   * - r01
+     - d49af13, TAPS 12
+     - detailed placement
+     - 171,736
+     - -0.708
+     - -282
+     - not timed
+     - 1
+     - not routed
+     - 1.399
+   * - r02
+     - ee4e042, TAPS 6
+     - detailed placement
+     - 106,578
+     - -0.142
+     - -0.261
+     - not timed
+     - 0
+     - not routed
+     - 0.878
+
+Records
+-------
+
+- r01, r02: sizing at the first synthesis (runs/r01_sizing.rst)
