@@ -71,7 +71,8 @@ their ``+test`` value (doc/verification.rst).
        later strobes had shifted past.
      - high
      - The update reads the samples that the filter of symbol n used, at
-       position k + 2s of a line of TAPS + 4.
+       position k + 2s (s is 0 or 1) of a line of TAPS + 2, captured at a
+       fixed cycle after strobe n.
      - ``sustained``, ``lowrate``
    * - R9
      - Regional gates were enabled on every cycle while symbols flowed.

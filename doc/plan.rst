@@ -192,7 +192,7 @@ theta.
 Canceller
 ~~~~~~~~~
 
-The delay line ``L`` holds ``TAPS + 4`` cross samples. When the pair of symbol
+The delay line ``L`` holds ``TAPS + 2`` cross samples. When the pair of symbol
 n enters, the line shifts by two: ``L[0]`` = sample 1, ``L[1]`` = sample 0, and
 the older samples move up by two. The filter sum is
 
@@ -497,9 +497,11 @@ cycles) symbol n + 3 reads the coefficients in cycle 29, after the commit.
 When a strobe falls on cycle 11, its real and imaginary products would
 straddle a commit in cycle 28, so the commit waits one cycle; both parts of
 every symbol always use the same coefficients. The update reads the samples
-that the filter of symbol n used, wherever later strobes have shifted them:
-by the end of cycle 24 at most two later pairs have entered, so the line holds
-``TAPS + 4`` positions.
+that the filter of symbol n used, wherever later strobes have shifted them.
+They are taken from the line at the end of cycle 24, when at most one later
+pair has entered (the next strobe comes four or more cycles later and its
+pair enters at the end of its cycle 16), so the line holds ``TAPS + 2``
+positions and the update reads position k or k + 2.
 
 Clock structure
 ---------------

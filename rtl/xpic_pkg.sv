@@ -1,7 +1,7 @@
 package xpic_pkg;
 
   parameter int TAPS = 6;
-  parameter int LINE = TAPS + 4;
+  parameter int LINE = TAPS + 2;
 
   // direction states
   typedef enum logic [1:0] {
