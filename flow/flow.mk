@@ -12,15 +12,22 @@ STAMP_DIR = $(FLOW_DIR)/stamps
 LOG_DIR = $(FLOW_DIR)/logs
 NETLIST = $(FLOW_DIR)/synth/xpic.v
 MACRO_VIEWS = $(FLOW_DIR)/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) SDC_FILES="$(SDC_USED)"
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) SDC_FILES="$(SDC_USED)" HOOK_DIR=$(PNR_HOOK_DIR)
+FINAL_DIR = $(FLOW_DIR)/final
+CORNERS = slow fast
+MODES = func shift
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place placed_def picture floorplan_check FORCE
+.PHONY: synth floorplan place placed_def picture floorplan_check cts route final FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/03_pdn.odb
 place: $(FLOW_DIR)/07_detail_place.odb
 placed_def: $(FLOW_DIR)/placed.def
 picture: $(FLOW_DIR)/placed.png
+cts: $(FLOW_DIR)/08_cts.odb
+route: $(FLOW_DIR)/10_detail_route.odb
+final: $(FINAL_DIR)/xpic.gds $(foreach mode,$(MODES),$(FINAL_DIR)/xpic_$(mode).sdc) $(foreach corner,$(CORNERS),$(FINAL_DIR)/xpic_$(corner).lib)
 
 # A stamp holds the checksums of a step's inputs and is rewritten only when they change,
 # so a step runs again on new content and never on a new date alone.
@@ -53,10 +60,10 @@ $(NETLIST): $(STAMP_DIR)/synth.sum
 	$(SYNTH_RUN) files $(RTL_LIST) out $(FLOW_DIR)/synth macros $(FLOW_DIR)/macros sdc "$(SDC_USED)" > $(LOG_DIR)/synth.log 2>&1
 	$(SYNTH_RUN) files $(RTL_LIST) out $(FLOW_DIR)/synth macros $(FLOW_DIR)/macros sdc "$(SDC_USED)" by_module 1 > $(LOG_DIR)/synth_by_module.log 2>&1
 
-# layout stages, each from the database of the one before
+# layout stages, each from the database of the one before, with further inputs as a fourth argument
 define layout_stage
 $(STAMP_DIR)/$(1).sum: $(2) FORCE
-	$$(call content_stamp,$(2) flow/settings.tcl flow/$(1).tcl $$(SDC_USED) $$(wildcard constraints/*.tcl),$$(PNR_VERSION))
+	$$(call content_stamp,$(2) $(4) flow/settings.tcl flow/$(1).tcl $$(SDC_USED) $$(wildcard constraints/*.tcl),$$(PNR_VERSION))
 
 $(3) &: $(STAMP_DIR)/$(1).sum
 	@mkdir -p $(LOG_DIR)
@@ -70,6 +77,36 @@ $(eval $(call layout_stage,global_place,$(FLOW_DIR)/03_pdn.odb,$(FLOW_DIR)/04_gl
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/04_global_place.odb,$(FLOW_DIR)/05_scan_stitch.odb))
 $(eval $(call layout_stage,clock_plan,$(FLOW_DIR)/05_scan_stitch.odb,$(FLOW_DIR)/06_clock_plan.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/06_clock_plan.odb,$(FLOW_DIR)/07_detail_place.odb $(FLOW_DIR)/placed.def))
+
+ROUTE_INPUTS = flow/clock_trees.tcl flow/reports.tcl $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/07_detail_place.odb,$(FLOW_DIR)/08_cts.odb,$(ROUTE_INPUTS)))
+$(eval $(call layout_stage,global_route,$(FLOW_DIR)/08_cts.odb,$(FLOW_DIR)/09_global_route.odb,$(ROUTE_INPUTS)))
+$(eval $(call layout_stage,detail_route,$(FLOW_DIR)/09_global_route.odb,$(FLOW_DIR)/10_detail_route.odb $(foreach corner,$(CORNERS),$(FLOW_DIR)/spef/xpic.$(corner).spef),$(ROUTE_INPUTS)))
+$(eval $(call layout_stage,eco,$(FLOW_DIR)/10_detail_route.odb,$(FLOW_DIR)/11_eco.odb,$(ROUTE_INPUTS)))
+$(eval $(call layout_stage,final,$(FLOW_DIR)/11_eco.odb,$(FINAL_DIR)/xpic.def $(FINAL_DIR)/xpic.v $(FINAL_DIR)/xpic.lef $(FLOW_DIR)/stream.json $(foreach corner,$(CORNERS),$(FINAL_DIR)/xpic.$(corner).spef)))
+
+# hand-off views, each written in a session of its own: name, script, inputs, outputs, settings
+define view_stage
+$(STAMP_DIR)/$(1).sum: $(3) FORCE
+	$$(call content_stamp,$(3) flow/settings.tcl flow/$(2).tcl $$(wildcard constraints/*.tcl),$$(PNR_VERSION) $(5))
+
+$(4) &: $(STAMP_DIR)/$(1).sum
+	@mkdir -p $(LOG_DIR)
+	$$(FLOW_ENV) $(5) $$(PNR_RUN) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)
+endef
+
+# constraints of each mode as read for the routed block, and a copy without input drivers for the models
+$(foreach mode,$(MODES),$(eval $(call view_stage,sdc_$(mode),sdc_view,$(FLOW_DIR)/11_eco.odb $(FINAL_DIR)/xpic.slow.spef constraints/xpic_$(mode).sdc,$(FINAL_DIR)/xpic_$(mode).sdc $(FLOW_DIR)/views/xpic_$(mode)_model.sdc,VIEW_MODE=$(mode))))
+
+# a timing model for each corner
+$(foreach corner,$(CORNERS),$(eval $(call view_stage,model_$(corner),timing_model,$(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/views/xpic_func_model.sdc $(FINAL_DIR)/xpic.$(corner).spef,$(FINAL_DIR)/xpic_$(corner).lib,VIEW_CORNER=$(corner))))
+
+# GDS with the cell and SRAM layouts
+$(STAMP_DIR)/gds.sum: $(FINAL_DIR)/xpic.def $(FLOW_DIR)/stream.json FORCE
+	$(call content_stamp,$(FINAL_DIR)/xpic.def $(FLOW_DIR)/stream.json flow/gds.py $(MACRO_VIEWS),$(PYTHON))
+
+$(FINAL_DIR)/xpic.gds: $(STAMP_DIR)/gds.sum
+	$(PYTHON) flow/gds.py $(FLOW_DIR)/stream.json > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; exit 1)
 
 # picture of the placed layout
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl

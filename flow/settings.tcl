@@ -61,15 +61,57 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set scan_enable_fanout 20
 
 # clock plan
+# A trunk buffer drives 700 um of met3 or met4 with a few picoseconds of wire delay, and each
+# buffer costs about 0.3 ns at the slow corner, so the trunk uses as few buffers as that reach allows.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_buffer_distance 300.0
+set trunk_buffer_distance 700.0
 set gate_spacing 25.0
+
+# clock trees
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
+set branch_buffer sky130_fd_sc_hd__clkbuf_16
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set tree_max_skew 0.2
+set insertion_target 3.3
+set insertion_window 0.3
+# delay cells for padding, with their delay at the slow corner into one clock pin, in ns
+set pad_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.48
+  sky130_fd_sc_hd__clkbuf_2 0.19
+}
+set hold_margin 0.15
+set setup_margin 0.0
 
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+# Global routing keeps the full capacity of every layer. The placement leaves the mouths of the
+# read channels above what detailed routing can fill, and any share held back overflowed there.
+set layer_adjustment {}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# slow-corner wire values from the kit's extraction rules, with both neighbours at the routing pitch
+# engineering changes on the routed block: data pins that get a delay cell in front
+set eco_hold_pins {}
+set eco_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
+
+# hand-off views
+set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1}
+set sram_gds_dir $kit_dir/libs.ref/sky130_sram_macros/gds
+set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
+set layer_map $platform_dir/sky130hd.lyt
+
+# timing corners after placement, each with its own wire values
+set corner_names {slow fast}
+set corner_lib(slow) $slow_lib
+set corner_lib(fast) $kit_dir/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner_rules(slow) $rc_rules
+set corner_rules(fast) $kit_dir/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# wire values from the kit's extraction rules, with both neighbours at the routing pitch
 # the rules number li1 as metal 1, so their level equals the routing level
 proc layer_rc_from_rules {rules_file level width spacing} {
   set channel [open $rules_file r]
@@ -101,35 +143,65 @@ proc layer_rc_from_rules {rules_file level width spacing} {
   error "spacing $spacing beyond the table for metal $level"
 }
 
-proc set_wire_values {} {
-  global rc_rules tracks
-  foreach {layer_name x_offset x_pitch y_offset y_pitch} $tracks {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set width [expr {[$layer getWidth] / 1000.0}]
-    set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? $y_pitch : $x_pitch}]
-    lassign [layer_rc_from_rules $rc_rules [$layer getRoutingLevel] $width [expr {$pitch - $width}]] resistance capacitance
-    set_layer_rc -layer $layer_name -resistance $resistance -capacitance $capacitance
+proc set_wire_values {{corners {}}} {
+  global rc_rules corner_rules tracks
+  if {[llength $corners] == 0} {
+    set scopes [list {} $rc_rules]
+  } else {
+    set scopes {}
+    foreach corner $corners {
+      lappend scopes [list -corner $corner] $corner_rules($corner)
+    }
   }
-  set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock -layers {met3 met4}
+  foreach {scope rules} $scopes {
+    foreach {layer_name x_offset x_pitch y_offset y_pitch} $tracks {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      set width [expr {[$layer getWidth] / 1000.0}]
+      set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? $y_pitch : $x_pitch}]
+      lassign [layer_rc_from_rules $rules [$layer getRoutingLevel] $width [expr {$pitch - $width}]] resistance capacitance
+      set_layer_rc {*}$scope -layer $layer_name -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc {*}$scope -signal -layers {met2 met3}
+    set_wire_rc {*}$scope -clock -layers {met3 met4}
+  }
 }
 
-proc read_libraries {} {
-  global slow_lib macro_dir buffer_master tap_store_master
-  read_liberty $slow_lib
+# the SRAMs have a typical view only, which serves every corner
+proc read_libraries {{corners {}}} {
+  global slow_lib corner_lib macro_dir buffer_master tap_store_master
+  set macro_libs {}
   foreach master [list $buffer_master $tap_store_master] {
-    read_liberty $macro_dir/${master}_TT_1p8V_25C.lib
+    lappend macro_libs $macro_dir/${master}_TT_1p8V_25C.lib
+  }
+  if {[llength $corners] == 0} {
+    foreach lib [concat [list $slow_lib] $macro_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [list $corner_lib($corner)] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
-proc load_stage {odb_file} {
+proc load_stage {odb_file {corners {}}} {
   global sdc_files dont_use
-  read_libraries
+  read_libraries $corners
   read_db $odb_file
   foreach sdc_file $sdc_files {
     read_sdc $sdc_file
   }
-  set_wire_values
+  set_wire_values $corners
   set_dont_use $dont_use
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
+
+# tool-specific additions, sourced at named points of a stage when the build provides them
+proc run_hook {name} {
+  if {[info exists ::env(HOOK_DIR)] && [file exists $::env(HOOK_DIR)/$name.tcl]} {
+    uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
+  }
 }

@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] layout_inputs.tcl]
+set faults 0
+
+proc fault {text} {
+  global faults
+  puts "FAULT: $text"
+  incr faults
+}
+
+# late arrival of a rising or falling clock edge at a pin, checked to come from the named clock
+proc clock_arrival {pin clock_name edge} {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$clock_name ni $clocks} {
+    error "[get_full_name $pin] is not reached by $clock_name (clocks: $clocks)"
+  }
+  set arrival [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "no $edge arrival at [get_full_name $pin] ('$arrival')"
+  }
+  return $arrival
+}
+
+# insertion delay of every flop and SRAM clock pin of a clock
+# An SRAM appears under every clock of its two ports, and a pin counts only where its own clock reaches it.
+# Falling-edge flops are measured from the falling source edge at half the period.
+proc sink_latencies {clock_name} {
+  set half_period [expr {[get_property [get_clocks $clock_name] period] / 2.0}]
+  set latencies {}
+  foreach {edge pins} [list rise [all_registers -rise_clock $clock_name -clock_pins] \
+                           fall [all_registers -fall_clock $clock_name -clock_pins]] {
+    foreach pin $pins {
+      set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {$clock_name ni $clocks} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $latencies $name]} {
+        continue
+      }
+      if {[get_property [get_cells -of_objects $pin] is_memory] || $edge eq "rise"} {
+        dict set latencies $name [clock_arrival $pin $clock_name rise]
+      } else {
+        dict set latencies $name [expr {[clock_arrival $pin $clock_name fall] - $half_period}]
+      }
+    }
+  }
+  if {[dict size $latencies] == 0} {
+    error "no flop or SRAM clock pin found on $clock_name"
+  }
+  return $latencies
+}
+
+proc extremes {latencies} {
+  set sorted [lsort -real -stride 2 -index 1 $latencies]
+  return [list [lindex $sorted 0] [lindex $sorted 1] [lindex $sorted end-1] [lindex $sorted end]]
+}
+
+set rows {}
+proc figure {name value limit} {
+  global rows
+  set result [expr {$value <= $limit ? "ok" : "FAIL"}]
+  lappend rows [format "%-34s %8.3f %8.3f   %s" $name $value $limit $result]
+  if {$result ne "ok"} {
+    fault [format "%s %.3f ns, limit %.3f ns" $name $value $limit]
+  }
+}
+
+if {[catch {
+  set layout [input_file CHECK_LAYOUT]
+  set spef_file [input_file SLOW_SPEF 1]
+  set sdc_file constraints/xpic_func.sdc
+  if {[info exists ::env(SDC_FUNC)]} {
+    set sdc_file $::env(SDC_FUNC)
+  }
+
+  # slow corner, propagated clocks
+  read_libraries
+  read_layout $layout
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  read_parasitics $spef_file
+
+  # a clock net without parasitics would read early and stops the report
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare_clock_drivers {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp {^Found \d+ } $name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+      set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] == 0} {
+      error "unannotated driver '$name' not found in the design"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] == 0 || [llength [get_property $driver clocks]] == 0} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 0 || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      lappend bare_clock_drivers $name
+    }
+  }
+  if {[llength $bare_clock_drivers] > 0} {
+    error "[llength $bare_clock_drivers] clock net drivers have no parasitics: [lrange $bare_clock_drivers 0 9]"
+  }
+
+  # regional gates
+  set gate_arrival {}
+  puts "\ncore_clk at the regional clock gates (ns, late)"
+  foreach gate {u_root_gate u_gate_canc_h u_gate_canc_v u_gate_cross_h u_gate_cross_v u_gate_tap} {
+    set pin [get_pins -quiet u_clock_ctrl.$gate.u_cell/CLK]
+    if {[llength $pin] != 1} {
+      error "no clock pin u_clock_ctrl.$gate.u_cell/CLK"
+    }
+    dict set gate_arrival $gate [clock_arrival $pin core_clk rise]
+    puts [format "  %-16s %8.3f" $gate [dict get $gate_arrival $gate]]
+  }
+  set regional [dict remove $gate_arrival u_root_gate]
+  lassign [extremes $regional] first earliest last latest
+  figure "gate clock pin arrival" [tcl::mathfunc::max {*}[dict values $gate_arrival]] 1.6
+  figure "regional gate spread" [expr {$latest - $earliest}] 0.25
+
+  # sinks of each clock
+  foreach {clock insertion_limit skew_limit} {core_clk 4.0 0.6 rxh_clk 3.5 0.6 rxv_clk 3.5 0.6} {
+    set latencies [sink_latencies $clock]
+    lassign [extremes $latencies] first earliest last latest
+    puts [format "\n%s: %d sinks, earliest %.3f ns at %s, latest %.3f ns at %s" \
+      $clock [dict size $latencies] $earliest $first $latest $last]
+    figure "$clock insertion" $latest $insertion_limit
+    figure "$clock skew" [expr {$latest - $earliest}] $skew_limit
+  }
+} message]} {
+  puts "FAULT: the trunk report could not run: $message"
+  exit 2
+}
+
+puts [format "\n%-34s %8s %8s" "figure (slow corner)" "ns" "limit"]
+puts [join $rows \n]
+if {$faults > 0} {
+  puts "trunk report: $faults limits missed"
+  exit 1
+}
+puts "trunk report: passed"
+exit 0

@@ -1,0 +1,147 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+load_stage $flow_dir/07_detail_place.odb $corner_names
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set root_gate [$block findInst u_clock_ctrl.u_root_gate.u_cell]
+set hub_net [[$root_gate findITerm CLK] getNet]
+
+# SRAM clock pins behind a buffer at the pin
+# The tree builder would give the macro clock pins an early tree of their own. Each pin is
+# moved onto a net of its own instead, and its buffer joins the register tree as an ordinary sink.
+set sram_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[is_clock_sink $iterm] && [$iterm getNet] ne "NULL"} {
+      insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [sta_pin $iterm]] \
+        -buffer_name sram_clock -net_name sram_clock -location [location $iterm]
+      incr sram_pins
+    }
+  }
+}
+puts "cts: $sram_pins SRAM clock pins behind their own buffers"
+
+# fine gates at the median of their registers
+# Placement leaves a gate near its enable logic, often at one end of a wide bank, and the tree
+# from there across the bank was the latest of all.
+foreach inst [$block getInsts] {
+  if {![clock_gate_inst $inst] || [string match u_clock_ctrl.u_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex [lsort -real $xs] $middle]
+    set y [lindex [lsort -real $ys] $middle]
+    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+  }
+}
+detailed_placement
+
+# ungated branch at the hub, with its gates and its registers behind separate buffers,
+# the root gate alone on the hub net
+set gate_loads {}
+set register_loads {}
+foreach iterm [$hub_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $root_gate} {
+    continue
+  }
+  if {[register_load $iterm]} {
+    lappend register_loads [sta_pin $iterm]
+  } else {
+    lappend gate_loads [sta_pin $iterm]
+  }
+}
+set hub [location [$root_gate findITerm CLK]]
+insert_buffer -buffer_cell $branch_buffer -load_pins $gate_loads -buffer_name core_clk_ungated \
+  -net_name core_clk_ungated -location $hub
+insert_buffer -buffer_cell $branch_buffer -load_pins $register_loads -buffer_name core_clk_ungated_registers \
+  -net_name core_clk_ungated_registers -location $hub
+detailed_placement
+
+# every net below the hub that drives clock pins, and the receiver and register clocks
+set tree_nets [core_tree_nets]
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
+foreach port {rxh_clk rxv_clk reg_clk} {
+  lappend tree_names [[[$block findBTerm $port] getNet] getName]
+}
+
+set tree_options {}
+run_hook cts_options
+clock_tree_synthesis -clk_nets $tree_names -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$tree_options
+report_cts -out_file $report_dir/cts.rpt
+
+# padding up to the latest tree, or to the target if that is later
+# The gated trees are built one by one and end up far apart, so delay cells go in ahead of
+# every tree or register that is early until all core sinks lie within the insertion window.
+set points [pad_points $tree_nets]
+puts "cts: [llength $points] places for padding"
+set pad_count 0
+for {set round 1} {$round <= 10} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [point_arrivals $points]
+  set latest [tcl::mathfunc::max $insertion_target {*}$arrivals]
+  if {$round == 1} {
+    set ranked {}
+    foreach point $points arrival $arrivals {
+      lappend ranked [list [[[lindex $point 0] getInst] getName] $arrival]
+    }
+    foreach item [lrange [lsort -real -decreasing -index 1 $ranked] 0 9] {
+      puts [format "cts: the clock reaches the sinks behind %s at %.3f ns" {*}$item]
+    }
+  }
+  set inserted [pad_early $points $arrivals $latest]
+  incr pad_count $inserted
+  puts [format "cts: padding round %d, latest sink %.3f ns, %d delay cells added" $round $latest $inserted]
+  if {$inserted == 0} {
+    break
+  }
+}
+puts "cts: $pad_count delay cells in all"
+
+# repairs keep the branch buffers and delay cells
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_pad|core_clk_ungated|sram_clock)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+detailed_placement
+
+# constraints again, with propagated clocks and port budgets from the tree
+set ::clock_tree_built 1
+foreach sdc_file $sdc_files {
+  read_sdc $sdc_file
+}
+estimate_parasitics -placement
+report_clock_tree $report_dir/clock_tree.rpt
+
+# repairs at both corners
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/cts_placement_faults.rpt
+
+estimate_parasitics -placement
+report_design_area
+report_slack $report_dir/cts_slack.rpt
+report_clock_tree $report_dir/clock_tree_repaired.rpt
+
+write_db $flow_dir/08_cts.odb

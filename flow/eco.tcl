@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set ::clock_tree_built 1
+load_stage $flow_dir/10_detail_route.odb $corner_names
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+foreach corner $corner_names {
+  read_spef -corner $corner $flow_dir/spef/$top.$corner.spef
+}
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+
+# Routed clock wires come out faster than the placement estimates, most on the longest trees,
+# so the padding is trimmed again on extracted parasitics.
+set points [pad_points [core_tree_nets]]
+set arrivals [point_arrivals $points]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set early 0
+foreach arrival $arrivals {
+  if {$arrival < $latest - $insertion_window} {
+    incr early
+  }
+}
+puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d early clock sinks, %d named endpoints" \
+  $setup_slack $hold_slack $early [llength $eco_hold_pins]]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $early == 0 && [llength $eco_hold_pins] == 0} {
+  puts "eco: nothing to fix"
+  write_db $flow_dir/11_eco.odb
+  exit
+}
+
+# cells and places before the edits
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$early > 0} {
+  puts "eco: [pad_early $points $arrivals $latest] delay cells ahead of early clock sinks"
+  foreach inst [$block getInsts] {
+    if {[string match clock_pad* [$inst getName]] && ![info exists before([$inst getName])]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+if {$setup_slack < 0.0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_slack < 0.0} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+foreach pin_name $eco_hold_pins {
+  insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin_name] \
+    -buffer_name eco_hold -net_name eco_hold
+}
+detailed_placement
+
+# wires of every net on a new, resized or moved cell are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
+detailed_route -output_drc $report_dir/eco_drc.rpt {*}$route_options
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc $report_dir/eco_drc.rpt {*}$route_options
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $report_dir/eco_placement_faults.rpt
+
+drt::check_drc -output_file $report_dir/eco_drc_check.rpt
+set report [open $report_dir/eco_drc_check.rpt r]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations > 0 || ![design_is_routed]} {
+  error "eco: $violations router violations or unrouted nets, see $report_dir/eco_drc_check.rpt"
+}
+write_db $flow_dir/11_eco.odb
+
+foreach corner $corner_names {
+  extract_parasitics -ext_model_file $corner_rules($corner)
+  write_spef $flow_dir/spef/$top.eco.$corner.spef
+}
+foreach corner $corner_names {
+  read_spef -corner $corner $flow_dir/spef/$top.eco.$corner.spef
+}
+report_slack $report_dir/eco_slack.rpt
+report_clock_tree $report_dir/clock_tree_eco.rpt
