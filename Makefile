@@ -1,20 +1,39 @@
 FLOW_DIR ?= build/xpic
 SIGNOFF_CONFIG = signoff/xpic.toml
+SIGNOFF_OUT ?= build/signoff/xpic
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equiv.mk
+include checks/checks.mk
 
-.PHONY: all ci function early check-floorplan
+.PHONY: all ci function early signoff own-checks
 
-all: place
+all: final
 
-# the testbench on the RTL, with the design's description
+# the testbench on the RTL, with the design's description and the lock
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
 
+# constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
-check-floorplan: floorplan_check
+# the whole sign-off on the routed design, then the project's own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) own-checks SIGNOFF_OUT=$(SIGNOFF_OUT)
 
-ci: function place early floorplan_check
+own-checks: trunk-report utilization xcheck scan-shift idle-power
+
+# each step runs even when an earlier one fails, and the last line counts them
+CI_STEPS = function route early floorplan_check utilization scan-shift xcheck equiv
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

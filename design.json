@@ -21,31 +21,92 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.411, "target_ns": 9.411},
-    {"port": "rxh_clk", "period_ns": 18.821, "target_ns": 18.821},
-    {"port": "rxv_clk", "period_ns": 18.821, "target_ns": 18.821},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.411,
+      "target_ns": 9.411
+    },
+    {
+      "port": "rxh_clk",
+      "period_ns": 18.821,
+      "target_ns": 18.821
+    },
+    {
+      "port": "rxv_clk",
+      "period_ns": 18.821,
+      "target_ns": 18.821
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rxh_rst_n", "active": "low", "sync": false},
-    {"port": "rxv_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rxh_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rxv_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "xpic_tb",
-    "files": ["tb/xpic_model.sv", "tb/xpic_tb.sv"],
+    "files": [
+      "tb/xpic_model.sv",
+      "tb/xpic_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=sustained"]
+    "plusargs": [
+      "+test=sustained",
+      "+test=idle",
+      "+test=resets",
+      "+test=reset_transfer",
+      "+test=loss",
+      "+test=fade",
+      "+test=registers",
+      "+test=faults",
+      "+test=bypass",
+      "+test=skew",
+      "+test=lowrate"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/xpic_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/xpic_func.sdc"]},
-  "goal": {"figure": "bench_mbaud", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/xpic_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -269,6 +269,8 @@ package xpic_model;
     longint restart_cross[$];
     coeffs_t restart_coeffs[$];
     direction_config_t restart_cfg[$];
+    int threshold_symbol[$];
+    int threshold_value[$];
 
     // results of the strobe step, by symbol
     state_t state[$];
@@ -339,6 +341,8 @@ package xpic_model;
       restart_cross.delete();
       restart_coeffs.delete();
       restart_cfg.delete();
+      threshold_symbol.delete();
+      threshold_value.delete();
       state.delete();
       pair0.delete();
       pair1.delete();
@@ -387,6 +391,20 @@ package xpic_model;
       restart_cross.push_back(cross_index);
       restart_coeffs.push_back(coeffs);
       restart_cfg.push_back(restart_config);
+    endfunction
+
+    // FADE_THRESHOLD written while the direction runs, from a symbol on
+    function void change_threshold(int symbol, int value);
+      if (symbol < a_next) fail($sformatf("threshold change at symbol %0d given after the model passed it", symbol));
+      threshold_symbol.push_back(symbol);
+      threshold_value.push_back(value);
+    endfunction
+
+    function int threshold_at(int m);
+      int value;
+      value = a_cfg.fade_threshold;
+      foreach (threshold_symbol[k]) if (threshold_symbol[k] <= m && threshold_symbol[k] > a_restart) value = threshold_value[k];
+      return value;
     endfunction
 
     function int find(int list[$], int value);
@@ -489,13 +507,13 @@ package xpic_model;
         next = ST_BYPASS;
       end else if (a_state == ST_RUN) begin
         seen = seen_by(strobe[m], a_restart, m, SEE_POWER);
-        if (seen >= 0 && power_after[seen] > a_cfg.fade_threshold) begin
+        if (seen >= 0 && power_after[seen] > threshold_at(m)) begin
           next = ST_BYPASS;
           predicted_fade.push_back(m);
         end
       end else if (a_state == ST_SETTLE && m == a_join) begin
         latched = (a_cfg.acq_symbols == 0) ? 0 : power_after[a_restart + a_cfg.acq_symbols - 1];
-        if (latched <= a_cfg.fade_threshold) begin
+        if (latched <= threshold_at(m)) begin
           next = ST_RUN;
           joined.push_back(m);
         end else begin
@@ -670,12 +688,18 @@ package xpic_model;
       return y;
     endfunction
 
-    // output of symbol n for a main word; x when it cannot be predicted
+    // output of symbol n for a main word
     function logic [31:0] predict(int n, logic [31:0] main_word);
       front(n);
       if (!canceled(n)) return main_word;
-      if (is_lost(n)) return 'x;
+      if (is_lost(n)) return 0;
       return pack_sample(canceled_symbol(n, main_word));
+    endfunction
+
+    // canceled symbols that follow an unpredictable event have no prediction
+    function bit predictable(int n);
+      front(n);
+      return !canceled(n) || !is_lost(n);
     endfunction
 
     // rate term from the cross fill when the loop of symbol n updates

@@ -1,0 +1,1940 @@
+`timescale 1ns/1ps
+
+module xpic_tb;
+  import xpic_model::*;
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_BUILD = 16'h0001;
+  localparam logic [15:0] ADDR_CONTROL = 16'h0002;
+  localparam logic [15:0] ADDR_QAM = 16'h0003;
+  localparam logic [15:0] ADDR_MU = 16'h0004;
+  localparam logic [15:0] ADDR_MAIN_FILL = 16'h0005;
+  localparam logic [15:0] ADDR_CROSS_OFFSET = 16'h0007;
+  localparam logic [15:0] ADDR_TIMING_LOOP = 16'h0009;
+  localparam logic [15:0] ADDR_PHASE_LOOP = 16'h000A;
+  localparam logic [15:0] ADDR_FADE_THRESHOLD = 16'h000B;
+  localparam logic [15:0] ADDR_LOSS = 16'h000C;
+  localparam logic [15:0] ADDR_RESTART = 16'h000D;
+  localparam logic [15:0] ADDR_TAP_SET = 16'h000E;
+  localparam logic [15:0] ADDR_COMMAND = 16'h000F;
+  localparam logic [15:0] ADDR_REG_STATUS = 16'h0010;
+  localparam logic [15:0] ADDR_STATE = 16'h0100;
+  localparam logic [15:0] ADDR_FILL = 16'h0102;
+  localparam logic [15:0] ADDR_ERROR_POWER = 16'h0104;
+  localparam logic [15:0] ADDR_SYMBOLS = 16'h0106;
+  localparam logic [15:0] ADDR_RESTART_SYMBOL = 16'h0108;
+  localparam logic [15:0] ADDR_JOIN_SYMBOL = 16'h010A;
+  localparam logic [15:0] ADDR_BYPASS_SYMBOL = 16'h010C;
+  localparam logic [15:0] ADDR_CROSS_START = 16'h010E;
+  localparam logic [15:0] ADDR_EVENTS = 16'h0110;
+  localparam logic [15:0] ADDR_TAP_STORE = 16'h1000;
+
+  localparam int STATE_FORCE = 8;
+  localparam int STATE_MAIN_LOSS = 9;
+  localparam int STATE_CROSS_LOSS = 10;
+  localparam int STATE_CROSS_RESET = 11;
+  localparam int STATE_FADE = 12;
+  localparam int STATE_REALIGN = 13;
+
+  // ports
+
+  logic core_clk;
+  logic core_rst_n;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+  logic rx_clk[2];
+  logic rx_rst_n[2];
+  logic rx_valid[2];
+  logic [63:0] rx_data[2];
+  wire dm_valid[2];
+  wire [31:0] dm_data[2];
+  logic reg_clk;
+  logic reg_rst_n;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  xpic dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rxh_clk(rx_clk[0]),
+    .rxh_rst_n(rx_rst_n[0]),
+    .rxh_valid(rx_valid[0]),
+    .rxh_data(rx_data[0]),
+    .rxv_clk(rx_clk[1]),
+    .rxv_rst_n(rx_rst_n[1]),
+    .rxv_valid(rx_valid[1]),
+    .rxv_data(rx_data[1]),
+    .dmh_valid(dm_valid[0]),
+    .dmh_data(dm_data[0]),
+    .dmv_valid(dm_valid[1]),
+    .dmv_data(dm_data[1]),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // bench state
+
+  string test;
+  string direction_name[2] = '{"H", "V"};
+  int errors;
+  int notes;
+  real core_period;
+  real rx_nominal;
+  real rx_ppm[2];
+  real reg_period;
+  longint core_start_ps;
+  longint rx_start_ps[2];
+  longint reg_start_ps;
+  bit clocks_on;
+  longint cycle;
+  longint reg_cycle;
+  int taps;
+
+  stream_log logs[2];
+  stream_source sources[2];
+  direction_model model[2];
+  register_image_t image;
+  logic [31:0] tap_mirror[256];
+  bit tap_known[256];
+
+  // stimulus
+  bit pattern[2][$];
+  int pattern_position[2];
+  longint offer_budget[2];
+  longint next_word[2];
+  int since_release[2];
+  int force_offer[2];
+
+  // observed outputs and their checking
+  logic [31:0] observed[2][$];
+  longint main_of[2][$];
+  longint last_strobe[2];
+  logic [31:0] last_output[2];
+  int checked[2];
+  longint main_next[2];
+  longint main_alternative[2][$];
+  longint alternative_after[2][$];
+  bit relock_allowed[2];
+  int unchecked[2];
+  bit unchecked_allowed;
+  int session;
+  longint core_reset_cycle;
+  longint core_release_reg_cycle;
+  bit in_core_reset;
+
+  // records read over the register port
+  longint restart_log_index[2][$];
+  int restart_log_symbol[2][$];
+  int restart_log_target[2][$];
+  int restart_log_session[2][$];
+  int expected_join[2];
+  int join_reported[2][$];
+  int join_session[2][$];
+  int total_checked[2];
+  bit verbose;
+  int rx_length_debug = 4;
+  int fill_debug = 0;
+  int after_debug = 2;
+
+  // register port
+  bit port_busy;
+  bit expect_ack;
+  bit slow_core_ok;
+  int last_latency;
+  longint reg_release_cycle;
+
+  initial begin
+    errors = 0;
+    notes = 0;
+    cycle = 0;
+    reg_cycle = 0;
+    taps = 12;
+    clocks_on = 0;
+    port_busy = 0;
+    expect_ack = 0;
+    slow_core_ok = 0;
+    unchecked_allowed = 0;
+    reg_release_cycle = 0;
+    session = 0;
+    in_core_reset = 1;
+    core_reset_cycle = 0;
+    core_release_reg_cycle = 0;
+    image = reset_image();
+    for (int k = 0; k < 256; k++) begin
+      tap_mirror[k] = 0;
+      tap_known[k] = 0;
+    end
+    for (int d = 0; d < 2; d++) begin
+      logs[d] = new();
+      sources[d] = new(d);
+      pattern[d].delete();
+      pattern_position[d] = 0;
+      offer_budget[d] = 0;
+      next_word[d] = 0;
+      since_release[d] = 0;
+      force_offer[d] = 0;
+      observed[d].delete();
+      main_of[d].delete();
+      last_strobe[d] = -100;
+      last_output[d] = 0;
+      checked[d] = 0;
+      main_next[d] = -1;
+      main_alternative[d].delete();
+      alternative_after[d].delete();
+      relock_allowed[d] = 0;
+      unchecked[d] = 0;
+      total_checked[d] = 0;
+      expected_join[d] = -1;
+    end
+    model[0] = new("H", logs[1]);
+    model[1] = new("V", logs[0]);
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("ERROR: %0t: %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    notes++;
+    $display("note: %s", text);
+  endfunction
+
+  // clocks
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  // each clock keeps its edges on its own picosecond residue modulo 4, so that no two clocks share an edge
+  function automatic longint edge_time(real ideal_ps, int residue);
+    longint t;
+    t = longint'(ideal_ps);
+    return t - (t % 4) + residue;
+  endfunction
+
+  initial begin : core_clock
+    real ideal;
+    longint t;
+    core_clk = 0;
+    wait (clocks_on);
+    ideal = real'(core_start_ps);
+    forever begin
+      t = edge_time(ideal, 0);
+      if (t > now_ps()) #(real'(t - now_ps()) / 1000.0);
+      core_clk = ~core_clk;
+      ideal += core_period * 500.0;
+    end
+  end
+
+  initial begin : register_clock
+    real ideal;
+    longint t;
+    reg_clk = 0;
+    wait (clocks_on);
+    ideal = real'(reg_start_ps);
+    forever begin
+      t = edge_time(ideal, 3);
+      if (t > now_ps()) #(real'(t - now_ps()) / 1000.0);
+      reg_clk = ~reg_clk;
+      ideal += reg_period * 500.0;
+    end
+  end
+
+  for (genvar d = 0; d < 2; d++) begin : receiver
+    initial begin : clock
+      real ideal;
+      longint t;
+      rx_clk[d] = 0;
+      wait (clocks_on);
+      ideal = real'(rx_start_ps[d]);
+      forever begin
+        t = edge_time(ideal, 1 + d);
+        if (t > now_ps()) #(real'(t - now_ps()) / 1000.0);
+        rx_clk[d] = ~rx_clk[d];
+        ideal += rx_nominal * (1.0 - rx_ppm[d] * 1.0e-6) * 500.0;
+      end
+    end
+
+    // words that the writer takes at this edge
+    always @(posedge rx_clk[d]) begin
+      if (rx_rst_n[d] !== 1'b1) since_release[d] = 0;
+      else if (since_release[d] < 1000) since_release[d]++;
+      if (rx_valid[d] === 1'b1 && rx_rst_n[d] === 1'b1 && since_release[d] >= 3) logs[d].add(rx_data[d], cycle);
+    end
+
+    // offers change on the falling edge, away from every sampling edge
+    always @(negedge rx_clk[d]) begin
+      bit offer;
+      offer = 0;
+      if (force_offer[d] > 0) begin
+        offer = 1;
+        force_offer[d]--;
+      end else if (offer_budget[d] != 0 && pattern[d].size() > 0) begin
+        offer = pattern[d][pattern_position[d]];
+        pattern_position[d] = (pattern_position[d] + 1) % pattern[d].size();
+      end
+      if (offer) begin
+        rx_valid[d] = 1;
+        rx_data[d] = sources[d].word(next_word[d]);
+        next_word[d]++;
+        if (offer_budget[d] > 0) offer_budget[d]--;
+      end else begin
+        rx_valid[d] = 0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) cycle++;
+  always @(posedge reg_clk) reg_cycle++;
+
+  // demapper outputs, sampled half a cycle after the edge that launched them
+
+  always @(negedge core_clk) begin
+    for (int d = 0; d < 2; d++) begin
+      if (core_rst_n !== 1'b1) begin
+        if (cycle > core_reset_cycle + 1 && (dm_valid[d] !== 1'b0 || dm_data[d] !== 32'h0))
+          fail($sformatf("%s output %b %h during the core reset", direction_name[d], dm_valid[d], dm_data[d]));
+        last_output[d] = 0;
+      end else if (dm_valid[d] === 1'b1) begin
+        if (cycle - last_strobe[d] - 24 < 4)
+          fail($sformatf("%s outputs %0d cycles apart", direction_name[d], cycle - last_strobe[d] - 24));
+        last_strobe[d] = cycle - 24;
+        model[d].add_strobe(cycle - 24);
+        observed[d].push_back(dm_data[d]);
+        last_output[d] = dm_data[d];
+      end else if (dm_valid[d] !== 1'b0) begin
+        fail($sformatf("%s valid is %b", direction_name[d], dm_valid[d]));
+      end else if (dm_data[d] !== last_output[d]) begin
+        fail($sformatf("%s data changed between symbols, %h to %h", direction_name[d], last_output[d], dm_data[d]));
+        last_output[d] = dm_data[d];
+      end
+    end
+  end
+
+  // register port
+
+  always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1 && !expect_ack) fail("reg_ack without a request");
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reg_rst_n === 1'b1 && !in_core_reset) fail("reg_ack is unknown");
+  end
+
+  function automatic bit core_address(logic [15:0] address);
+    return address == ADDR_COMMAND || (address >= 16'h0100 && address <= 16'h0110) || address[15:8] == 8'h10;
+  endfunction
+
+  function automatic bit config_address(logic [15:0] address);
+    return address >= ADDR_CONTROL && address <= ADDR_TAP_SET;
+  endfunction
+
+  // core accesses are answered with the error status for up to four cycles after the core reset ends
+  function automatic bit core_error_window();
+    return core_rst_n !== 1'b1 || reg_cycle <= core_release_reg_cycle + 4;
+  endfunction
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit answered);
+    int latency;
+    int limit;
+    bit error_window;
+    while (port_busy) @(negedge reg_clk);
+    port_busy = 1;
+    @(negedge reg_clk);
+    while (reg_rst_n !== 1'b1) @(negedge reg_clk);
+    error_window = core_error_window();
+    reg_req = 1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    expect_ack = 1;
+    latency = 0;
+    answered = 0;
+    result = 'x;
+    if (core_address(address)) limit = error_window ? 4 : (slow_core_ok ? 40 : 20);
+    else if (config_address(address) && write) limit = error_window ? 4 : 12;
+    else limit = 2;
+    if (reg_cycle < reg_release_cycle + 4) limit += 3;
+    forever begin
+      @(negedge reg_clk);
+      latency++;
+      if (reg_rst_n !== 1'b1) break;
+      if (reg_ack === 1'b1) begin
+        answered = 1;
+        break;
+      end
+      if (latency > 400) break;
+    end
+    result = reg_rdata;
+    if (verbose) $display("%0t: %s %h %h -> %h after %0d cycles%s", $realtime, write ? "write" : "read", address, data, result, latency, answered ? "" : " (no answer)");
+    reg_req = 0;
+    last_latency = latency;
+    if (answered) begin
+      if (latency > limit && !(core_address(address) && core_error_window()))
+        fail($sformatf("access to %h answered after %0d cycles, limit %0d", address, latency, limit));
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0) fail($sformatf("reg_ack longer than one cycle at %h", address));
+    end else if (reg_rst_n === 1'b1) begin
+      fail($sformatf("access to %h not answered", address));
+    end
+    expect_ack = 0;
+    reg_write = 0;
+    port_busy = 0;
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] result);
+    bit answered;
+    reg_access(0, address, 0, result, answered);
+    if (core_address(address) && !in_core_reset && core_rst_n === 1'b1 && result === 32'hFFFF_FFFF && !core_error_window())
+      fail($sformatf("read of %h answered with the error status outside a core reset", address));
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    bit answered;
+    reg_access(1, address, data, result, answered);
+  endtask
+
+  // configuration writes also update the image the model decodes
+  task automatic write_config(input logic [15:0] address, input logic [31:0] data);
+    reg_write_word(address, data);
+    case (address)
+      ADDR_CONTROL: image.control = data;
+      ADDR_QAM: image.qam = data;
+      ADDR_MU: image.mu = data;
+      ADDR_MAIN_FILL: image.main_fill[0] = data;
+      ADDR_MAIN_FILL + 1: image.main_fill[1] = data;
+      ADDR_CROSS_OFFSET: image.cross_offset[0] = data;
+      ADDR_CROSS_OFFSET + 1: image.cross_offset[1] = data;
+      ADDR_TIMING_LOOP: image.timing_loop = data;
+      ADDR_PHASE_LOOP: image.phase_loop = data;
+      ADDR_FADE_THRESHOLD: image.fade_threshold = data;
+      ADDR_LOSS: image.loss = data;
+      ADDR_RESTART: image.restart = data;
+      ADDR_TAP_SET: image.tap_set = data;
+      default: ;
+    endcase
+  endtask
+
+  function automatic int tap_address(int d, int set, int tap);
+    return d * 128 + set * 16 + tap;
+  endfunction
+
+  task automatic write_tap(input int word, input logic [31:0] data);
+    reg_write_word(ADDR_TAP_STORE + word, data);
+    tap_mirror[word] = data;
+    tap_known[word] = 1;
+  endtask
+
+  task automatic write_tap_set(input int d, input int set, input coeffs_t coeffs);
+    for (int k = 0; k < taps; k++) write_tap(tap_address(d, set, k), {coeffs.q[k][15:0], coeffs.i[k][15:0]});
+  endtask
+
+  task automatic read_tap_set(input int d, input int set, output coeffs_t coeffs);
+    logic [31:0] value;
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      coeffs.i[k] = 0;
+      coeffs.q[k] = 0;
+    end
+    for (int k = 0; k < taps; k++) begin
+      reg_read(ADDR_TAP_STORE + tap_address(d, set, k), value);
+      coeffs.i[k] = int'($signed(value[15:0]));
+      coeffs.q[k] = int'($signed(value[31:16]));
+    end
+  endtask
+
+  function automatic coeffs_t mirror_set(int d, int set);
+    coeffs_t coeffs;
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      coeffs.i[k] = 0;
+      coeffs.q[k] = 0;
+    end
+    for (int k = 0; k < taps; k++) begin
+      if (!tap_known[tap_address(d, set, k)]) fail($sformatf("reload of %s set %0d from tap store words the bench never wrote", direction_name[d], set));
+      coeffs.i[k] = int'($signed(tap_mirror[tap_address(d, set, k)][15:0]));
+      coeffs.q[k] = int'($signed(tap_mirror[tap_address(d, set, k)][31:16]));
+    end
+    return coeffs;
+  endfunction
+
+  function automatic coeffs_t zero_coeffs();
+    coeffs_t coeffs;
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      coeffs.i[k] = 0;
+      coeffs.q[k] = 0;
+    end
+    return coeffs;
+  endfunction
+
+  function automatic int tap_set_of(int d);
+    return (d == 0) ? int'(image.tap_set[2:0]) : int'(image.tap_set[6:4]);
+  endfunction
+
+  task automatic wait_reg_cycles(input int count);
+    repeat (count) @(negedge reg_clk);
+  endtask
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_symbols(input int d, input int count);
+    int target;
+    target = observed[d].size() + count;
+    while (observed[d].size() < target) @(negedge core_clk);
+  endtask
+
+  // direction state over the register port
+
+  task automatic read_state(input int d, output logic [31:0] value);
+    reg_read(ADDR_STATE + d, value);
+    if (value !== 32'hFFFF_FFFF && (value & ~32'h0000_3F03) != 0)
+      fail($sformatf("STATE_%s reads %h, with bits set outside the listed fields", direction_name[d], value));
+  endtask
+
+  task automatic wait_state(input int d, input int wanted, input int limit_symbols, output logic [31:0] value);
+    int start;
+    start = observed[d].size();
+    forever begin
+      read_state(d, value);
+      if (int'(value[1:0]) == wanted) break;
+      if (observed[d].size() - start > limit_symbols) begin
+        fail($sformatf("%s did not reach state %0d (STATE %h)", direction_name[d], wanted, value));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_flag(input int d, input int bit_index, input int limit_cycles, output logic [31:0] value);
+    longint start;
+    start = cycle;
+    forever begin
+      read_state(d, value);
+      if (value[bit_index]) break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s never showed STATE bit %0d (STATE %h)", direction_name[d], bit_index, value));
+        break;
+      end
+    end
+  endtask
+
+  // the restart of a direction: symbol r, the realigned cross reader and the reloaded taps
+  task automatic take_restart(input int d);
+    logic [31:0] value;
+    logic [31:0] start;
+    int r;
+    longint index;
+    direction_config_t cfg;
+    reg_read(ADDR_RESTART_SYMBOL + d, value);
+    r = int'(value);
+    reg_read(ADDR_CROSS_START + d, start);
+    index = logs[1 - d].index_of_count(int'(start[9:0]), logs[1 - d].size() - 1);
+    cfg = decode_config(image, d, taps);
+    model[d].add_restart(r, index, mirror_set(d, tap_set_of(d)), cfg);
+    if (verbose) $display("%0t: %s restart at symbol %0d, cross start %0d (word %0d), %0d symbols out", $realtime, direction_name[d], r, start[9:0], index, observed[d].size());
+    restart_log_symbol[d].push_back(r);
+    restart_log_index[d].push_back(index);
+    restart_log_target[d].push_back(cfg.cross_target);
+    restart_log_session[d].push_back(session);
+    expected_join[d] = r + cfg.acq_symbols + 8;
+  endtask
+
+  task automatic take_join(input int d);
+    logic [31:0] value;
+    reg_read(ADDR_JOIN_SYMBOL + d, value);
+    if (int'(value) != expected_join[d])
+      fail($sformatf("%s joined at symbol %0d, expected r + ACQ_SYMBOLS + 8 = %0d", direction_name[d], value, expected_join[d]));
+    if (verbose) $display("%0t: %s join at symbol %0d", $realtime, direction_name[d], value);
+    join_reported[d].push_back(int'(value));
+    join_session[d].push_back(session);
+  endtask
+
+  task automatic take_bypass(input int d, input bit fade, output int b);
+    logic [31:0] value;
+    reg_read(ADDR_BYPASS_SYMBOL + d, value);
+    b = int'(value);
+    if (verbose) $display("%0t: %s bypass at symbol %0d%s, %0d symbols out", $realtime, direction_name[d], b, fade ? " (fade)" : "", observed[d].size());
+    if (fade) model[d].expect_fade(b);
+    else model[d].add_bypass(b);
+  endtask
+
+  // clear CONTROL.BYPASS_x and follow the restart to the join
+  task automatic join_direction(input int d);
+    logic [31:0] value;
+    slow_core_ok = 1;
+    write_config(ADDR_CONTROL, image.control & ~(32'h1 << d));
+    wait_state(d, ST_SETTLE, 400, value);
+    take_restart(d);
+    wait_state(d, ST_RUN, 400, value);
+    take_join(d);
+    slow_core_ok = 0;
+  endtask
+
+  task automatic join_both();
+    logic [31:0] value;
+    slow_core_ok = 1;
+    write_config(ADDR_CONTROL, image.control & ~32'h3);
+    for (int d = 0; d < 2; d++) begin
+      wait_state(d, ST_SETTLE, 400, value);
+      take_restart(d);
+    end
+    for (int d = 0; d < 2; d++) begin
+      wait_state(d, ST_RUN, 400, value);
+      take_join(d);
+    end
+    slow_core_ok = 0;
+  endtask
+
+  // set CONTROL.BYPASS_x and take the first bypassed symbol
+  task automatic bypass_direction(input int d, output int b);
+    logic [31:0] value;
+    write_config(ADDR_CONTROL, image.control | (32'h1 << d));
+    wait_state(d, ST_BYPASS, 400, value);
+    take_bypass(d, 0, b);
+  endtask
+
+  // checking against the model
+
+
+  // find the main word of symbol n by its outputs, when the main reader has moved
+  function automatic bit lock_main(int d, int n, bit final_part);
+    int needed;
+    int hits;
+    longint found;
+    longint lowest;
+    longint highest;
+    logic [31:0] expected;
+    needed = 4;
+    if (observed[d].size() < n + needed) begin
+      if (!final_part) return 0;
+      needed = observed[d].size() - n;
+    end
+    highest = logs[d].written_by(model[d].strobe[n]) - 1;
+    lowest = highest - 1100;
+    if (lowest < 0) lowest = 0;
+    hits = 0;
+    found = -1;
+    if (!model[d].canceled(n)) begin
+      for (longint g = highest; g >= lowest; g--) begin
+        bit same;
+        same = 1;
+        for (int i = 0; i < needed && same; i++) begin
+          if (g + i >= logs[d].size() || logs[d].sample0(g + i) !== observed[d][n + i]) same = 0;
+        end
+        if (same) begin
+          hits++;
+          found = g;
+        end
+      end
+    end else begin
+      if (main_next[d] > lowest) lowest = main_next[d];
+      for (longint g = highest; g >= lowest; g--) begin
+        expected = model[d].predict(n, logs[d].sample0(g));
+        if (expected === observed[d][n]) begin
+          hits++;
+          found = g;
+        end
+      end
+    end
+    if (hits == 1) begin
+      main_next[d] = found;
+      return 1;
+    end
+    fail($sformatf("%s symbol %0d: output %s matches %0d words of the main stream", direction_name[d], n, show(observed[d][n]), hits));
+    main_next[d] = (found >= 0) ? found : main_next[d];
+    return hits > 1;
+  endfunction
+
+  function automatic bit output_matches(int d, int n, logic [31:0] expected);
+    return !model[d].predictable(n) || expected === observed[d][n];
+  endfunction
+
+  function automatic void check_direction(int d, bit final_part);
+    logic [31:0] expected;
+    logic [31:0] other;
+    int n;
+    while (checked[d] < observed[d].size() && model[d].ready(checked[d], final_part)) begin
+      n = checked[d];
+      model[d].front(n);
+      if (main_next[d] < 0) begin
+        if (!lock_main(d, n, final_part)) return;
+      end
+      if (main_next[d] >= logs[d].size()) begin
+        fail($sformatf("%s symbol %0d reads main word %0d, which was never written", direction_name[d], n, main_next[d]));
+        main_next[d] = -1;
+        return;
+      end
+      expected = model[d].predict(n, logs[d].sample0(main_next[d]));
+      // after a receiver reset the main reader starts again at the first word of the new count
+      if (!output_matches(d, n, expected)) begin
+        foreach (main_alternative[d][k]) begin
+          if (model[d].strobe[n] > alternative_after[d][k] && main_alternative[d][k] > main_next[d]) begin
+            other = model[d].predict(n, logs[d].sample0(main_alternative[d][k]));
+            if (output_matches(d, n, other)) begin
+              main_next[d] = main_alternative[d][k];
+              expected = other;
+            end
+            break;
+          end
+        end
+      end
+      if (!output_matches(d, n, expected) && relock_allowed[d]) begin
+        relock_allowed[d] = 0;
+        if (lock_main(d, n, final_part)) expected = model[d].predict(n, logs[d].sample0(main_next[d]));
+      end
+      if (!model[d].predictable(n)) unchecked[d]++;
+      else if (expected !== observed[d][n])
+        fail($sformatf("%s symbol %0d (strobe cycle %0d, %s, main word %0d): expected %s, seen %s", direction_name[d], n,
+                       model[d].strobe[n], model[d].canceled(n) ? "canceled" : "main", main_next[d], show(expected), show(observed[d][n])));
+      if (verbose && !output_matches(d, n, expected)) begin
+        for (longint g = main_next[d] - 3; g < main_next[d] + 12 && g < logs[d].size(); g++)
+          if (logs[d].sample0(g) === observed[d][n]) $display("  seen is main word %0d, taken in cycle %0d", g, logs[d].cycles[g]);
+        $display("  strobes %p", model[d].strobe[(n > 6 ? n - 6 : 0):n]);
+      end
+      if (verbose && !output_matches(d, n, expected))
+        $display("  z %0d %0d lost %0d ranges %p %p %p pair %p %p", model[d].z_r[n], model[d].z_i[n], model[d].is_lost(n), model[d].lost_from, model[d].lost_to, model[d].lost_reason, model[d].pair0[n], model[d].pair1[n]);
+      main_of[d].push_back(main_next[d]);
+      model[d].commit(n, logs[d].sample0(main_next[d]));
+      main_next[d]++;
+      checked[d]++;
+    end
+  endfunction
+
+  function automatic void check_all(bit final_part);
+    for (int d = 0; d < 2; d++) check_direction(d, final_part);
+  endfunction
+
+  // a core reset ends the session of both models
+  function automatic void end_session();
+    check_all(1);
+    for (int d = 0; d < 2; d++) begin
+      finish_direction(d);
+      total_checked[d] += checked[d];
+      model[d].begin_session();
+      observed[d].delete();
+      main_of[d].delete();
+      checked[d] = 0;
+      main_next[d] = -1;
+      relock_allowed[d] = 0;
+      last_strobe[d] = -100;
+    end
+    session++;
+  endfunction
+
+  // restarts and joins the registers reported against what the model found
+  function automatic void finish_direction(int d);
+    model[d].check_fades(checked[d]);
+    foreach (join_reported[d][k]) begin
+      if (join_session[d][k] == session && join_reported[d][k] < checked[d] && model[d].find(model[d].joined, join_reported[d][k]) < 0)
+        fail($sformatf("%s reported a join at symbol %0d that the model did not make", direction_name[d], join_reported[d][k]));
+    end
+    foreach (restart_log_symbol[d][k]) begin
+      int r;
+      longint visible_low;
+      longint visible_high;
+      if (restart_log_session[d][k] != session) continue;
+      r = restart_log_symbol[d][k];
+      if (r >= model[d].symbols()) begin
+        if (r < checked[d]) fail($sformatf("%s restart symbol %0d was never output", direction_name[d], r));
+        continue;
+      end
+      visible_low = logs[1 - d].written_by(model[d].strobe[r] - LAG_MAX) - restart_log_target[d][k];
+      visible_high = logs[1 - d].written_by(model[d].strobe[r] - LAG_MIN) - restart_log_target[d][k];
+      if (restart_log_index[d][k] < visible_low || restart_log_index[d][k] > visible_high)
+        fail($sformatf("%s restart at symbol %0d set the cross reader to word %0d, expected %0d to %0d", direction_name[d], r,
+                       restart_log_index[d][k], visible_low, visible_high));
+      if (restart_log_index[d][k] < logs[1 - d].epoch_of(logs[1 - d].size() - 1) && restart_log_index[d][k] < logs[1 - d].epoch_of(restart_log_index[d][k] + restart_log_target[d][k]))
+        fail($sformatf("%s restart at symbol %0d reads words from before the receiver reset", direction_name[d], r));
+    end
+    restart_log_symbol[d].delete();
+    restart_log_index[d].delete();
+    restart_log_target[d].delete();
+    restart_log_session[d].delete();
+    join_reported[d].delete();
+    join_session[d].delete();
+  endfunction
+
+  // stimulus patterns
+
+  task automatic set_pattern(input int d, input string kind);
+    pattern[d].delete();
+    pattern_position[d] = 0;
+    case (kind)
+      // eight words in 17 receiver cycles, 25 Mbaud
+      "sustained": begin
+        for (int k = 0; k < 17; k++) pattern[d].push_back(k < 16 && k % 2 == 0);
+      end
+      "burst": begin
+        pattern[d].push_back(1);
+        pattern[d].push_back(0);
+      end
+      "full": pattern[d].push_back(1);
+      // one word in five receiver cycles on average, gaps of 2, 3, 3, 4 and 13
+      "low": begin
+        int gaps[5] = '{2, 3, 3, 4, 13};
+        foreach (gaps[g]) begin
+          pattern[d].push_back(1);
+          for (int k = 1; k < gaps[g]; k++) pattern[d].push_back(0);
+        end
+      end
+      default: ;
+    endcase
+    offer_budget[d] = (kind == "off") ? 0 : -1;
+  endtask
+
+  task automatic start_streams(input string kind);
+    set_pattern(0, kind);
+    set_pattern(1, kind);
+  endtask
+
+  // resets
+
+  task automatic pulse_rx_reset(input int d, input int length);
+    @(negedge rx_clk[d]);
+    #(rx_nominal / 4.0);
+    rx_rst_n[d] = 0;
+    logs[d].start_epoch();
+    repeat (length) @(posedge rx_clk[d]);
+    @(negedge rx_clk[d]);
+    #(rx_nominal / 4.0);
+    rx_rst_n[d] = 1;
+  endtask
+
+  task automatic assert_core_reset();
+    end_session();
+    core_rst_n = 0;
+    in_core_reset = 1;
+    core_reset_cycle = cycle;
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1;
+    core_release_reg_cycle = reg_cycle;
+    in_core_reset = 0;
+  endtask
+
+  task automatic pulse_core_reset(input int length);
+    @(negedge reg_clk);
+    #(reg_period / 4.0);
+    assert_core_reset();
+    repeat (length) @(posedge reg_clk);
+    @(negedge reg_clk);
+    #(reg_period / 4.0);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_reg_reset(input int length);
+    @(negedge reg_clk);
+    #(reg_period / 4.0);
+    reg_rst_n = 0;
+    repeat (length) @(posedge reg_clk);
+    @(negedge reg_clk);
+    #(reg_period / 4.0);
+    reg_rst_n = 1;
+    reg_release_cycle = reg_cycle;
+  endtask
+
+  // power-up with every reset held, then released in order
+
+  task automatic power_up();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    rx_rst_n[0] = 0;
+    rx_rst_n[1] = 0;
+    rx_valid[0] = 0;
+    rx_valid[1] = 0;
+    rx_data[0] = 0;
+    rx_data[1] = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    clocks_on = 1;
+    #(10 * reg_period);
+    rx_rst_n[0] = 1;
+    #(rx_nominal / 3.0);
+    rx_rst_n[1] = 1;
+    #(reg_period / 3.0);
+    reg_rst_n = 1;
+    reg_release_cycle = reg_cycle;
+    #(reg_period * 1.1);
+    release_core_reset();
+    wait_reg_cycles(6);
+  endtask
+
+  task automatic identify();
+    logic [31:0] value;
+    reg_read(ADDR_ID, value);
+    if (value !== 32'h5850_4943) fail($sformatf("ID reads %h", value));
+    reg_read(ADDR_BUILD, value);
+    if (value[15:8] !== 8'd1) fail($sformatf("BUILD revision %0d", value[15:8]));
+    taps = int'(value[7:0]);
+    if (taps < 6 || taps > 14 || taps % 2 != 0) begin
+      fail($sformatf("BUILD gives TAPS = %0d", taps));
+      taps = 12;
+    end
+  endtask
+
+  // tap sets 0 of both directions start at zero, so the first join cancels nothing
+  task automatic clear_tap_sets();
+    write_tap_set(0, 0, zero_coeffs());
+    write_tap_set(1, 0, zero_coeffs());
+  endtask
+
+  function automatic real output_rate(int d, longint first_word, longint last_word);
+    longint first_cycle;
+    longint last_cycle;
+    int count;
+    count = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    foreach (main_of[d][n]) begin
+      if (main_of[d][n] >= first_word && main_of[d][n] <= last_word) begin
+        if (first_cycle < 0) first_cycle = model[d].strobe[n];
+        last_cycle = model[d].strobe[n];
+        count++;
+      end
+    end
+    if (count < 2 || last_cycle <= first_cycle) return 0.0;
+    return real'(count - 1) / (real'(last_cycle - first_cycle) * core_period) * 1000.0;
+  endfunction
+
+  // fill registers against the target fills
+
+  task automatic check_fills(input int d, input int main_slack, input int cross_slack);
+    logic [31:0] value;
+    direction_config_t cfg;
+    int main_fill;
+    int cross_fill;
+    cfg = decode_config(image, d, taps);
+    reg_read(ADDR_FILL + d, value);
+    main_fill = int'(value[9:0]);
+    cross_fill = int'(value[25:16]);
+    if (main_fill < cfg.main_fill - 1 || main_fill > cfg.main_fill + main_slack)
+      fail($sformatf("%s main fill %0d, target %0d", direction_name[d], main_fill, cfg.main_fill));
+    if (cross_slack >= 0 && (cross_fill < cfg.cross_target - cross_slack || cross_fill > cfg.cross_target + cross_slack))
+      fail($sformatf("%s cross fill %0d, target %0d", direction_name[d], cross_fill, cfg.cross_target));
+  endtask
+
+  // helpers of the test programs
+
+  task automatic stop_streams();
+    set_pattern(0, "off");
+    set_pattern(1, "off");
+  endtask
+
+  task automatic drain();
+    wait_core_cycles(300);
+  endtask
+
+  task automatic wait_state_in(input int d, input bit [3:0] wanted, input int limit_cycles, output logic [31:0] value);
+    longint start;
+    start = cycle;
+    forever begin
+      read_state(d, value);
+      if (wanted[value[1:0]]) break;
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s stayed in state %0d (STATE %h)", direction_name[d], value[1:0], value));
+        break;
+      end
+    end
+  endtask
+
+  // after the direction left RUN: the bypassed symbol, then the restart and the join
+  task automatic follow_recovery(input int d, input bit fade);
+    logic [31:0] value;
+    int b;
+    take_bypass(d, fade, b);
+    slow_core_ok = 1;
+    wait_state_in(d, 4'b1001, 40000, value);
+    take_restart(d);
+    if (restart_log_symbol[d][restart_log_symbol[d].size() - 1] <= b)
+      fail($sformatf("%s restarted at symbol %0d, not after its bypass at %0d", direction_name[d], restart_log_symbol[d][restart_log_symbol[d].size() - 1], b));
+    wait_state(d, ST_RUN, 600, value);
+    take_join(d);
+    slow_core_ok = 0;
+  endtask
+
+  task automatic configure_loops(input int deadband, input int tkp);
+    write_config(ADDR_TIMING_LOOP, {8'(deadband), image.timing_loop[23:5], 5'(tkp)});
+  endtask
+
+  // a receiver reset in mid-traffic; words are offered on the first three edges after it ends
+  task automatic rx_reset_with_words(input int d, input int length);
+    @(posedge rx_clk[d]);
+    #(rx_nominal / 4.0);
+    rx_rst_n[d] = 0;
+    logs[d].start_epoch();
+    main_alternative[d].push_back(logs[d].size());
+    alternative_after[d].push_back(cycle);
+    repeat (length) @(posedge rx_clk[d]);
+    force_offer[d] = 3;
+    #(rx_nominal / 4.0);
+    rx_rst_n[d] = 1;
+    reset_release_size[d] = logs[d].size();
+    repeat (4) @(posedge rx_clk[d]);
+    if (logs[d].size() != reset_release_size[d] + 1)
+      fail($sformatf("rx%s: %0d words taken on the first three edges after its reset", direction_name[d], logs[d].size() - reset_release_size[d]));
+  endtask
+
+  longint reset_release_size[2];
+
+  // a save copies the coefficients as they stood at some cycle of its window, tap by tap
+  function automatic void check_saved(int d, coeffs_t saved, longint first_cycle, longint last_cycle);
+    coeffs_t candidate;
+    bit found;
+    for (int k = 0; k < taps; k++) begin
+      candidate = model[d].coefficients_at(first_cycle);
+      found = candidate.i[k] == saved.i[k] && candidate.q[k] == saved.q[k];
+      for (int j = 0; j < model[d].b_next && !found; j++) begin
+        if (model[d].state[j] != ST_BYPASS && model[d].strobe[j] + 28 >= first_cycle && model[d].strobe[j] + 28 <= last_cycle) begin
+          candidate = model[d].coeffs_after[j];
+          found = candidate.i[k] == saved.i[k] && candidate.q[k] == saved.q[k];
+        end
+      end
+      if (!found) fail($sformatf("%s saved tap %0d (%0d,%0d) hits no coefficients of cycles %0d to %0d", direction_name[d], k,
+                                 saved.i[k], saved.q[k], first_cycle, last_cycle));
+    end
+  endfunction
+
+  task automatic save_and_read(input int d, input logic [31:0] command, output coeffs_t saved);
+    longint first_cycle;
+    longint last_cycle;
+    first_cycle = cycle;
+    slow_core_ok = 1;
+    reg_write_word(ADDR_COMMAND, command);
+    read_tap_set(d, tap_set_of(d), saved);
+    slow_core_ok = 0;
+    last_cycle = cycle;
+    wait_core_cycles(120);
+    check_all(0);
+    check_saved(d, saved, first_cycle, last_cycle);
+    for (int k = 0; k < taps; k++) begin
+      tap_mirror[tap_address(d, tap_set_of(d), k)] = {saved.q[k][15:0], saved.i[k][15:0]};
+      tap_known[tap_address(d, tap_set_of(d), k)] = 1;
+    end
+  endtask
+
+  task automatic expect_events(input logic [31:0] wanted);
+    logic [31:0] value;
+    reg_read(ADDR_EVENTS, value);
+    if (value[5:0] !== wanted[5:0]) fail($sformatf("EVENTS %b, expected %b", value[5:0], wanted[5:0]));
+    if (value[31:6] !== 0) fail($sformatf("EVENTS reads %h", value));
+    reg_write_word(ADDR_EVENTS, value);
+    reg_read(ADDR_EVENTS, value);
+    if (value !== 0) fail($sformatf("EVENTS %h after clearing", value));
+  endtask
+
+  task automatic expect_power_below(input int d, input int limit);
+    logic [31:0] value;
+    reg_read(ADDR_ERROR_POWER + d, value);
+    if (value[15:0] > limit) fail($sformatf("%s error power %0d, above %0d", direction_name[d], value[15:0], limit));
+    if (value[31:16] !== 0) fail($sformatf("ERROR_POWER_%s reads %h", direction_name[d], value));
+  endtask
+
+  // 1: the workload, then a capacity burst
+
+  task automatic test_sustained();
+    int length;
+    longint burst_first[2];
+    longint burst_last[2];
+    real rate[2];
+    real figure;
+    length = 4000;
+    void'($value$plusargs("symbols=%d", length));
+    power_up();
+    identify();
+    clear_tap_sets();
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    join_both();
+    for (int k = 0; k < length / 500; k++) begin
+      wait_symbols(0, 500);
+      check_fills(0, 3, 12);
+      check_fills(1, 3, 12);
+      check_all(0);
+    end
+    expect_power_below(0, 2500);
+    expect_power_below(1, 2500);
+    expect_events(0);
+
+    // 400 words at one every two receiver cycles, both receivers at -100 ppm
+    rx_ppm[0] = -100.0;
+    wait_symbols(0, 50);
+    fork
+      burst(0, burst_first[0], burst_last[0]);
+      burst(1, burst_first[1], burst_last[1]);
+    join
+    wait_symbols(0, 100);
+    check_fills(0, 3, 12);
+    check_fills(1, 3, 12);
+    stop_streams();
+    drain();
+    check_all(1);
+    for (int d = 0; d < 2; d++) begin
+      if (burst_last[d] - burst_first[d] != 399) fail($sformatf("burst of %s took %0d words", direction_name[d], burst_last[d] - burst_first[d] + 1));
+      rate[d] = output_rate(d, burst_first[d], burst_last[d]);
+      $display("%s: %0.3f Mbaud over the burst", direction_name[d], rate[d]);
+      if (main_of[d].size() == 0 || main_of[d][0] != 0) fail($sformatf("%s did not start with the first word", direction_name[d]));
+      else if (main_of[d][main_of[d].size() - 1] != logs[d].size() - 1 - decode_config(image, d, taps).main_fill)
+        fail($sformatf("%s stopped at word %0d of %0d", direction_name[d], main_of[d][main_of[d].size() - 1], logs[d].size()));
+    end
+    figure = (rate[0] < rate[1]) ? rate[0] : rate[1];
+    $display("FIGURE mbaud %0.2f", figure);
+    if (figure < 26.5) fail($sformatf("output rate %0.2f Mbaud over the burst, below 26.5", figure));
+  endtask
+
+  task automatic burst(input int d, output longint first, output longint last);
+    @(posedge rx_clk[d]);
+    #1;
+    first = logs[d].size();
+    set_pattern(d, "burst");
+    offer_budget[d] = 400;
+    wait (offer_budget[d] == 0);
+    @(posedge rx_clk[d]);
+    #1;
+    last = logs[d].size() - 1;
+    set_pattern(d, "sustained");
+  endtask
+
+  // 2: both directions bypassed while both streams flow
+
+  task automatic test_idle();
+    int length;
+    logic [31:0] value;
+    length = 4000;
+    void'($value$plusargs("symbols=%d", length));
+    power_up();
+    identify();
+    start_streams("sustained");
+    for (int k = 0; k < length / 500; k++) begin
+      wait_symbols(0, 500);
+      check_fills(0, 3, -1);
+      check_fills(1, 3, -1);
+      check_all(0);
+    end
+    for (int d = 0; d < 2; d++) begin
+      read_state(d, value);
+      if (value[1:0] != ST_BYPASS || !value[STATE_FORCE]) fail($sformatf("%s state %h while bypassed", direction_name[d], value));
+      if (model[d].joined.size() != 0) fail($sformatf("%s joined while bypassed", direction_name[d]));
+    end
+    stop_streams();
+    drain();
+  endtask
+
+  // 3: each reset alone in mid-traffic, all four together, and a start from random state
+
+  task automatic power_up_random();
+    int order[4];
+    core_start_ps = 1000 + $urandom_range(0, 9000);
+    rx_start_ps[0] = 1000 + $urandom_range(0, 18000);
+    rx_start_ps[1] = 1000 + $urandom_range(0, 18000);
+    reg_start_ps = 1000 + $urandom_range(0, 39000);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    rx_rst_n[0] = 0;
+    rx_rst_n[1] = 0;
+    rx_valid[0] = 0;
+    rx_valid[1] = 0;
+    rx_data[0] = {$urandom, $urandom};
+    rx_data[1] = {$urandom, $urandom};
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    clocks_on = 1;
+    #(4.5 * reg_period);
+    foreach (order[k]) order[k] = k;
+    order.shuffle();
+    foreach (order[k]) begin
+      #($urandom_range(1, 60) * 1.0 + 0.37);
+      case (order[k])
+        0: rx_rst_n[0] = 1;
+        1: rx_rst_n[1] = 1;
+        2: begin
+          reg_rst_n = 1;
+          reg_release_cycle = reg_cycle;
+        end
+        default: release_core_reset();
+      endcase
+    end
+    if (core_rst_n !== 1'b1) release_core_reset();
+    wait_reg_cycles(6);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit answered;
+    unchecked_allowed = 0;
+    power_up_random();
+    identify();
+    clear_tap_sets();
+    configure_resets_test();
+    start_streams("sustained");
+    wait_symbols(0, 30);
+    join_both();
+    wait_symbols(0, 200);
+
+    // receiver resets alone, each long enough to see the other direction's CROSS_RESET
+    for (int d = 0; d < 2; d++) begin
+      fork
+        rx_reset_with_words(d, 40);
+        wait_flag(1 - d, STATE_CROSS_RESET, 2000, value);
+      join
+      wait_state_in(1 - d, 4'b1001, 20000, value);
+      follow_recovery_taken(1 - d);
+      wait_symbols(d, 150);
+      check_all(0);
+    end
+
+    // core reset alone, with a core access in the first cycle after it ends
+    pulse_core_reset(4);
+    reg_read(ADDR_STATE, value);
+    if (value !== 32'hFFFF_FFFF) fail($sformatf("STATE_H read %h in the first cycle after a core reset", value));
+    reg_read(ADDR_REG_STATUS, value);
+    if (value[0] !== 1'b1) fail($sformatf("REG_STATUS %h after an access during the core reset", value));
+    reg_write_word(ADDR_REG_STATUS, 1);
+    wait_reg_cycles(4);
+    reg_read(ADDR_REG_STATUS, value);
+    if (value[1:0] !== 2'b00) fail($sformatf("REG_STATUS %h after clearing", value));
+    after_core_reset_join();
+    wait_symbols(0, 200);
+
+    // register reset alone, with a read in the first cycle after it ends
+    pulse_reg_reset(4);
+    reg_read(ADDR_CONTROL, value);
+    if (value !== 32'h3) fail($sformatf("CONTROL reads %h after the register reset", value));
+    image = reset_image();
+    for (int d = 0; d < 2; d++) begin
+      wait_state(d, ST_BYPASS, 400, value);
+      take_bypass(d, 0, bypass_symbol_scratch);
+    end
+    configure_resets_test();
+    join_both();
+    wait_symbols(0, 200);
+
+    // all four at their minimum lengths
+    @(negedge reg_clk);
+    #(reg_period / 4.0);
+    fork
+      pulse_rx_reset(0, 4);
+      pulse_rx_reset(1, 4);
+      begin
+        assert_core_reset();
+        reg_rst_n = 0;
+        repeat (4) @(posedge reg_clk);
+        @(negedge reg_clk);
+        #(reg_period / 4.0);
+        reg_rst_n = 1;
+        reg_release_cycle = reg_cycle;
+        release_core_reset();
+      end
+    join
+    image = reset_image();
+    reg_read(ADDR_CONTROL, value);
+    if (value !== 32'h3) fail($sformatf("CONTROL reads %h after all resets", value));
+    configure_resets_test();
+    join_both();
+    wait_symbols(0, 200);
+    stop_streams();
+    drain();
+  endtask
+
+  int bypass_symbol_scratch;
+
+  // a receiver reset pauses one main stream and shifts it against the other direction's cross stream,
+  // so the dead band is widened and fades are kept off to leave both directions joined
+  task automatic configure_resets_test();
+    configure_loops(64, 12);
+    write_config(ADDR_FADE_THRESHOLD, 32'hFFFF);
+  endtask
+
+  task automatic follow_recovery_taken(input int d);
+    logic [31:0] value;
+    int b;
+    take_bypass(d, 0, b);
+    take_restart(d);
+    wait_state(d, ST_RUN, 600, value);
+    take_join(d);
+  endtask
+
+  // both directions restart by themselves after a core reset, since CONTROL still has them joined
+  task automatic after_core_reset_join();
+    logic [31:0] value;
+    slow_core_ok = 1;
+    for (int d = 0; d < 2; d++) begin
+      wait_state_in(d, 4'b1001, 20000, value);
+      take_restart(d);
+    end
+    for (int d = 0; d < 2; d++) begin
+      wait_state(d, ST_RUN, 600, value);
+      take_join(d);
+    end
+    slow_core_ok = 0;
+  endtask
+
+  // 4: resets in each cycle of a transfer between clocks
+
+  task automatic access_with_reset(input int offset, input bit core);
+    logic [31:0] value;
+    bit answered;
+    fork
+      reg_access(0, ADDR_SYMBOLS, 0, value, answered);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(negedge reg_clk);
+        #(reg_period / 4.0);
+        if (core) begin
+          assert_core_reset();
+          repeat (4) @(posedge reg_clk);
+          @(negedge reg_clk);
+          #(reg_period / 4.0);
+          release_core_reset();
+        end else begin
+          reg_rst_n = 0;
+          repeat (4) @(posedge reg_clk);
+          @(negedge reg_clk);
+          #(reg_period / 4.0);
+          reg_rst_n = 1;
+          reg_release_cycle = reg_cycle;
+        end
+      end
+    join
+    if (core) begin
+      if (!answered) fail($sformatf("core access not answered with a core reset %0d cycles into it", offset));
+      transfer_outcome.push_back(value === 32'hFFFF_FFFF);
+    end else if (answered && last_latency > offset + 1) begin
+      fail($sformatf("core access answered with a register reset %0d cycles into it", offset));
+    end
+    wait_reg_cycles(6);
+    reg_read(ADDR_SYMBOLS, value);
+    if (value === 32'hFFFF_FFFF) fail("core access after the reset answered with the error status");
+    reg_read(ADDR_REG_STATUS, value);
+    if (value[0]) reg_write_word(ADDR_REG_STATUS, 1);
+    if (!core) image = reset_image();
+  endtask
+
+  bit transfer_outcome[$];
+
+  task automatic test_reset_transfer();
+    logic [31:0] value;
+    int latency;
+    power_up();
+    identify();
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    reg_read(ADDR_SYMBOLS, value);
+    latency = last_latency;
+    for (int k = 0; k <= latency; k++) access_with_reset(k, 1);
+    if (transfer_outcome.size() > 0 && transfer_outcome[0] !== 1'b1) fail("a core reset at the start of a core access did not give the error status");
+    for (int k = 0; k <= latency; k++) access_with_reset(k, 0);
+
+    // a receiver reset in each receiver cycle from a word's offer to its output
+    write_config(ADDR_MAIN_FILL, fill_debug);
+    wait_symbols(0, 20);
+    set_pattern(0, "off");
+    wait_core_cycles(120);
+    for (int k = 0; k < 20; k++) begin
+      @(posedge rx_clk[0]);
+      force_offer[0] = 1;
+      repeat (k) @(posedge rx_clk[0]);
+      rx_reset_with_words(0, rx_length_debug);
+      force_offer[0] = after_debug;
+      wait_core_cycles(80 + 8 * after_debug);
+    end
+    set_pattern(0, "sustained");
+    wait_symbols(0, 100);
+    stop_streams();
+    drain();
+  endtask
+
+  // 5: one polarization down and back
+
+  task automatic test_loss();
+    logic [31:0] value;
+    longint stop_cycle;
+    power_up();
+    identify();
+    clear_tap_sets();
+    write_config(ADDR_MAIN_FILL, 24);
+    write_config(ADDR_MAIN_FILL + 1, 24);
+    write_config(ADDR_LOSS, {16'd0, 8'd16, 8'd12});
+    start_streams("sustained");
+    wait_symbols(0, 60);
+    join_both();
+    wait_symbols(0, 600);
+    check_all(0);
+
+    set_pattern(1, "off");
+    stop_cycle = cycle;
+    wait_flag(0, STATE_CROSS_LOSS, 2000, value);
+    if (value[1:0] != ST_BYPASS) fail($sformatf("STATE_H %h with its cross stream down", value));
+    take_bypass(0, 0, bypass_symbol_scratch);
+    wait_flag(1, STATE_MAIN_LOSS, 4000, value);
+    wait_core_cycles(400);
+    expect_events(0);
+    set_pattern(1, "sustained");
+    wait_state_in(1, 4'b1110, 20000, value);
+    follow_recovery(1, 0);
+    wait_state_in(0, 4'b1001, 20000, value);
+    take_restart(0);
+    wait_state(0, ST_RUN, 600, value);
+    take_join(0);
+    wait_symbols(0, 300);
+    check_main_loss_symbol(stop_cycle);
+    stop_streams();
+    drain();
+  endtask
+
+  // the first V symbol after the gap is the one bypassed
+  function automatic void check_main_loss_symbol(longint stop_cycle);
+    for (int n = 1; n < model[1].strobe.size(); n++) begin
+      if (model[1].strobe[n] > stop_cycle && model[1].strobe[n] - model[1].strobe[n - 1] > 256) begin
+        if (model[1].find(model[1].bypass_events, n) < 0) fail($sformatf("V bypassed after its gap at %p, expected symbol %0d", model[1].bypass_events, n));
+        return;
+      end
+    end
+    fail("no gap in the V symbols");
+  endfunction
+
+  // 6: fade, retry, reload and join
+
+  task automatic test_fade();
+    logic [31:0] value;
+    coeffs_t saved;
+    int b;
+    int r;
+    power_up();
+    identify();
+    clear_tap_sets();
+    write_config(ADDR_RESTART, {8'd0, 16'd300, 8'd64});
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    join_both();
+    wait_symbols(0, 1500);
+    check_all(0);
+    expect_power_below(0, 2500);
+    expect_power_below(1, 2500);
+
+    // a lower threshold, written while both error powers are far below it
+    write_config(ADDR_FADE_THRESHOLD, 5000);
+    for (int d = 0; d < 2; d++) model[d].change_threshold(observed[d].size(), 5000);
+    save_and_read(0, 32'h1, saved);
+    save_and_read(1, 32'h2, saved);
+
+    // noise on H until it fades, and through the first retry so that its join fails
+    sources[0].noise = 11000;
+    wait_flag(0, STATE_FADE, 4000, value);
+    if (value[1:0] != ST_BYPASS) fail($sformatf("STATE_H %h after the fade", value));
+    take_bypass(0, 1, b);
+    wait_state_in(0, 4'b1000, 20000, value);
+    take_restart(0);
+    r = restart_log_symbol[0][restart_log_symbol[0].size() - 1];
+    if (r - b < 300 || r - b > 340) fail($sformatf("H retried at symbol %0d after its fade at %0d", r, b));
+    wait_state(0, ST_BYPASS, 600, value);
+    if (!value[STATE_FADE]) fail($sformatf("STATE_H %h after a failed join", value));
+    take_bypass(0, 1, b);
+    if (b != r + 72) fail($sformatf("failed join bypassed symbol %0d, expected %0d", b, r + 72));
+
+    sources[0].noise = 64;
+    wait_state_in(0, 4'b1000, 20000, value);
+    take_restart(0);
+    wait_state(0, ST_RUN, 600, value);
+    take_join(0);
+    wait_symbols(0, 300);
+    expect_power_below(0, 2500);
+    expect_power_below(1, 5000);
+    stop_streams();
+    drain();
+  endtask
+
+  // 7: register map, accesses that meet, core reset accesses, configuration while running
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] masks[16];
+    coeffs_t saved;
+    coeffs_t now;
+    int b;
+    power_up();
+    identify();
+
+    // reset values and writable fields
+    masks = '{0, 0, 32'h3F, 32'h77, 32'hFF, 32'h1FF, 32'h1FF, 32'h3FF, 32'h3FF, 32'hFF1F_1F1F, 32'h1F1F, 32'hFFFF, 32'hFFFF, 32'hFF_FFFF, 32'hF77, 0};
+    check_config_values();
+    for (int a = ADDR_CONTROL; a <= ADDR_TAP_SET; a++) begin
+      reg_write_word(16'(a), 32'hFFFF_FFFF);
+      reg_read(16'(a), value);
+      if (value !== masks[a]) fail($sformatf("register %h reads %h after writing ones", a, value));
+    end
+    restore_config();
+    check_config_values();
+    foreach (unlisted[k]) begin
+      reg_write_word(unlisted[k], 32'hFFFF_FFFF);
+      reg_read(unlisted[k], value);
+      if (value !== 0) fail($sformatf("unlisted address %h reads %h", unlisted[k], value));
+    end
+    reg_write_word(ADDR_ID, 0);
+    reg_write_word(ADDR_BUILD, 0);
+    identify();
+    reg_read(ADDR_REG_STATUS, value);
+    if (value !== 0) fail($sformatf("REG_STATUS %h", value));
+
+    // tap store words
+    for (int k = 0; k < taps; k++) begin
+      write_tap(tap_address(0, 5, k), 32'h1234_0000 + k);
+      write_tap(tap_address(1, 7, k), 32'h8765_0000 + k);
+    end
+    for (int k = 0; k < taps; k++) begin
+      reg_read(ADDR_TAP_STORE + tap_address(0, 5, k), value);
+      if (value !== tap_mirror[tap_address(0, 5, k)]) fail($sformatf("tap store word %h reads %h", tap_address(0, 5, k), value));
+      reg_read(ADDR_TAP_STORE + tap_address(1, 7, k), value);
+      if (value !== tap_mirror[tap_address(1, 7, k)]) fail($sformatf("tap store word %h reads %h", tap_address(1, 7, k), value));
+    end
+
+    clear_tap_sets();
+
+    // accesses during a core reset
+    @(negedge reg_clk);
+    assert_core_reset();
+    wait_reg_cycles(3);
+    reg_read(ADDR_REG_STATUS, value);
+    if (value !== 32'h2) fail($sformatf("REG_STATUS %h in a core reset", value));
+    reg_read(ADDR_STATE, value);
+    if (value !== 32'hFFFF_FFFF) fail($sformatf("STATE_H %h in a core reset", value));
+    if (last_latency > 2) fail($sformatf("core read in a core reset answered after %0d cycles", last_latency));
+    reg_write_word(ADDR_TAP_STORE + tap_address(0, 5, 0), 32'hDEAD_BEEF);
+    reg_read(ADDR_REG_STATUS, value);
+    if (value !== 32'h3) fail($sformatf("REG_STATUS %h after core accesses in a core reset", value));
+    reg_write_word(ADDR_REG_STATUS, 32'h3);
+    reg_read(ADDR_REG_STATUS, value);
+    if (value !== 32'h2) fail($sformatf("REG_STATUS %h after clearing CORE_ERROR", value));
+    write_config(ADDR_CONTROL, 32'h2);
+    if (last_latency > 2) fail($sformatf("configuration write in a core reset answered after %0d cycles", last_latency));
+    wait_reg_cycles(2);
+    @(negedge reg_clk);
+    #(reg_period / 4.0);
+    release_core_reset();
+    start_streams("sustained");
+    wait_reg_cycles(6);
+    reg_read(ADDR_TAP_STORE + tap_address(0, 5, 0), value);
+    if (value !== tap_mirror[tap_address(0, 5, 0)]) fail($sformatf("tap store write in a core reset was kept: %h", value));
+
+    // the configuration written in the reset is taken when the core leaves it, so H restarts
+    slow_core_ok = 1;
+    wait_state_in(0, 4'b1001, 20000, value);
+    take_restart(0);
+    wait_state(0, ST_RUN, 600, value);
+    take_join(0);
+    slow_core_ok = 0;
+    join_direction(1);
+    wait_symbols(0, 800);
+
+    // saves that meet register accesses
+    save_and_read(0, 32'h1, saved);
+    slow_core_ok = 1;
+    reg_write_word(ADDR_COMMAND, 32'h2);
+    reg_write_word(ADDR_TAP_STORE + tap_address(1, 0, 3), 32'h0BAD_CAFE);
+    reg_read(ADDR_TAP_STORE + tap_address(1, 0, 3), value);
+    if (value !== 32'h0BAD_CAFE) fail($sformatf("register write after a queued save reads back %h", value));
+    slow_core_ok = 0;
+    tap_mirror[tap_address(1, 0, 3)] = 32'h0BAD_CAFE;
+    both_saved_from = cycle;
+    save_and_read(1, 32'h3, saved);
+    read_tap_set(0, 0, saved);
+    check_saved(0, saved, both_saved_from, cycle);
+    for (int k = 0; k < taps; k++) tap_mirror[tap_address(0, 0, k)] = {saved.q[k][15:0], saved.i[k][15:0]};
+
+    // configuration writes while H and V run: fields of other directions, and values the loops never reach
+    write_config(ADDR_FADE_THRESHOLD, 32'h3000);
+    write_config(ADDR_LOSS, {16'd0, 8'd20, 8'd40});
+    write_config(ADDR_RESTART, {8'd0, 16'd2000, 8'd64});
+    wait_symbols(0, 100);
+
+    // a save while bypassed stores exactly the coefficients left by the last canceled symbol
+    bypass_direction(0, b);
+    write_config(ADDR_MU, {image.mu[31:4], 4'd5});
+    write_config(ADDR_QAM, {image.qam[31:3], 3'd3});
+    wait_symbols(0, 40);
+    check_all(0);
+    now = model[0].coefficients_at(cycle);
+    save_and_read(0, 32'h1, saved);
+    for (int k = 0; k < taps; k++)
+      if (saved.i[k] != now.i[k] || saved.q[k] != now.q[k]) fail($sformatf("bypassed H saved tap %0d (%0d,%0d), expected (%0d,%0d)", k, saved.i[k], saved.q[k], now.i[k], now.q[k]));
+
+    // auto save every 64 strobes while V runs
+    write_config(ADDR_TAP_SET, {image.tap_set[31:12], 4'd6, image.tap_set[7:0]});
+    write_config(ADDR_CONTROL, image.control | 32'h20);
+    wait_symbols(1, 300);
+    auto_saved_window = cycle;
+    read_tap_set(1, 0, saved);
+    write_config(ADDR_CONTROL, image.control & ~32'h20);
+    wait_core_cycles(120);
+    check_all(0);
+    check_saved(1, saved, auto_saved_window - 300 * 5, cycle);
+    read_tap_set(1, 0, saved);
+    for (int k = 0; k < taps; k++) tap_mirror[tap_address(1, 0, k)] = {saved.q[k][15:0], saved.i[k][15:0]};
+
+    // a tap store read right behind a reload waits for it
+    slow_core_ok = 1;
+    write_config(ADDR_CONTROL, image.control & ~32'h1);
+    reg_read(ADDR_TAP_STORE + tap_address(0, 0, 1), value);
+    if (value !== tap_mirror[tap_address(0, 0, 1)]) fail($sformatf("tap store read during a reload gave %h", value));
+    wait_state_in(0, 4'b1001, 20000, value);
+    take_restart(0);
+
+    // CONTROL written again during the restart changes nothing, set during it stops the restart
+    write_config(ADDR_CONTROL, image.control);
+    wait_state(0, ST_RUN, 600, value);
+    take_join(0);
+    wait_symbols(0, 50);
+    bypass_direction(0, b);
+    write_config(ADDR_CONTROL, image.control & ~32'h1);
+    wait_state_in(0, 4'b1000, 20000, value);
+    take_restart(0);
+    bypass_direction(0, b);
+    if (b >= expected_join[0]) fail($sformatf("H bypass at %0d came after its join at %0d", b, expected_join[0]));
+    slow_core_ok = 0;
+    wait_symbols(0, 100);
+
+    // a core access dropped by a register reset
+    fork
+      begin
+        bit answered;
+        reg_access(0, ADDR_STATE + 1, 0, value, answered);
+        if (answered) fail("core access answered across a register reset");
+      end
+      begin
+        wait (reg_req === 1'b1);
+        repeat (2) @(negedge reg_clk);
+        #(reg_period / 4.0);
+        reg_rst_n = 0;
+        repeat (4) @(posedge reg_clk);
+        @(negedge reg_clk);
+        #(reg_period / 4.0);
+        reg_rst_n = 1;
+        reg_release_cycle = reg_cycle;
+      end
+    join
+    image = reset_image();
+    wait_state(1, ST_BYPASS, 400, value);
+    take_bypass(1, 0, b);
+    check_config_values();
+    wait_symbols(0, 50);
+    stop_streams();
+    drain();
+  endtask
+
+  logic [15:0] unlisted[8] = '{16'h0011, 16'h00FF, 16'h0111, 16'h0200, 16'h0FFF, 16'h1100, 16'h8000, 16'hFFFF};
+  longint auto_saved_window;
+  longint both_saved_from;
+
+  task automatic check_config_values();
+    logic [31:0] value;
+    logic [31:0] expected[16];
+    expected = '{0, 0, image.control, image.qam, image.mu, image.main_fill[0], image.main_fill[1], image.cross_offset[0],
+                 image.cross_offset[1], image.timing_loop, image.phase_loop, image.fade_threshold, image.loss, image.restart,
+                 image.tap_set, 0};
+    for (int a = ADDR_CONTROL; a <= ADDR_TAP_SET; a++) begin
+      reg_read(16'(a), value);
+      if (value !== expected[a]) fail($sformatf("register %h reads %h, expected %h", a, value, expected[a]));
+    end
+  endtask
+
+  task automatic restore_config();
+    register_image_t saved_image;
+    saved_image = image;
+    write_config(ADDR_CONTROL, saved_image.control);
+    write_config(ADDR_QAM, saved_image.qam);
+    write_config(ADDR_MU, saved_image.mu);
+    write_config(ADDR_MAIN_FILL, saved_image.main_fill[0]);
+    write_config(ADDR_MAIN_FILL + 1, saved_image.main_fill[1]);
+    write_config(ADDR_CROSS_OFFSET, saved_image.cross_offset[0]);
+    write_config(ADDR_CROSS_OFFSET + 1, saved_image.cross_offset[1]);
+    write_config(ADDR_TIMING_LOOP, saved_image.timing_loop);
+    write_config(ADDR_PHASE_LOOP, saved_image.phase_loop);
+    write_config(ADDR_FADE_THRESHOLD, saved_image.fade_threshold);
+    write_config(ADDR_LOSS, saved_image.loss);
+    write_config(ADDR_RESTART, saved_image.restart);
+    write_config(ADDR_TAP_SET, saved_image.tap_set);
+  endtask
+
+  // 8: overflow, underflow and the ends of the cross offset
+
+  task automatic test_faults();
+    logic [31:0] value;
+    longint stop_cycle;
+    int b;
+    unchecked_allowed = 1;
+    power_up();
+    identify();
+    clear_tap_sets();
+    configure_loops(40, 12);
+    write_config(ADDR_LOSS, {16'd0, 8'd255, 8'd32});
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    join_both();
+    wait_symbols(0, 300);
+    check_all(0);
+
+    // underflow of the H cross reader: V pauses for about 14 words
+    set_pattern(1, "off");
+    repeat (30) @(posedge rx_clk[1]);
+    set_pattern(1, "sustained");
+    wait_state_in(0, 4'b1110, 4000, value);
+    wait_state_in(0, 4'b1001, 20000, value);
+    follow_recovery_taken(0);
+    expect_events(32'h10);
+    wait_symbols(0, 200);
+
+    // overflow of the H cross reader: H pauses with V forced into bypass
+    bypass_direction(1, b);
+    set_pattern(0, "off");
+    stop_cycle = cycle;
+    wait_core_cycles(2400);
+    set_pattern(0, "sustained");
+    wait_state_in(0, 4'b1110, 4000, value);
+    wait_state_in(0, 4'b1001, 20000, value);
+    follow_recovery_taken(0);
+    expect_events(32'h04);
+    join_direction(1);
+    wait_symbols(0, 200);
+    check_all(0);
+
+    // overflow of the H main reader, both directions bypassed
+    bypass_direction(0, b);
+    bypass_direction(1, b);
+    relock_allowed[0] = 1;
+    set_pattern(0, "full");
+    offer_budget[0] = 1000;
+    wait (offer_budget[0] == 0);
+    set_pattern(0, "sustained");
+    wait_main_fill(0);
+    expect_events(32'h01);
+    check_all(0);
+    if (relock_allowed[0]) fail("H main reader did not move after its overflow");
+
+    // clamped cross target fills: 8 - 100 gives 4 and 8 + 511 gives 480
+    write_config(ADDR_CROSS_OFFSET, 32'h39C);
+    join_direction(0);
+    wait_symbols(0, 200);
+    check_fills(0, 3, 8);
+    bypass_direction(0, b);
+    write_config(ADDR_CROSS_OFFSET, 32'h1FF);
+    join_direction(0);
+    wait_symbols(0, 200);
+    check_fills(0, 3, 8);
+    bypass_direction(0, b);
+
+    // MAIN_FILL 0 acts as 1
+    write_config(ADDR_MAIN_FILL + 1, 0);
+    wait_symbols(1, 100);
+    check_fills(1, 3, -1);
+    stop_streams();
+    drain();
+    expect_events(0);
+  endtask
+
+  // wait for the main fill to come back to its target after a burst
+  task automatic wait_main_fill(input int d);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(ADDR_FILL + d, value);
+      if (int'(value[9:0]) <= decode_config(image, d, taps).main_fill + 2) break;
+      if (cycle - start > 40000) begin
+        fail($sformatf("%s main fill stays at %0d", direction_name[d], value[9:0]));
+        break;
+      end
+    end
+  endtask
+
+  // 9: bypass entry and exit by register, and frozen taps
+
+  task automatic test_bypass();
+    logic [31:0] value;
+    int b;
+    power_up();
+    identify();
+    clear_tap_sets();
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    join_both();
+    wait_symbols(0, 400);
+    bypass_direction(0, b);
+    wait_symbols(0, 100);
+    bypass_direction(1, b);
+    wait_symbols(0, 100);
+    join_both();
+    wait_symbols(0, 300);
+
+    bypass_direction(0, b);
+    write_config(ADDR_CONTROL, image.control | 32'h4);
+    join_direction(0);
+    wait_symbols(0, 200);
+    bypass_direction(0, b);
+    write_config(ADDR_CONTROL, image.control & ~32'h4);
+    write_config(ADDR_CONTROL, image.control | 32'h3);
+    wait_state(1, ST_BYPASS, 400, value);
+    take_bypass(1, 0, b);
+    wait_symbols(0, 50);
+    join_both();
+    wait_symbols(0, 200);
+    stop_streams();
+    drain();
+  endtask
+
+  // 10: H delivers 100 symbols after V
+
+  task automatic test_skew();
+    power_up();
+    identify();
+    clear_tap_sets();
+    write_config(ADDR_MAIN_FILL + 1, 108);
+    write_config(ADDR_CROSS_OFFSET + 1, 32'h39C);
+    write_config(ADDR_CROSS_OFFSET, 100);
+    next_word[0] = -100;
+    start_streams("sustained");
+    wait_symbols(1, 40);
+    join_both();
+    wait_symbols(0, 1500);
+    check_fills(0, 3, 12);
+    check_fills(1, 3, 12);
+    expect_power_below(0, 2500);
+    expect_power_below(1, 2500);
+    stop_streams();
+    drain();
+  endtask
+
+  // 11: a low rate with irregular strobe spacings
+
+  task automatic test_lowrate();
+    int boundary[4];
+    power_up();
+    identify();
+    clear_tap_sets();
+    configure_loops(16, 3);
+    write_config(ADDR_MU, 32'h55);
+    start_streams("low");
+    wait_symbols(0, 30);
+    join_both();
+    wait_symbols(0, 1500);
+    expect_power_below(0, 3000);
+    expect_power_below(1, 3000);
+    stop_streams();
+    drain();
+    check_all(1);
+
+    // the spacings must reach both sides of the coefficient and loop visibility limits
+    foreach (boundary[k]) boundary[k] = 0;
+    for (int d = 0; d < 2; d++) begin
+      for (int n = 2; n < model[d].strobe.size(); n++) begin
+        if (model[d].strobe[n] - model[d].strobe[n - 2] == SEE_COEFFICIENTS - 1) boundary[0]++;
+        if (model[d].strobe[n] - model[d].strobe[n - 2] == SEE_COEFFICIENTS) boundary[1]++;
+        for (int j = n - 1; j >= 0 && model[d].strobe[n] - model[d].strobe[j] <= SEE_STEPS; j--) begin
+          if (model[d].strobe[n] - model[d].strobe[j] == SEE_STEPS - 1) boundary[2]++;
+          if (model[d].strobe[n] - model[d].strobe[j] == SEE_STEPS) boundary[3]++;
+        end
+      end
+    end
+    $display("strobe distances 11, 12, 26, 27: %0d %0d %0d %0d", boundary[0], boundary[1], boundary[2], boundary[3]);
+    foreach (boundary[k]) if (boundary[k] == 0) fail("the strobe spacings missed a visibility boundary");
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "sustained": test_sustained();
+      "idle": test_idle();
+      "resets": test_resets();
+      "reset_transfer": test_reset_transfer();
+      "loss": test_loss();
+      "fade": test_fade();
+      "registers": test_registers();
+      "faults": test_faults();
+      "bypass": test_bypass();
+      "skew": test_skew();
+      "lowrate": test_lowrate();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  // watchdog and result
+
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 9.411;
+    if (!$value$plusargs("test=%s", test)) test = "sustained";
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("rxlen=%d", rx_length_debug));
+    void'($value$plusargs("filldbg=%d", fill_debug));
+    void'($value$plusargs("afterdbg=%d", after_debug));
+    rx_nominal = 18.821;
+    rx_ppm[0] = 100.0;
+    rx_ppm[1] = -100.0;
+    reg_period = 40.0;
+    core_start_ps = 1000;
+    rx_start_ps[0] = 3100;
+    rx_start_ps[1] = 5300;
+    reg_start_ps = 2300;
+    limit_us = 2000.0;
+    void'($value$plusargs("limit_us=%f", limit_us));
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("ERROR: watchdog after %0.0f us in test %s", limit_us, test);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    run_test();
+    if ($test$plusargs("dump")) begin
+      for (int n = 0; n < observed[0].size(); n++) begin
+        string found;
+        found = "";
+        for (longint g = 0; g < logs[0].size(); g++) if (logs[0].sample0(g) === observed[0][n]) found = {found, $sformatf(" %0d(cycle %0d)", g, logs[0].cycles[g])};
+        $display("dump H %0d strobe %0d word%s", n, model[0].strobe[n], found);
+      end
+      for (int e = 0; e < logs[0].epoch_first.size(); e++) $display("dump epoch %0d", logs[0].epoch_first[e]);
+    end
+    check_all(1);
+    for (int d = 0; d < 2; d++) begin
+      finish_direction(d);
+      if (unchecked[d] > 0) begin
+        string reasons;
+        reasons = "";
+        foreach (model[d].lost_reason[k]) reasons = {reasons, " ", model[d].lost_reason[k], ";"};
+        if (unchecked_allowed) note($sformatf("%0d canceled %s symbols not predicted:%s", unchecked[d], direction_name[d], reasons));
+        else fail($sformatf("%0d canceled %s symbols not predicted:%s", unchecked[d], direction_name[d], reasons));
+      end
+      errors += model[d].errors;
+    end
+    $display("%s: %0d H and %0d V symbols checked, %0d words offered", test, total_checked[0] + checked[0], total_checked[1] + checked[1],
+             logs[0].size() + logs[1].size());
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
