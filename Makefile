@@ -27,7 +27,7 @@ signoff: final
 own-checks: trunk-report utilization xcheck scan-shift idle-power
 
 # each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS = function route early floorplan_check utilization scan-shift xcheck equiv
+CI_STEPS = function final early floorplan_check utilization scan-shift xcheck equiv
 
 ci:
 	@passed=0; failed=0; \

@@ -130,6 +130,7 @@ set ::clock_tree_built 1
 foreach sdc_file $sdc_files {
   read_sdc $sdc_file
 }
+free_scan_enable
 estimate_parasitics -placement
 report_clock_tree $report_dir/clock_tree.rpt
 

@@ -112,3 +112,17 @@ foreach corner $corner_names {
 }
 report_slack $report_dir/eco_slack.rpt
 report_clock_tree $report_dir/clock_tree_eco.rpt
+
+# negative slack on the routed block stops the flow unless the open items list it
+set listed_misses {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending r]
+  set listed_misses [regexp -all -inline -line {^xpic:slack\S*} [read $pending]]
+  close $pending
+}
+foreach check {max min} {
+  set worst [sta::worst_slack -$check]
+  if {$worst < 0 && [llength $listed_misses] == 0} {
+    error "eco: worst [expr {$check eq "max" ? "setup" : "hold"}] slack $worst ns, not listed in signoff/pending"
+  }
+}

@@ -5,7 +5,11 @@ read_lef $cell_lef
 foreach master [list $buffer_master $tap_store_master] {
   read_lef $macro_dir/$master.lef
 }
-read_def $flow_dir/placed.def
+set picture_def $flow_dir/placed.def
+if {[info exists ::env(PICTURE_DEF)]} {
+  set picture_def $::env(PICTURE_DEF)
+}
+read_def $picture_def
 
 # the straps hide the cells at this scale
 gui::set_display_controls "Nets/Power" visible false
@@ -15,4 +19,10 @@ gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -width 1600 [file normalize $flow_dir/placed.png]
+set picture_file $flow_dir/placed.png
+set picture_width 1600
+if {[info exists ::env(PICTURE_FILE)]} {
+  set picture_file $::env(PICTURE_FILE)
+  set picture_width 720
+}
+save_image -area $area -width $picture_width [file normalize $picture_file]

@@ -233,7 +233,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
     }
     set name scan_en_tree_${level}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     foreach sink $group {
       [lindex $sink 0] disconnect

@@ -187,6 +187,12 @@ proc read_libraries {{corners {}}} {
   }
 }
 
+# The functional constraints hold scan_en at 0, and repair then skips its tree and the shift
+# paths. The flow leaves it free so that both get buffered and held, as sign-off times both modes.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 proc load_stage {odb_file {corners {}}} {
   global sdc_files dont_use
   read_libraries $corners
@@ -194,6 +200,7 @@ proc load_stage {odb_file {corners {}}} {
   foreach sdc_file $sdc_files {
     read_sdc $sdc_file
   }
+  free_scan_enable
   set_wire_values $corners
   set_dont_use $dont_use
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
