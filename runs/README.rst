@@ -40,8 +40,29 @@ built. A record of each run that decided something follows the table.
      - 0
      - not routed
      - 0.878
+   * - r03
+     - 10ee67f
+     - GDS, whole sign-off
+     - 134,237 placed
+     - +0.36
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 1.098
+   * - r04
+     - 3a9c180
+     - GDS
+     - not counted
+     - +0.25
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - not counted
 
 Records
 -------
 
 - r01, r02: sizing at the first synthesis (runs/r01_sizing.rst)
+- r03, r04: first pass to GDS and the first whole sign-off run (runs/r03_first_pass.rst)

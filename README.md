@@ -27,7 +27,7 @@ that layout; the run is recorded in `runs/r03_first_pass.rst`.
 | regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.53 ns, 0.001 ns | trunk report |
 | receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.26 ns, 0.19 ns | trunk report |
 | throughput (bench burst) | >= 26.5 Mbaud | 26.56 Mbaud | bench run `sustained` |
-| router violations | 0 | 0 | flow |
+| router violations, DRC, LVS | 0 | 0, 0, clean | flow; sign-off run on r03 |
 | cells (synthesis) | about 85,000 | 106,578 at TAPS 6 | runs/r01_sizing.rst |
 | idle standard-cell power | <= 15% of full load | not measured on this layout | open |
 | static IR drop | <= 3% per rail | not judged (power run failed) | open |
