@@ -857,6 +857,7 @@ package xpic_model;
     real cross_angle;
     real cross_drift;
     int cross_delay;
+    real cross_rate;
     int noise;
     int seed;
 
@@ -867,6 +868,7 @@ package xpic_model;
       cross_angle = (stream == 0) ? 0.7 : -1.9;
       cross_drift = (stream == 0) ? 2.0e-6 : -3.0e-6;
       cross_delay = 4;
+      cross_rate = 1.0;
       noise = 64;
       seed = 0;
     endfunction
@@ -907,6 +909,22 @@ package xpic_model;
       end
     endfunction
 
+    // the other radio's waveform between its half-symbol samples, by linear interpolation
+    function void clean_at(int source, real position, output real part_i, output real part_q);
+      longint below;
+      real fraction;
+      real low_i;
+      real low_q;
+      real high_i;
+      real high_q;
+      below = longint'($floor(position));
+      fraction = position - real'(below);
+      clean(source, below, low_i, low_q);
+      clean(source, below + 1, high_i, high_q);
+      part_i = low_i + fraction * (high_i - low_i);
+      part_q = low_q + fraction * (high_q - low_q);
+    endfunction
+
     function int part(real value, int unsigned raw);
       int dither;
       dither = (noise == 0) ? 0 : int'(raw % (2 * noise + 1)) - noise;
@@ -929,8 +947,9 @@ package xpic_model;
       clean(stream, half, own_i, own_q);
       sum_i = 0.0;
       sum_q = 0.0;
+      // the other radio runs on its own symbol clock, cross_rate of its symbols to one of ours
       for (int j = 0; j < 3; j++) begin
-        clean(1 - stream, half - 2 * cross_delay + 1 - j, other_i, other_q);
+        clean_at(1 - stream, real'(half) * cross_rate - 2 * cross_delay + 1 - j, other_i, other_q);
         sum_i += taps[j] * other_i;
         sum_q += taps[j] * other_q;
       end

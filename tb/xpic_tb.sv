@@ -135,6 +135,7 @@ module xpic_tb;
   bit unchecked_allowed;
   int session;
   longint core_reset_cycle;
+  longint session_start_cycle;
   longint core_release_reg_cycle;
   bit in_core_reset;
 
@@ -148,9 +149,6 @@ module xpic_tb;
   int join_session[2][$];
   int total_checked[2];
   bit verbose;
-  int rx_length_debug = 4;
-  int fill_debug = 0;
-  int after_debug = 2;
 
   // register port
   bit port_busy;
@@ -174,6 +172,7 @@ module xpic_tb;
     session = 0;
     in_core_reset = 1;
     core_reset_cycle = 0;
+    session_start_cycle = 0;
     core_release_reg_cycle = 0;
     image = reset_image();
     for (int k = 0; k < 256; k++) begin
@@ -331,7 +330,8 @@ module xpic_tb;
   // register port
 
   always @(negedge reg_clk) begin
-    if (reg_ack === 1'b1 && !expect_ack) fail("reg_ack without a request");
+    // a netlist started from all ones holds reg_ack until the first clock edge under reset clears it
+    if (reg_ack === 1'b1 && !expect_ack && reg_cycle > 2) fail("reg_ack without a request");
     if (reg_ack !== 1'b0 && reg_ack !== 1'b1 && reg_rst_n === 1'b1 && !in_core_reset) fail("reg_ack is unknown");
   end
 
@@ -682,7 +682,7 @@ module xpic_tb;
       expected = model[d].predict(n, logs[d].sample0(main_next[d]));
       // after a receiver reset the main reader starts again at the first word of the new count
       if (!output_matches(d, n, expected)) begin
-        foreach (main_alternative[d][k]) begin
+        for (int k = 0; k < main_alternative[d].size(); k++) begin
           if (model[d].strobe[n] > alternative_after[d][k] && main_alternative[d][k] > main_next[d]) begin
             other = model[d].predict(n, logs[d].sample0(main_alternative[d][k]));
             if (output_matches(d, n, other)) begin
@@ -739,11 +739,11 @@ module xpic_tb;
   // restarts and joins the registers reported against what the model found
   function automatic void finish_direction(int d);
     model[d].check_fades(checked[d]);
-    foreach (join_reported[d][k]) begin
+    for (int k = 0; k < join_reported[d].size(); k++) begin
       if (join_session[d][k] == session && join_reported[d][k] < checked[d] && model[d].find(model[d].joined, join_reported[d][k]) < 0)
         fail($sformatf("%s reported a join at symbol %0d that the model did not make", direction_name[d], join_reported[d][k]));
     end
-    foreach (restart_log_symbol[d][k]) begin
+    for (int k = 0; k < restart_log_symbol[d].size(); k++) begin
       int r;
       longint visible_low;
       longint visible_high;
@@ -758,8 +758,10 @@ module xpic_tb;
       if (restart_log_index[d][k] < visible_low || restart_log_index[d][k] > visible_high)
         fail($sformatf("%s restart at symbol %0d set the cross reader to word %0d, expected %0d to %0d", direction_name[d], r,
                        restart_log_index[d][k], visible_low, visible_high));
-      if (restart_log_index[d][k] < logs[1 - d].epoch_of(logs[1 - d].size() - 1) && restart_log_index[d][k] < logs[1 - d].epoch_of(restart_log_index[d][k] + restart_log_target[d][k]))
+      if (restart_log_index[d][k] < logs[1 - d].epoch_of(restart_log_index[d][k] + restart_log_target[d][k]))
         fail($sformatf("%s restart at symbol %0d reads words from before the receiver reset", direction_name[d], r));
+      if (restart_log_index[d][k] < logs[1 - d].written_by(session_start_cycle - LAG_MAX))
+        fail($sformatf("%s restart at symbol %0d reads words from before the core reset", direction_name[d], r));
     end
     restart_log_symbol[d].delete();
     restart_log_index[d].delete();
@@ -824,6 +826,7 @@ module xpic_tb;
 
   task automatic release_core_reset();
     core_rst_n = 1;
+    session_start_cycle = cycle;
     core_release_reg_cycle = reg_cycle;
     in_core_reset = 0;
   endtask
@@ -891,6 +894,12 @@ module xpic_tb;
       fail($sformatf("BUILD gives TAPS = %0d", taps));
       taps = 12;
     end
+
+    // the interference lands near the middle of the filter span
+    sources[0].cross_delay = taps / 4;
+    sources[1].cross_delay = taps / 4;
+    sources[0].cross_rate = (1.0 - rx_ppm[0] * 1.0e-6) / (1.0 - rx_ppm[1] * 1.0e-6);
+    sources[1].cross_rate = (1.0 - rx_ppm[1] * 1.0e-6) / (1.0 - rx_ppm[0] * 1.0e-6);
   endtask
 
   // tap sets 0 of both directions start at zero, so the first join cancels nothing
@@ -1223,6 +1232,10 @@ module xpic_tb;
 
     // register reset alone, with a read in the first cycle after it ends
     pulse_reg_reset(4);
+    reg_read(ADDR_STATE, value);
+    if (value === 32'hFFFF_FFFF) fail("STATE_H read in the first cycle after a register reset answered with the error status");
+    reg_read(ADDR_REG_STATUS, value);
+    if (value !== 0) fail($sformatf("REG_STATUS %h after a register reset", value));
     reg_read(ADDR_CONTROL, value);
     if (value !== 32'h3) fail($sformatf("CONTROL reads %h after the register reset", value));
     image = reset_image();
@@ -1298,6 +1311,7 @@ module xpic_tb;
 
   task automatic access_with_reset(input int offset, input bit core);
     logic [31:0] value;
+    logic [31:0] status;
     bit answered;
     fork
       reg_access(0, ADDR_SYMBOLS, 0, value, answered);
@@ -1324,6 +1338,9 @@ module xpic_tb;
     if (core) begin
       if (!answered) fail($sformatf("core access not answered with a core reset %0d cycles into it", offset));
       transfer_outcome.push_back(value === 32'hFFFF_FFFF);
+      reg_read(ADDR_REG_STATUS, status);
+      if (status[0] !== (value === 32'hFFFF_FFFF))
+        fail($sformatf("core access with a core reset %0d cycles into it read %h with REG_STATUS %h", offset, value, status));
     end else if (answered && last_latency > offset + 1) begin
       fail($sformatf("core access answered with a register reset %0d cycles into it", offset));
     end
@@ -1351,7 +1368,7 @@ module xpic_tb;
     for (int k = 0; k <= latency; k++) access_with_reset(k, 0);
 
     // a receiver reset in each receiver cycle from a word's offer to its output
-    write_config(ADDR_MAIN_FILL, fill_debug);
+    write_config(ADDR_MAIN_FILL, 0);
     wait_symbols(0, 20);
     set_pattern(0, "off");
     wait_core_cycles(120);
@@ -1359,9 +1376,9 @@ module xpic_tb;
       @(posedge rx_clk[0]);
       force_offer[0] = 1;
       repeat (k) @(posedge rx_clk[0]);
-      rx_reset_with_words(0, rx_length_debug);
-      force_offer[0] = after_debug;
-      wait_core_cycles(80 + 8 * after_debug);
+      rx_reset_with_words(0, 4);
+      force_offer[0] = 2;
+      wait_core_cycles(80);
     end
     set_pattern(0, "sustained");
     wait_symbols(0, 100);
@@ -1887,9 +1904,6 @@ module xpic_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 9.411;
     if (!$value$plusargs("test=%s", test)) test = "sustained";
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("rxlen=%d", rx_length_debug));
-    void'($value$plusargs("filldbg=%d", fill_debug));
-    void'($value$plusargs("afterdbg=%d", after_debug));
     rx_nominal = 18.821;
     rx_ppm[0] = 100.0;
     rx_ppm[1] = -100.0;
@@ -1909,15 +1923,6 @@ module xpic_tb;
       end
     join_none
     run_test();
-    if ($test$plusargs("dump")) begin
-      for (int n = 0; n < observed[0].size(); n++) begin
-        string found;
-        found = "";
-        for (longint g = 0; g < logs[0].size(); g++) if (logs[0].sample0(g) === observed[0][n]) found = {found, $sformatf(" %0d(cycle %0d)", g, logs[0].cycles[g])};
-        $display("dump H %0d strobe %0d word%s", n, model[0].strobe[n], found);
-      end
-      for (int e = 0; e < logs[0].epoch_first.size(); e++) $display("dump epoch %0d", logs[0].epoch_first[e]);
-    end
     check_all(1);
     for (int d = 0; d < 2; d++) begin
       finish_direction(d);
