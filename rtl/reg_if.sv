@@ -40,10 +40,12 @@ module reg_if
     .rst_out_n (core_rst_sync_n)
   );
 
+  // A register reset alone leaves the core running, so the flag starts from 0; with the
+  // core reset held as well it is set again two cycles after the register reset ends.
   sync_cell #(
     .WIDTH       (1),
     .STAGES      (2),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_core_flag (
     .clk   (clk),
     .rst_n (rst_n),
