@@ -15,7 +15,10 @@ module sram_512x32 (
 `endif
 
   // port 0 only writes, so its read data output is left open
+  // kept although a main buffer never reads its sample 1 macro: each buffer keeps the
+  // organization of two macros that the cross buffers need (plan, Main path and output)
   /* verilator lint_off PINCONNECTEMPTY */
+  (* keep *)
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
 `ifdef USE_POWER_PINS
     .vccd1  (vccd1),
