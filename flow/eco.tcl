@@ -13,6 +13,7 @@ foreach corner $corner_names {
 }
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+set slew_violations [sta::max_slew_violation_count]
 
 # Routed clock wires come out faster than the placement estimates, most on the longest trees,
 # so the padding is trimmed again on extracted parasitics.
@@ -25,9 +26,9 @@ foreach arrival $arrivals {
     incr early
   }
 }
-puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d early clock sinks, %d named endpoints" \
-  $setup_slack $hold_slack $early [llength $eco_hold_pins]]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $early == 0 && [llength $eco_hold_pins] == 0} {
+puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew violations, %d early clock sinks, %d named endpoints" \
+  $setup_slack $hold_slack $slew_violations $early [llength $eco_hold_pins]]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_violations == 0 && $early == 0 && [llength $eco_hold_pins] == 0} {
   puts "eco: nothing to fix"
   write_db $flow_dir/11_eco.odb
   exit
@@ -47,6 +48,10 @@ if {$early > 0} {
       $inst setDoNotTouch 1
     }
   }
+}
+# long routed nets that the placement estimate missed
+if {$slew_violations > 0} {
+  repair_design
 }
 if {$setup_slack < 0.0} {
   repair_timing -setup -setup_margin $setup_margin

@@ -5,6 +5,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # the scan enable gets its tree after stitching, by location
 set_dont_touch [get_nets scan_en]
+
+# every data input enters through a buffer at its pin, resets included
+buffer_ports -inputs
 global_placement -timing_driven -routability_driven -density $place_density
 
 write_db $flow_dir/04_global_place.odb
