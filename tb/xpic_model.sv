@@ -318,12 +318,14 @@ package xpic_model;
     int lost_to[$];
     string lost_reason[$];
     bit b_loops_known;
+    int clamped;
 
     function new(string name, stream_log cross_stream);
       this.name = name;
       this.cross_stream = cross_stream;
       foreach (sine[k]) sine[k] = sine_entry(k);
       errors = 0;
+      clamped = 0;
       begin_session();
     endfunction
 
@@ -768,6 +770,7 @@ package xpic_model;
       error.q = decide(y.q, cfg.qam_bits) - y.q;
       scaled.i = int'(sat(longint'(error.i) >>> cfg.mu, 12));
       scaled.q = int'(sat(longint'(error.q) >>> cfg.mu, 12));
+      if (state[n] == ST_RUN && (scaled.i != longint'(error.i) >>> cfg.mu || scaled.q != longint'(error.q) >>> cfg.mu)) clamped++;
 
       used = coefficients_seen(n);
 

@@ -367,7 +367,8 @@ module xpic_tb;
     answered = 0;
     result = 'x;
     if (core_address(address)) limit = error_window ? 4 : (slow_core_ok ? 40 : 20);
-    else if (config_address(address) && write) limit = error_window ? 4 : 12;
+    // in the cycles after a core reset the port can already see the core running, and a configuration write then waits for the copy
+    else if (config_address(address) && write) limit = (core_rst_n !== 1'b1) ? 4 : 12;
     else limit = 2;
     if (reg_cycle < reg_release_cycle + 4) limit += 3;
     forever begin
@@ -455,6 +456,18 @@ module xpic_tb;
       reg_read(ADDR_TAP_STORE + tap_address(d, set, k), value);
       coeffs.i[k] = int'($signed(value[15:0]));
       coeffs.q[k] = int'($signed(value[31:16]));
+    end
+  endtask
+
+  // every word of a set that the bench knows, the words above the last tap included
+  task automatic check_tap_words(input int d, input int set);
+    logic [31:0] value;
+    for (int k = 0; k < 16; k++) begin
+      if (!tap_known[tap_address(d, set, k)]) continue;
+      reg_read(ADDR_TAP_STORE + tap_address(d, set, k), value);
+      if (value !== tap_mirror[tap_address(d, set, k)])
+        fail($sformatf("tap store word %h (%s set %0d tap %0d) reads %h, expected %h", tap_address(d, set, k), direction_name[d], set, k,
+                       value, tap_mirror[tap_address(d, set, k)]));
     end
   endtask
 
@@ -1145,8 +1158,29 @@ module xpic_tb;
       if (value[1:0] != ST_BYPASS || !value[STATE_FORCE]) fail($sformatf("%s state %h while bypassed", direction_name[d], value));
       if (model[d].joined.size() != 0) fail($sformatf("%s joined while bypassed", direction_name[d]));
     end
+
+    // the symbol counters carry past their lower 16 bits
+    check_symbol_counts();
+    while (observed[1].size() < 66000) begin
+      wait_symbols(1, 2000);
+      check_all(0);
+    end
+    check_symbol_counts();
     stop_streams();
     drain();
+  endtask
+
+  // SYMBOLS_x counts the strobes whose outputs came before the read and at most those within 40 cycles after it
+  task automatic check_symbol_counts();
+    logic [31:0] value;
+    int seen;
+    for (int d = 0; d < 2; d++) begin
+      seen = observed[d].size();
+      reg_read(ADDR_SYMBOLS + d, value);
+      wait_core_cycles(40);
+      if (value < seen || value > observed[d].size())
+        fail($sformatf("SYMBOLS_%s reads %0d, %0d to %0d symbols seen", direction_name[d], value, seen, observed[d].size()));
+    end
   endtask
 
   // 3: each reset alone in mid-traffic, all four together, and a start from random state
@@ -1384,6 +1418,22 @@ module xpic_tb;
     wait_symbols(0, 100);
     stop_streams();
     drain();
+
+    // CONTROL written in each register cycle after a core reset ends reaches the core
+    for (int k = 0; k < 6; k++) begin
+      pulse_core_reset(4);
+      wait_reg_cycles(k);
+      write_config(ADDR_CONTROL, 32'h2);
+      wait_reg_cycles(8);
+      for (int d = 0; d < 2; d++) begin
+        read_state(d, value);
+        if (value[STATE_FORCE] !== 1'(d))
+          fail($sformatf("STATE_%s %h after CONTROL was written %0d cycles after a core reset", direction_name[d], value, k));
+      end
+      write_config(ADDR_CONTROL, 32'h3);
+      reg_read(ADDR_REG_STATUS, value);
+      if (value[0]) reg_write_word(ADDR_REG_STATUS, 1);
+    end
   endtask
 
   // 5: one polarization down and back
@@ -1402,6 +1452,20 @@ module xpic_tb;
     join_both();
     wait_symbols(0, 600);
     check_all(0);
+
+    // both streams pause for about 200 core cycles, less than MAIN_TIMEOUT x 16 = 256, so neither direction leaves RUN
+    stop_streams();
+    repeat (100) @(posedge rx_clk[1]);
+    start_streams("sustained");
+    wait_symbols(0, 300);
+    check_all(0);
+    for (int d = 0; d < 2; d++) begin
+      int widest;
+      widest = widest_spacing(d, 0);
+      if (widest < 160 || widest >= 256) fail($sformatf("%s strobes paused for %0d cycles, not 160 to 255", direction_name[d], widest));
+      read_state(d, value);
+      if (value !== ST_RUN) fail($sformatf("STATE_%s %h after a pause shorter than the main timeout", direction_name[d], value));
+    end
 
     set_pattern(1, "off");
     stop_cycle = cycle;
@@ -1482,6 +1546,30 @@ module xpic_tb;
     wait_symbols(0, 300);
     expect_power_below(0, 2500);
     expect_power_below(1, 5000);
+
+    // noise on V until it fades at the same threshold, then a clean retry
+    sources[1].noise = 11000;
+    wait_flag(1, STATE_FADE, 4000, value);
+    take_bypass(1, 1, b);
+    sources[1].noise = 64;
+    wait_state_in(1, 4'b1000, 20000, value);
+    take_restart(1);
+    wait_state(1, ST_RUN, 600, value);
+    take_join(1);
+    wait_symbols(1, 200);
+    check_all(0);
+
+    // V slices 4-QAM from a 16-QAM stream with MU_V = 1, so its scaled error saturates
+    bypass_direction(1, b);
+    write_config(ADDR_FADE_THRESHOLD, 32'hFFFF);
+    model[0].change_threshold(observed[0].size(), 32'hFFFF);
+    write_config(ADDR_QAM, {image.qam[31:7], 3'd1, image.qam[3:0]});
+    write_config(ADDR_MU, {image.mu[31:8], 4'd1, image.mu[3:0]});
+    model[1].clamped = 0;
+    join_direction(1);
+    wait_symbols(1, 300);
+    check_all(0);
+    if (model[1].clamped < 100) fail($sformatf("V scaled error saturated in %0d symbols only", model[1].clamped));
     stop_streams();
     drain();
   endtask
@@ -1529,6 +1617,18 @@ module xpic_tb;
       reg_read(ADDR_TAP_STORE + tap_address(1, 7, k), value);
       if (value !== tap_mirror[tap_address(1, 7, k)]) fail($sformatf("tap store word %h reads %h", tap_address(1, 7, k), value));
     end
+
+    // sets that differ in their lowest bit, and the words above the last tap
+    for (int k = 0; k < 16; k++) begin
+      write_tap(tap_address(0, 4, k), 32'h4000_0100 + k);
+      if (k >= taps) begin
+        write_tap(tap_address(0, 5, k), 32'h5000_0100 + k);
+        write_tap(tap_address(0, 0, k), 32'h0A00_0100 + k);
+        write_tap(tap_address(1, 0, k), 32'h1A00_0100 + k);
+      end
+    end
+    check_tap_words(0, 4);
+    check_tap_words(0, 5);
 
     clear_tap_sets();
 
@@ -1582,6 +1682,8 @@ module xpic_tb;
     read_tap_set(0, 0, saved);
     check_saved(0, saved, both_saved_from, cycle);
     for (int k = 0; k < taps; k++) tap_mirror[tap_address(0, 0, k)] = {saved.q[k][15:0], saved.i[k][15:0]};
+    check_tap_words(0, 0);
+    check_tap_words(1, 0);
 
     // configuration writes while H and V run: fields of other directions, and values the loops never reach
     write_config(ADDR_FADE_THRESHOLD, 32'h3000);
@@ -1612,6 +1714,7 @@ module xpic_tb;
     check_saved(1, saved, auto_saved_window - 300 * 5, cycle);
     read_tap_set(1, 0, saved);
     for (int k = 0; k < taps; k++) tap_mirror[tap_address(1, 0, k)] = {saved.q[k][15:0], saved.i[k][15:0]};
+    check_tap_words(1, 0);
 
     // a tap store read right behind a reload waits for it
     slow_core_ok = 1;
@@ -1701,6 +1804,7 @@ module xpic_tb;
 
   task automatic test_faults();
     logic [31:0] value;
+    int first_symbol;
     longint stop_cycle;
     int b;
     unchecked_allowed = 1;
@@ -1743,6 +1847,7 @@ module xpic_tb;
     bypass_direction(0, b);
     bypass_direction(1, b);
     relock_allowed[0] = 1;
+    first_symbol = model[0].strobe.size();
     set_pattern(0, "full");
     offer_budget[0] = 1000;
     wait (offer_budget[0] == 0);
@@ -1751,6 +1856,20 @@ module xpic_tb;
     expect_events(32'h01);
     check_all(0);
     if (relock_allowed[0]) fail("H main reader did not move after its overflow");
+    if (widest_spacing(0, first_symbol) > 32) fail($sformatf("H strobes %0d cycles apart around its main overflow", widest_spacing(0, first_symbol)));
+
+    // overflow of the V main reader
+    relock_allowed[1] = 1;
+    first_symbol = model[1].strobe.size();
+    set_pattern(1, "full");
+    offer_budget[1] = 1000;
+    wait (offer_budget[1] == 0);
+    set_pattern(1, "sustained");
+    wait_main_fill(1);
+    expect_events(32'h02);
+    check_all(0);
+    if (relock_allowed[1]) fail("V main reader did not move after its overflow");
+    if (widest_spacing(1, first_symbol) > 32) fail($sformatf("V strobes %0d cycles apart around its main overflow", widest_spacing(1, first_symbol)));
 
     // clamped cross target fills: 8 - 100 gives 4 and 8 + 511 gives 480
     write_config(ADDR_CROSS_OFFSET, 32'h39C);
@@ -1772,6 +1891,14 @@ module xpic_tb;
     drain();
     expect_events(0);
   endtask
+
+  function automatic int widest_spacing(int d, int first);
+    longint widest;
+    widest = 0;
+    for (int n = first + 1; n < model[d].strobe.size(); n++)
+      if (model[d].strobe[n] - model[d].strobe[n - 1] > widest) widest = model[d].strobe[n] - model[d].strobe[n - 1];
+    return int'(widest);
+  endfunction
 
   // wait for the main fill to come back to its target after a burst
   task automatic wait_main_fill(input int d);
@@ -1912,7 +2039,7 @@ module xpic_tb;
     rx_start_ps[0] = 3100;
     rx_start_ps[1] = 5300;
     reg_start_ps = 2300;
-    limit_us = 2000.0;
+    limit_us = (test == "idle") ? 4000.0 : 2000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       begin
