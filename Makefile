@@ -7,13 +7,17 @@ include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
 
-.PHONY: all ci function early signoff own-checks
+.PHONY: all ci function coverage early signoff own-checks
 
 all: final
 
 # the testbench on the RTL, with the design's description and the lock
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+# line and branch coverage of the bench, and the mutants that it must catch
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage,mutants --out build/signoff/coverage
 
 # constraints and taps on the placed design
 early: $(FLOW_DIR)/placed.def
@@ -27,7 +31,7 @@ signoff: final
 own-checks: trunk-report utilization xcheck scan-shift idle-power
 
 # each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS = function final early floorplan_check utilization scan-shift xcheck equiv
+CI_STEPS = function coverage final early floorplan_check utilization scan-shift xcheck equiv
 
 ci:
 	@passed=0; failed=0; \

@@ -541,9 +541,15 @@ Liberty limits, with a buffer tree below it. Every clock gate is a
      - 3.0 ns
      - 3.5 ns, skew 0.6 ns
 
-All trees are built to one insertion target with the shorter ones padded.
-SRAM clock pins are detached before the trees are built and joined to leaf
-nets of the register trees afterwards.
+The regional nets are buffered by hand and get no tree of their own. Each
+regional gate drives one buffer beside it, which feeds the gate's loads in
+groups by place, a group being up to 24 register clock pins, where a fine
+gate or an SRAM clock buffer counts as four. A group within 600 um of the hub
+has its buffer at the hub, and a farther group has its buffer at its centre
+with a feed buffer at the hub. Trees are built only below the fine gates and
+the ungated branch, and the earlier trees and group loads are then padded to
+within 0.3 ns of the latest. SRAM clock pins are detached before the trees
+are built and joined to leaf nets of the register trees afterwards.
 
 Floorplan
 ---------

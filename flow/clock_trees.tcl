@@ -70,13 +70,24 @@ proc clock_source {iterm} {
   return [list "" $gates]
 }
 
-# roots of the core clock trees: the ungated branch buffers at the hub and every gate but the root gate
+# roots of the core clock trees: the branch buffers at the hub and every fine gate
 proc core_tree_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[clock_gate_inst $inst] && [$inst getName] ne "u_clock_ctrl.u_root_gate.u_cell"} {
+    if {[clock_gate_inst $inst] && ![regexp {^u_clock_ctrl\.u_(root_gate|gate_(canc|cross)_[hv]|gate_tap)\.} [$inst getName]]} {
       lappend nets [[$inst findITerm GCLK] getNet]
     } elseif {[string match core_clk_ungated* [$inst getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    }
+  }
+  return $nets
+}
+
+# nets of the regional gates' groups, buffered by hand and padded like the trees
+proc group_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_gate_*_group* [$inst getName]]} {
       lappend nets [[$inst findITerm X] getNet]
     }
   }
@@ -97,7 +108,7 @@ proc tree_loads {root} {
       set inst [$iterm getInst]
       if {[register_load $iterm] || [clock_gate_inst $inst]} {
         lappend loads $iterm
-      } elseif {[$inst findITerm X] ne "NULL"} {
+      } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
         lappend pending [[$inst findITerm X] getNet]
       }
     }

@@ -53,6 +53,75 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# loads of each regional gate in groups by place, one buffer at the hub for each group
+# A tree built on the regional net balanced the fine gates against each other and took
+# 2.6 ns to reach them, so the regional nets are buffered by hand and get no tree. One
+# driver beside each gate keeps the gate's own load, and the slew that it passes on, small.
+set group_size 200.0
+set group_load 24
+set group_reach 600.0
+foreach name $regional_gates {
+  set gate [$block findInst u_clock_ctrl.$name.u_cell]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set groups [dict create]
+  set split {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [location $iterm] x y
+      # a fine gate or an SRAM buffer weighs as much as four register clock pins
+      set weight [expr {[is_clock_sink $iterm] ? 1 : 4}]
+      dict lappend groups [list [expr {int($x / $group_size)}] [expr {int($y / $group_size)}]] [list [sta_pin $iterm] $weight [location $iterm]]
+    }
+  }
+
+  # groups split by weight
+  set group_inputs {}
+  foreach members [dict values $groups] {
+    set pins {}
+    set load 0
+    foreach member $members {
+      set weight [lindex $member 1]
+      if {$load + $weight > $group_load} {
+        lappend split $pins
+        set pins {}
+        set load 0
+      }
+      lappend pins $member
+      incr load $weight
+    }
+    lappend split $pins
+  }
+
+  # a group far from the hub gets its buffer at its centre and a feed at the hub, so that
+  # no long wire ends on many clock pins
+  lassign [location [$gate findITerm GCLK]] hub_x hub_y
+  foreach members $split {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      lassign $member pin weight place
+      lappend pins $pin
+      set x [expr {$x + [lindex $place 0] / [llength $members]}]
+      set y [expr {$y + [lindex $place 1] / [llength $members]}]
+    }
+    if {abs($x - $hub_x) + abs($y - $hub_y) > $group_reach} {
+      set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
+        -buffer_name ${name}_group -net_name ${name}_group -location [list $x $y]]
+      set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+        -buffer_name ${name}_feed -net_name ${name}_feed -location [list $hub_x $hub_y]]
+    } else {
+      set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
+        -buffer_name ${name}_group -net_name ${name}_group -location [list $hub_x $hub_y]]
+    }
+    lappend group_inputs [get_pins [get_full_name $buffer]/A]
+  }
+  insert_buffer -buffer_cell $branch_buffer -load_pins $group_inputs -buffer_name ${name}_driver \
+    -net_name ${name}_driver -location [location [$gate findITerm GCLK]]
+  puts "cts: $name drives [llength $split] groups"
+}
+detailed_placement
+
 # ungated branch at the hub, with its gates and its registers behind separate buffers,
 # the root gate alone on the hub net
 set gate_loads {}
@@ -92,7 +161,7 @@ report_cts -out_file $report_dir/cts.rpt
 # padding up to the latest tree, or to the target if that is later
 # The gated trees are built one by one and end up far apart, so delay cells go in ahead of
 # every tree or register that is early until all core sinks lie within the insertion window.
-set points [pad_points $tree_nets]
+set points [pad_points [concat $tree_nets [group_nets]]]
 puts "cts: [llength $points] places for padding"
 set pad_count 0
 for {set round 1} {$round <= 10} {incr round} {
@@ -119,7 +188,7 @@ puts "cts: $pad_count delay cells in all"
 
 # repairs keep the branch buffers and delay cells
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_pad|core_clk_ungated|sram_clock)} [$inst getName]]} {
+  if {[regexp {^(clock_pad|core_clk_ungated|sram_clock|u_gate_\w+_(group|feed|driver))} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

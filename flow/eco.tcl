@@ -16,8 +16,11 @@ set hold_slack [sta::worst_slack -min]
 set slew_violations [sta::max_slew_violation_count]
 
 # Routed clock wires come out faster than the placement estimates, most on the longest trees,
-# so the padding is trimmed again on extracted parasitics.
-set points [pad_points [core_tree_nets]]
+# so the padding is trimmed again on extracted parasitics. Only sinks that would break the
+# skew limit of 0.6 ns get delay cells here: a routed pad overshot its nominal delay by up to
+# 0.5 ns, and padding to the tree's own window of 0.3 ns raised both insertion and skew.
+set insertion_window 0.55
+set points [pad_points [concat [core_tree_nets] [group_nets]]]
 set arrivals [point_arrivals $points]
 set latest [tcl::mathfunc::max {*}$arrivals]
 set early 0
@@ -28,7 +31,7 @@ foreach arrival $arrivals {
 }
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew violations, %d early clock sinks, %d named endpoints" \
   $setup_slack $hold_slack $slew_violations $early [llength $eco_hold_pins]]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_violations == 0 && $early == 0 && [llength $eco_hold_pins] == 0} {
+if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $slew_violations == 0 && $early == 0 && [llength $eco_hold_pins] == 0} {
   puts "eco: nothing to fix"
   write_db $flow_dir/11_eco.odb
   exit
@@ -53,7 +56,7 @@ if {$early > 0} {
 if {$slew_violations > 0} {
   repair_design
 }
-if {$setup_slack < 0.0} {
+if {$setup_slack < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_slack < 0.0} {

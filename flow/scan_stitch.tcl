@@ -74,6 +74,10 @@ proc first_stage {inst} {
   return 0
 }
 
+proc has_reset {inst} {
+  return [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+}
+
 proc remove_dead_logic {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -163,13 +167,14 @@ foreach clock $chain_clocks {
   set flops [lindex $pieces($clock) 0]
   set pieces($clock) [lrange $pieces($clock) 1 end]
 
-  # scan_out must not see a synchronizer's first stage, so the nearest other flop is moved to the end
+  # scan_out must not see a synchronizer's first stage, and must be known after reset, so the
+  # nearest flop with a reset that is no first stage is moved to the end
   set index [expr {[llength $flops] - 1}]
-  while {$index >= 0 && [first_stage [lindex $flops $index]]} {
+  while {$index >= 0 && ([first_stage [lindex $flops $index]] || ![has_reset [lindex $flops $index]])} {
     incr index -1
   }
   if {$index < 0} {
-    error "chain $chain holds only first stages"
+    error "chain $chain has no flop with a reset outside the synchronizers' first stages"
   }
   set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 

@@ -82,7 +82,9 @@ set pad_cells {
   sky130_fd_sc_hd__clkbuf_2 0.19
 }
 set hold_margin 0.15
-set setup_margin 0.0
+# The cross-path lanes end within 0.05 ns of the period after every repair at no margin, and
+# sign-off's slack differs from the flow's by up to 0.05 ns, so repairs aim 0.2 ns higher.
+set setup_margin 0.2
 
 # routing
 set signal_layers met1-met4
