@@ -24,9 +24,11 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
 # the whole sign-off on the routed design, then the project's own checks
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) own-checks SIGNOFF_OUT=$(SIGNOFF_OUT)
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_OUT); own=$$?; \
+	  test $$status -eq 0 && test $$own -eq 0
 
 own-checks: trunk-report utilization xcheck scan-shift idle-power
 

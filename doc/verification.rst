@@ -11,58 +11,75 @@ cycles before each ``dm*_valid`` pulse) and, after each restart, the
 register port. Where the plan says that a value depends on arrival times,
 the bench checks counts, bounds and flags instead of words.
 
+The interference that a receiver sees is the other transmitter's waveform
+sampled on the receiver's own symbol clock. The stimulus therefore
+interpolates the other stream at the ratio of the two receiver rates and
+places it TAPS/4 symbols into the filter span.
+
 The bench has eleven runs, each selected by ``+test=NAME`` and each with a
-watchdog. They take about 6 s together in the simulator that the sign-off
-command uses.
+watchdog. They take about 20 s together in the simulator that the sign-off
+command uses, half of it in ``idle``, after a build of about a minute. Every run passes on the RTL (sign-off
+bench check, commit b1f471b).
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - checks
-     - result
    * - ``sustained``
      - workload at 25 Mbaud with the receivers at -100 and +100 ppm, both
        directions joined and adapting, every symbol delivered and equal to
-       the model, fills bounded, error power below a bound; a 400-word burst
+       the model, fills bounded, error power below 2,500; a 400-word burst
        at -100 ppm prints ``FIGURE mbaud``
-     - words equal the model, 26.56 Mbaud; fails its error power bound
    * - ``idle``
-     - both directions bypassed with both streams flowing; outputs equal the
-       main symbols
-     - passes
+     - both directions bypassed with both streams flowing for more than
+       65,536 symbols; outputs equal the main symbols, and each ``SYMBOLS_x``
+       read lies between the outputs seen before and 40 cycles after it
    * - ``resets``
      - each reset alone in mid-traffic with an access in the first cycle
-       after it, all four together at their minimum lengths
-     - passes
+       after it, all four together at their minimum lengths; no error
+       status after a register reset alone
    * - ``reset_transfer``
      - resets asserted in each cycle of a register transfer to the core and
-       of a stream word
-     - passes
+       of a stream word; ``CONTROL`` written in each of the six register
+       cycles after a core reset ends reaches the core
    * - ``loss``
      - one polarization down and back: MAIN_LOSS and CROSS_LOSS, no gap or
-       repeat on the healthy stream, restart and join
-     - passes
+       repeat on the healthy stream, restart and join; both streams paused
+       for 160 to 255 cycles, below ``MAIN_TIMEOUT`` x 16, leave both
+       directions in RUN
    * - ``fade``
-     - save, read back, fade, bypass symbol, retry, reload and join
-     - fails: the direction stays in BYPASS with FADE
+     - save, read back, fade, bypass symbol, retry, reload and join; a fade
+       of V at a threshold of 5,000 under noise; V slicing 4-QAM from a
+       16-QAM stream at ``MU_V`` = 1, so that at least 100 scaled errors
+       saturate, every word equal to the model
    * - ``registers``
      - accesses that meet saves and reloads, accesses during a core reset,
-       configuration writes while the core runs
-     - fails: a status read answered with the error status
+       configuration writes while the core runs; tap sets 4 and 5, which
+       differ only in set bit 0, written and read back; the words above the
+       last tap unchanged by saves and auto-saves
    * - ``faults``
-     - overflow of one reader only, underflow, cross offset at both ends of
-       its range
-     - passes
+     - overflow of each main reader alone with strobes no more than 32 cycles
+       apart around it, underflow, cross offset at both ends of its range
    * - ``bypass``
      - bypass entry and exit by register, with the symbols across the
        transition
-     - passes
    * - ``skew``
      - H 100 symbols later than V, with ``MAIN_FILL_V`` raised and
        ``CROSS_OFFSET_V`` negative
-     - words equal the model; fails its error power bound
    * - ``lowrate``
      - one word every five receiver cycles and irregular spacings, the LMS
        visibility rule at spacings 11, 12, 26 and 27
-     - words equal the model; fails its error power bound
+
+Coverage and mutants
+--------------------
+
+The sign-off coverage check passes at the required 90% of lines and
+branches. Its mutation check catches 29 of 30 mutants of the full draw
+(85% needed) and 17 of 20 in control logic (70% needed), at commit b1f471b.
+Three survivors change nothing that the specification lets the ports show:
+the register-reset flag in the core domain left without reset (the
+configuration copy moves by two core cycles), the V stream reset released
+one cycle early, and the tap-region enable held on (power only). A fourth,
+the H main overflow held as a level, realigns the reader twice to the same
+word and was not traced further.

@@ -65,7 +65,9 @@ set scan_enable_fanout 20
 # buffer costs about 0.3 ns at the slow corner, so the trunk uses as few buffers as that reach allows.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_buffer_distance 700.0
-set gate_spacing 25.0
+# The root gate's wire to the regional gates was 50 fF of its 65 fF load at a spacing of
+# 25 um, and put them 5 ps past their 1.6 ns limit, so they stand closer.
+set gate_spacing 12.0
 
 # clock trees
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -83,8 +85,8 @@ set pad_cells {
 }
 set hold_margin 0.15
 # The cross-path lanes end within 0.05 ns of the period after every repair at no margin, and
-# sign-off's slack differs from the flow's by up to 0.05 ns, so repairs aim 0.2 ns higher.
-set setup_margin 0.2
+# routing moved their launch and capture clocks apart by up to 0.4 ns, so repairs aim 0.35 ns higher.
+set setup_margin 0.35
 
 # routing
 set signal_layers met1-met4
