@@ -13,6 +13,12 @@ foreach corner $corner_names {
 }
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+
+# Both modes hold scan_mode by case analysis, so its net carries no slew in the flow, while
+# sign-off measured 1.04 ns on it. It is freed for the slew count and repair, and sign-off's
+# extraction reads slews up to 0.01 ns above the flow's, so repair aims at 0.45 ns.
+unset_case_analysis [get_ports scan_mode]
+set_max_transition 0.45 [current_design]
 set slew_violations [sta::max_slew_violation_count]
 
 # Routed clock wires come out faster than the placement estimates, most on the longest trees,
@@ -56,6 +62,7 @@ if {$early > 0} {
 if {$slew_violations > 0} {
   repair_design
 }
+set_case_analysis 0 [get_ports scan_mode]
 if {$setup_slack < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
