@@ -610,7 +610,8 @@ The block has eight scan chains. Chains 0 to 4 hold the core clock's
 registers, chain 5 the H writer's, chain 6 the V writer's and chain 7 the
 register port's. No chain mixes clocks or ends on a synchronizer's first
 stage. Flops are replaced by their scan twins after the floorplan and
-stitched by location after the first global placement. ``scan_out`` is tied
+stitched by location after the first global placement. Each chain ends on a
+flop with a reset, so ``scan_out`` is known after reset. ``scan_out`` is tied
 low in the RTL.
 
 Sizing
@@ -618,3 +619,9 @@ Sizing
 
 ``TAPS`` is set at the first synthesis to bring the block nearest 85,000
 cells; runs/ records the count per unit and the choice.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4fbb1e9. A later change to rtl/ needs a reason
+from a report, a review or a failing test, named in its commit message.

@@ -11,9 +11,10 @@ if {[info exists ::env(PICTURE_DEF)]} {
 }
 read_def $picture_def
 
-# the straps hide the cells at this scale
+# the straps and signal wires hide the cells at this scale, the clock wires stay
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
 
 # the whole die in one call fails to render without an explicit area
 set die [[ord::get_db_block] getDieArea]

@@ -61,8 +61,20 @@ built. A record of each run that decided something follows the table.
      - 0
      - not counted
 
+   * - r05
+     - 502b235
+     - GDS, whole sign-off
+     - not counted
+     - +0.40
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1.216 placed
+
 Records
 -------
 
 - r01, r02: sizing at the first synthesis (runs/r01_sizing.rst)
 - r03, r04: first pass to GDS and the first whole sign-off run (runs/r03_first_pass.rst)
+- r05: regional clock nets, bench convergence and the second whole sign-off run (runs/r05_clock_closure.rst)
