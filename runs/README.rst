@@ -61,8 +61,8 @@ built. A record of each run that decided something follows the table.
      - 0
      - not counted
 
-   * - r05
-     - 502b235
+   * - r06
+     - 88a91b4
      - GDS, whole sign-off
      - not counted
      - +0.40
@@ -77,4 +77,4 @@ Records
 
 - r01, r02: sizing at the first synthesis (runs/r01_sizing.rst)
 - r03, r04: first pass to GDS and the first whole sign-off run (runs/r03_first_pass.rst)
-- r05: regional clock nets, bench convergence and the second whole sign-off run (runs/r05_clock_closure.rst)
+- r05, r06: regional clock nets, bench convergence and the second whole sign-off run (runs/r05_clock_closure.rst)

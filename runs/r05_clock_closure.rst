@@ -1,7 +1,8 @@
-Regional clock nets, bench convergence and the second whole sign-off run (r05)
-==============================================================================
+Regional clock nets, bench convergence and the second whole sign-off run (r05, r06)
+===================================================================================
 
-r05 (commit 502b235) is the first layout of the frozen RTL. It carries three
+r05 (commit 502b235) is the first layout of the frozen RTL, and r06 (commit
+88a91b4) the same layout after an ECO that the sign-off run on r05 asked for. It carries three
 RTL-side fixes that the bench and the first whole sign-off run asked for, a
 new structure below the regional gates, and two flow repairs that the run on
 r04 found.
@@ -75,7 +76,7 @@ earlier, so the repairs aim 0.35 ns above zero.
 
    * - figure (slow corner, routed)
      - r04
-     - r05
+     - r06
    * - setup, worst (ns)
      - +0.25
      - +0.40
@@ -107,3 +108,9 @@ global placement, and the ECO runs a design repair when the extracted
 parasitics show a slew fault. Each scan chain now ends on a flop with a
 reset, so ``scan_out`` is known after reset and the four-state check passes on
 the layout netlist too.
+
+The sign-off run on r05 (stopped after its timing checks) measured 1.04 ns
+of slew on the ``scan_mode`` fanout, which both modes hold by case analysis, so
+the flow never saw it. r06 frees ``scan_mode`` for the ECO's slew count and
+repair, which aims at 0.45 ns. One clock net, a repair buffer on the V
+cross feed, still reads 0.5043 ns in sign-off's extraction.

@@ -8,53 +8,58 @@ an adaptive complex FIR filter (6 taps at T/2) and added into the main
 stream. The block has nine SRAM macros, four asynchronous clocks, the modes
 `func` and `shift`, and a core clock trunk with a root gate and five
 regional gates. It is not signed off: the open items are listed below and
-in `signoff/pending`.
+in `signoff/pending`. The RTL is frozen at commit 4fbb1e9.
 
-![routed layout](doc/layout.png)
+![routed layout, macros and clock wiring](doc/layout.png)
 
 ## Targets and results
 
-Figures come from commit 10ee67f (flow) and b831a9a (bench, open items),
-from `make final` and the sign-off run `signoff run signoff/xpic.toml` on
-that layout; the run is recorded in `runs/r03_first_pass.rst`.
+Figures come from commit 88a91b4: `make final`, the whole sign-off run
+`signoff run signoff/xpic.toml` on that layout (run r06, recorded in
+`runs/signoff.csv`) and the own checks after it. The runs are described in
+`runs/r05_clock_closure.rst`; figures resting on the SRAMs' typical-only
+views are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core_clk setup, slow corner, func | >= 0 ns | +0.36 ns | flow after ECO; sign-off slack passed |
-| hold, fast corner | >= 0 ns | +0.10 ns | flow after ECO; sign-off slack passed |
-| core_clk insertion | <= 4.0 ns | 5.69 ns (missed) | trunk report |
-| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.36 ns | trunk report |
-| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.53 ns, 0.001 ns | trunk report |
-| receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.26 ns, 0.19 ns | trunk report |
+| setup, slow corner, both modes | >= 0 ns | +0.40 ns (flow); passed | sign-off slack, 45 items |
+| hold, fast corner | >= 0 ns | +0.115 ns (flow); passed | sign-off slack |
+| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.479 ns, 0.001 ns | trunk report |
+| core_clk insertion | <= 4.0 ns | 4.87 ns (missed) | trunk report |
+| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.55 ns | trunk report |
+| receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.17 ns, 0.12 ns | trunk report |
 | throughput (bench burst) | >= 26.5 Mbaud | 26.56 Mbaud | bench run `sustained` |
-| router violations, DRC, LVS | 0 | 0, 0, clean | flow; sign-off run on r03 |
-| cells (synthesis) | about 85,000 | 106,578 at TAPS 6 | runs/r01_sizing.rst |
-| idle standard-cell power | <= 15% of full load | not measured on this layout | open |
-| static IR drop | <= 3% per rail | not judged (power run failed) | open |
+| router violations, DRC, LVS | 0 | 0, see below, clean | flow; sign-off drc and lvs |
+| slew | <= 0.5 ns | 0.5043 ns on one clock net (missed) | sign-off electrical |
+| cells (synthesis) | about 85,000 | 101,647 at TAPS 6 | synthesis log |
+| idle standard-cell power | <= 15% of full load | see below | idle-power check |
+| static IR drop | <= 3% per rail | 0.04% VDD, 0.05% VSS | sign-off ir, ideal supplies on every met5 pin |
+| coverage, mutants | 90%; 85% and 70% | passed; 29 of 30, 17 of 20 | sign-off coverage and mutants |
+
+The IR figure treats every met5 pin shape as an ideal source, so it shows
+little of the grid; the real bump positions are not known to the block.
 
 ## What is closed and open
 
 Closed: the specification, the interface and the review table (doc/); the
-full RTL; the reference model and an eleven-run testbench; constraints for
-both modes; synthesis, floorplan, power grid, scan insertion and stitching,
+RTL, frozen; the reference model and an eleven-run testbench, all runs
+passing, with coverage and mutation checks in CI; constraints for both
+modes; synthesis, floorplan, power grid, scan insertion and stitching,
 placement, clock trees, routing, ECO stage, GDS and hand-off views; the
-early constraint check, the floorplan and scan check, the scan shift
-simulation, the four-state check and the equivalence of the routed netlist
-with the RTL.
+whole sign-off run on the routed block; the own checks (trunk report,
+utilization, four-state check on the RTL and both netlists, scan shift,
+idle power) and the equivalence of the routed netlist with the RTL.
 
 Open (each in `signoff/pending` with its figure):
 
-- Five bench runs fail: the error power bound in `sustained`, `skew` and
-  `lowrate` (words still equal the model), the fade restart in `fade`, and a
-  status read answered with the error status in `registers`. Mutants and
-  coverage therefore do not run in CI yet.
-- Core clock insertion is 5.69 ns against 4.0 ns.
+- Core clock insertion is 4.87 ns against 4.0 ns after three clock
+  structures (runs/r05_clock_closure.rst). Three gates in series cost about
+  1.3 ns at the slow corner and the farthest gated banks lie 1.1 to 1.2 mm
+  from the hub.
+- One clock net reaches 0.5043 ns of slew in sign-off's extraction, against
+  0.5 ns; the ECO does not yet split clock nets.
 - The locked limits give a planned size of 170,000 cells, twice the
-  specification's 85,000; the project keeps to 85,000.
-- The first whole sign-off run found a name clash in the scan enable tree of
-  the netlist (a net and a cell of one name), which stopped the netlist-based
-  checks, and slews over the 0.5 ns limit on that tree. Both are fixed in the
-  flow since; the whole run has not been repeated on the fixed layout.
+  specification's 85,000; the project keeps to 85,000 and its own count.
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
@@ -66,9 +71,10 @@ synthesis, layout, simulation and equivalence tools named in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench on the RTL with the lock, the flow to GDS, the early constraint check, floorplan, utilization, scan shift, four-state and equivalence checks; prints `N passed, N failed` |
+| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants, the flow to GDS, the early constraint check, floorplan, utilization, scan shift, four-state and equivalence checks; prints `N passed, N failed` |
 | `make final` | synthesis to the routed, filled layout, GDS and hand-off views in `build/xpic/final/` |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make coverage` | the sign-off coverage and mutation checks |
 | `make early` | constraints and taps on the placed design |
 | `make trunk-report`, `idle-power`, `utilization`, `xcheck`, `scan-shift` | the own checks |
 
