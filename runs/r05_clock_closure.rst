@@ -114,3 +114,23 @@ of slew on the ``scan_mode`` fanout, which both modes hold by case analysis, so
 the flow never saw it. r06 frees ``scan_mode`` for the ECO's slew count and
 repair, which aims at 0.45 ns. One clock net, a repair buffer on the V
 cross feed, still reads 0.5043 ns in sign-off's extraction.
+
+The whole sign-off run on r06 (about 55 minutes, DRC the longest at 55)
+ended::
+
+    PASS  slack        45 of 45 items passed, 576 s
+    PASS  power        6 of 6 items passed, 1113 s
+    PASS  gatesim      22 of 22 items passed, 1166 s
+    PASS  ir           2 of 2 items passed, 1236 s
+    PASS  lvs          11 of 11 items passed, 1742 s
+    PASS  drc          3 of 3 items passed, 3289 s
+    FAIL  electrical   17 of 19 items passed, 572 s
+            fail slew/func/ss_100C_1v60: 2 pins over; worst clock_pad50577/A 0.5043 ns (at most 0.5)
+    figures: ... power_mw=210.21 period_ns=9.411 setup_slack_ns=0.35437 hold_slack_ns=0.11806
+    SIGNOFF FAIL xpic (not signed off): 28 passed; failed: electrical
+
+The own checks after it: trunk report as in the table above (insertion the
+one miss), utilization 58.42% of the core, four-state check clean on the
+RTL and both netlists, every scan chain shifted without error, idle
+standard-cell power 11.63% of full load.
+

@@ -22,21 +22,23 @@ views are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, both modes | >= 0 ns | +0.40 ns (flow); passed | sign-off slack, 45 items |
-| hold, fast corner | >= 0 ns | +0.115 ns (flow); passed | sign-off slack |
+| setup, slow corner, both modes | >= 0 ns | +0.354 ns | sign-off slack, 45 items passed |
+| hold, fast corner | >= 0 ns | +0.118 ns | sign-off slack |
 | regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.479 ns, 0.001 ns | trunk report |
 | core_clk insertion | <= 4.0 ns | 4.87 ns (missed) | trunk report |
 | core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.55 ns | trunk report |
 | receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.17 ns, 0.12 ns | trunk report |
 | throughput (bench burst) | >= 26.5 Mbaud | 26.56 Mbaud | bench run `sustained` |
-| router violations, DRC, LVS | 0 | 0, see below, clean | flow; sign-off drc and lvs |
+| router violations, DRC, LVS | 0 | 0, passed, passed | flow; sign-off drc and lvs |
 | slew | <= 0.5 ns | 0.5043 ns on one clock net (missed) | sign-off electrical |
-| cells (synthesis) | about 85,000 | 101,647 at TAPS 6 | synthesis log |
-| idle standard-cell power | <= 15% of full load | see below | idle-power check |
+| cells (synthesis) | about 85,000 | 101,640 at TAPS 6 | sign-off size |
+| idle standard-cell power | <= 15% of full load | 11.6% (15.6 of 133.8 mW) | idle-power check, typical corner, sign-off parasitics |
 | static IR drop | <= 3% per rail | 0.04% VDD, 0.05% VSS | sign-off ir, ideal supplies on every met5 pin |
 | coverage, mutants | 90%; 85% and 70% | passed; 29 of 30, 17 of 20 | sign-off coverage and mutants |
+| core utilization | | 58.4% after placement | utilization check |
 
-The IR figure treats every met5 pin shape as an ideal source, so it shows
+The sign-off run passed 28 checks and failed only electrical, on the one
+clock net listed below. The IR figure treats every met5 pin shape as an ideal source, so it shows
 little of the grid; the real bump positions are not known to the block.
 
 ## What is closed and open
