@@ -104,3 +104,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_mbaud"
 min = 26.5
+
+# outline at RTL freeze: 1.5:1, sized for 55% starting utilization of the
+# frozen netlist's cells, taps and nine macros (2.47 mm2), plus the core ring
+[[goal]]
+figure = "die_area_um2"
+min = 6100000
+max = 6350000

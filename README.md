@@ -60,8 +60,6 @@ Open (each in `signoff/pending` with its figure):
   from the hub.
 - One clock net reaches 0.5043 ns of slew in sign-off's extraction, against
   0.5 ns; the ECO does not yet split clock nets.
-- The locked limits give a planned size of 170,000 cells, twice the
-  specification's 85,000; the project keeps to 85,000 and its own count.
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
