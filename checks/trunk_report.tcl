@@ -56,6 +56,111 @@ proc extremes {latencies} {
   return [list [lindex $sorted 0] [lindex $sorted 1] [lindex $sorted end-1] [lindex $sorted end]]
 }
 
+# clock pins from a sink back to the port, with the late rising arrival at each
+proc clock_path {pin} {
+  set path {}
+  for {set step 0} {$step < 64} {incr step} {
+    lappend path [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      error "no net on [get_full_name $pin]"
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      return $path
+    }
+    set cell [get_cells -of_objects $driver]
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] == 0} {
+      set pin [get_pins -quiet [get_full_name $cell]/A]
+    }
+    if {[llength $pin] != 1} {
+      error "no clock input on [get_full_name $cell]"
+    }
+  }
+  error "clock path from [get_full_name $pin] longer than 64 cells"
+}
+
+# the worst sink's insertion of each region, split into the segments of its clock path
+# Each step from one clock pin to the next counts to the segment of the cell it leaves, and
+# a delay cell's step to padding.
+proc segment_table {latencies} {
+  set regions {u_gate_cross_h u_gate_canc_h u_gate_tap u_gate_canc_v u_gate_cross_v ungated}
+  set segments {trunk root regional distribution padding fine leaf}
+  set found {}
+  foreach {sink latency} [lsort -real -decreasing -stride 2 -index 1 $latencies] {
+    set path [lreverse [clock_path [get_pins $sink]]]
+    set region ungated
+    foreach point $path {
+      if {[regexp {^u_clock_ctrl\.(u_gate_\w+)\.u_cell/CLK$} [lindex $point 0] -> gate]} {
+        set region $gate
+      }
+    }
+    set padded [expr {[lsearch -glob -index 0 $path clock_pad*] >= 0}]
+    set key [list $region $padded]
+    if {[dict exists $found $key]} {
+      continue
+    }
+    set split [dict create]
+    foreach segment $segments {
+      dict set split $segment 0.0
+    }
+    set segment trunk
+    dict set split trunk [lindex $path 0 1]
+    set previous ""
+    foreach point $path {
+      lassign $point name arrival
+      if {$previous ne ""} {
+        lassign $previous previous_name previous_arrival
+        set step [expr {[string match clock_pad* $previous_name] ? "padding" : $segment}]
+        dict set split $step [expr {[dict get $split $step] + $arrival - $previous_arrival}]
+      }
+      if {$segment eq "trunk" && ![string match core_clk_trunk_* $name]} {
+        set segment [expr {[string match u_clock_ctrl.u_root_gate.* $name] ? "root" : "distribution"}]
+      }
+      if {[regexp {^u_clock_ctrl\.u_gate_\w+\.u_cell/CLK$} $name]} {
+        set segment regional
+      } elseif {$segment eq "regional" && ![string match u_clock_ctrl.* $name]} {
+        set segment distribution
+      }
+      if {[regexp {/CLK$} $name] && [llength [get_pins -quiet [file dirname $name]/GCLK]] == 1
+          && ![string match u_clock_ctrl.u_* $name]} {
+        set segment fine
+      } elseif {$segment eq "fine" && ![regexp {/CLK$} $name]} {
+        set segment leaf
+      }
+      set previous $point
+    }
+    dict set found $key [list $sink $split]
+    if {[dict size $found] == 2 * [llength $regions]} {
+      break
+    }
+  }
+  puts "\nlatest core sink of each region with and without padding, its insertion by segment (ns, late)"
+  puts [format "  %-9s %-6s %7s %7s %8s %7s %7s %7s %7s %7s   %s" region padded trunk root regional distrib padding fine leaf total sink]
+  foreach region $regions {
+    set rows 0
+    foreach padded {1 0} {
+      if {![dict exists $found [list $region $padded]]} {
+        continue
+      }
+      lassign [dict get $found [list $region $padded]] sink split
+      set total 0.0
+      set cells {}
+      foreach segment $segments {
+        set total [expr {$total + [dict get $split $segment]}]
+        lappend cells [format %.3f [dict get $split $segment]]
+      }
+      puts [format "  %-9s %-6s %7s %7s %8s %7s %7s %7s %7s %7.3f   %s" [string map {u_gate_ ""} $region] \
+        [expr {$padded ? "yes" : "no"}] {*}$cells $total $sink]
+      incr rows
+    }
+    if {$rows == 0} {
+      error "no core sink found behind $region"
+    }
+  }
+}
+
 set rows {}
 proc figure {name value limit} {
   global rows
@@ -133,6 +238,9 @@ if {[catch {
       $clock [dict size $latencies] $earliest $first $latest $last]
     figure "$clock insertion" $latest $insertion_limit
     figure "$clock skew" [expr {$latest - $earliest}] $skew_limit
+    if {$clock eq "core_clk"} {
+      segment_table $latencies
+    }
   }
 } message]} {
   puts "FAULT: the trunk report could not run: $message"
