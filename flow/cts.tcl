@@ -60,6 +60,7 @@ detailed_placement
 set group_size 200.0
 set group_load 24
 set group_reach 600.0
+set driver_load 12
 foreach name $regional_gates {
   set gate [$block findInst u_clock_ctrl.$name.u_cell]
   set gate_net [[$gate findITerm GCLK] getNet]
@@ -114,11 +115,24 @@ foreach name $regional_gates {
       set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
         -buffer_name ${name}_group -net_name ${name}_group -location [list $hub_x $hub_y]]
     }
-    lappend group_inputs [get_pins [get_full_name $buffer]/A]
+    lappend group_inputs [list [get_pins [get_full_name $buffer]/A] [expr {atan2($y - $hub_y, $x - $hub_x)}]]
   }
-  insert_buffer -buffer_cell $branch_buffer -load_pins $group_inputs -buffer_name ${name}_driver \
-    -net_name ${name}_driver -location [location [$gate findITerm GCLK]]
-  puts "cts: $name drives [llength $split] groups"
+
+  # drivers by direction
+  # One driver for the tap region's 31 groups passed on 0.41 ns of slew and cost 0.53 ns, so
+  # each driver takes at most driver_load groups, those whose centres lie in one direction.
+  set driver_count [expr {int(ceil([llength $group_inputs] / double($driver_load)))}]
+  set per_driver [expr {int(ceil([llength $group_inputs] / double($driver_count)))}]
+  set ordered [lsort -real -index 1 $group_inputs]
+  for {set first 0} {$first < [llength $ordered]} {incr first $per_driver} {
+    set pins {}
+    foreach item [lrange $ordered $first [expr {$first + $per_driver - 1}]] {
+      lappend pins [lindex $item 0]
+    }
+    insert_buffer -buffer_cell $branch_buffer -load_pins $pins -buffer_name ${name}_driver \
+      -net_name ${name}_driver -location [location [$gate findITerm GCLK]]
+  }
+  puts "cts: $name drives [llength $split] groups through $driver_count drivers"
 }
 detailed_placement
 

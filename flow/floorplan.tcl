@@ -115,7 +115,10 @@ if {$placed != 8} {
   error "placed $placed of 8 buffer macros"
 }
 
-# tap store flush with the east edge on the midline, so no short rows are left beside it
+# tap store on the midline east of the clock hub, between the H and V halves
+# Flush with the east edge it drew the tap updates 1.1 mm from the hub, and their trees were
+# the latest of the core clock. Its west edge leaves room for the hub and the middle
+# channel's buses.
 set store_inst NULL
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_store_master && [string match u_tap_store.* [$inst getName]]} {
@@ -129,7 +132,8 @@ set store_width [expr {[[$store_inst getMaster] getWidth] / double($dbu)}]
 set store_height [expr {[[$store_inst getMaster] getHeight] / double($dbu)}]
 set store_top [expr {round(($midline + $store_height / 2.0 - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
 set store_bottom [expr {$store_top - $store_height}]
-place_macro -macro_name [$store_inst getName] -location [list [expr {$core_x1 - $store_width}] $store_bottom] -orientation R0 -exact
+set store_x [expr {ceil(($columns_x1 + $tap_store_gap) / $site_width) * $site_width}]
+place_macro -macro_name [$store_inst getName] -location [list $store_x $store_bottom] -orientation R0 -exact
 $store_inst setPlacementStatus FIRM
 
 # pins

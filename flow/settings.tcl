@@ -30,6 +30,7 @@ set stack_height [expr {4 * 416.54 + 2 * $channel(edge) + 2 * $channel(read) + $
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 set write_register_rows 4
+set tap_store_gap 320.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set pin_layer(horizontal) met3
@@ -50,6 +51,9 @@ set stripe(met5) {1.6 27.2 13.6}
 
 # placement
 set place_density 0.62
+set region_density 0.55
+set region_margin 10.0
+set tap_band 600.0
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
@@ -68,6 +72,7 @@ set trunk_buffer_distance 700.0
 # The root gate's wire to the regional gates was 50 fF of its 65 fF load at a spacing of
 # 25 um, and put them 5 ps past their 1.6 ns limit, so they stand closer.
 set gate_spacing 12.0
+set hub_clearance 40.0
 
 # clock trees
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
