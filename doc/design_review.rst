@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Findings R1 to R12 came from the first
-review and S1 to S6 from a second one; each row gives the failing case, the
-fix now in the specification and what covers it. Bench runs are named by
+review and S1 to S6 from a second one. T1 to T6 came from a review of the
+changed clock structure and floorplan sections alone, when the tap store was
+to move beside the hub (runs/r07_insertion_floorplan.rst). Each row gives
+the failing case, the fix now in the specification or the reason for none,
+and what covers it. Bench runs are named by
 their ``+test`` value (doc/verification.rst).
 
 .. list-table::
@@ -146,3 +149,50 @@ their ``+test`` value (doc/verification.rst).
      - The rate term acts only outside a dead band; restart position and
        symbols are registers that the bench reads and gives the model.
      - ``sustained``, ``fade``
+   * - T1
+     - A register under a fine gate in a far group passes the regional gate,
+       driver, feed, group buffer, fine gate and one tree level, about
+       2.1 ns, and 2.4 ns with a second tree level, against the 2.0 ns
+       budget from regional gate to sink.
+     - high
+     - None in the structure: dropping the feed was tried in r05 (group
+       reach 900 um) and lost setup and slew. The budget is missed, and the
+       trunk report gives the segments of each region's latest sink.
+     - trunk report; core insertion stays an open item
+   * - T2
+     - The ungated branch needs about 1.3 ns of padding, and the 5% derate on
+       about 4.5 ns of unshared clock path takes 0.23 ns of the 0.6 ns skew
+       limit beside the 0.3 ns padding window.
+     - medium
+     - None: the ECO pads only sinks more than 0.55 ns early, and skew is
+       measured at sign-off with derate.
+     - trunk report skew; sign-off timing
+   * - T3
+     - The plan said SRAM clock pins join the trees after padding, yet
+       counted their buffers as group loads, so their delay would fall
+       outside the balanced window.
+     - medium
+     - Wording fixed: each SRAM clock pin gets its buffer at the pin before
+       the trees are built, and that buffer is an ordinary sink of the
+       trees and groups that are padded.
+     - trunk report skew over SRAM clock pins
+   * - T4
+     - 146 read nets plus chip selects and clocks at 1.7 nets per micron
+       need 88 um, and the read channels are 80 um.
+     - medium
+     - None: the read channels carry data on two horizontal layers and
+       routed with no overflow and no violations in r03 to r06.
+     - global route overflow and router violations of every full run
+   * - T5
+     - The middle write channel's 172 nets need 101 um at 1.7 nets per
+       micron, in a 100 um channel.
+     - medium
+     - None, for the same reason as T4.
+     - global route overflow and router violations of every full run
+   * - T6
+     - With the store beside the hub, a group 600 um east of the hub counts
+       as near but its net must go around the store, about 1 mm.
+     - low
+     - The store stays at the east edge, since the move did not shorten
+       insertion (r07).
+     - runs/r07_insertion_floorplan.rst

@@ -544,13 +544,16 @@ Liberty limits, with a buffer tree below it. Every clock gate is a
 The regional nets are buffered by hand and get no tree of their own. Each
 regional gate drives up to 12 group buffers through each driver beside it,
 the drivers split by the direction of their groups from the hub. The group
-buffers feed the gate's loads in groups by place, a group being up to 24 register clock pins, where a fine
-gate or an SRAM clock buffer counts as four. A group within 600 um of the hub
+buffers feed the gate's loads in groups by place, a group being up to 24
+register clock pins, where a fine gate or an SRAM clock buffer counts as
+four. A group within 600 um of the hub
 has its buffer at the hub, and a farther group has its buffer at its centre
-with a feed buffer at the hub. Trees are built only below the fine gates and
+with feed buffers from the hub, one every 800 um of its distance, so that
+no clock wire is longer. Trees are built only below the fine gates and
 the ungated branch, and the earlier trees and group loads are then padded to
-within 0.3 ns of the latest. SRAM clock pins are detached before the trees
-are built and joined to leaf nets of the register trees afterwards.
+within 0.3 ns of the latest. Each SRAM clock pin gets a buffer at the pin
+before the trees are built, and that buffer is an ordinary sink of the trees
+and groups.
 
 Floorplan
 ---------
@@ -595,14 +598,9 @@ buffered wire.
 
 The logic region fills the east part: the H half north of the midline and
 the V half south of it, each entered from its read channel and ending at its
-demapper pins. The clock hub lies on the midline 280 um east of the macro
-columns, about 1.3 mm of trunk from the clock pin. The tap store stands on
-the midline just east of the hub, with its west edge 320 um from the macro
-columns, so that the middle channel's buses reach the logic beside the hub.
-The tap updates of both directions read and write the store and gather
-around it, the cancellers of each half lie beside them, and the cross paths
-between the read channels and the cancellers. Only the ungated output
-registers and main paths stretch to the demapper pins on the east edge.
+demapper pins. The tap store sits on the midline toward the east edge. The
+clock hub lies on the midline where the farthest core sinks on either side
+are about 2 mm away.
 
 The power grid uses met1 rails, met4 vertical stripes and met5 horizontal
 straps, which are the block's supply pins. Macro rings on met4 are strapped

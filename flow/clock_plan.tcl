@@ -54,22 +54,16 @@ if {[llength $sinks] == 0} {
   error "no sinks found on core_clk"
 }
 
-# the hub on the midline beside the west edge of the tap store
-set store_west 1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tap_store_master} {
-    set store_west [expr {min($store_west, [[$inst getBBox] xMin] / double($dbu))}]
-  }
-}
-if {$store_west > 1e8} {
-  error "tap store macro not found"
-}
-set hub_x [expr {$store_west - $hub_clearance}]
-set reach 0.0
+# the hub on the midline where the farthest sinks on either side are equally far
+set low 1e9
+set high -1e9
 foreach sink $sinks {
   lassign $sink x y
-  set reach [expr {max($reach, abs($x - $hub_x) + abs($y - $midline))}]
+  set low [expr {min($low, $x - abs($y - $midline))}]
+  set high [expr {max($high, $x + abs($y - $midline))}]
 }
+set hub_x [expr {($low + $high) / 2.0}]
+set reach [expr {($high - $low) / 2.0}]
 puts [format "clock plan: %d sinks, hub at (%.1f, %.1f), farthest sink %.0f um" [llength $sinks] $hub_x $midline $reach]
 
 # fixed cells by row, taps among them

@@ -61,6 +61,7 @@ set group_size 200.0
 set group_load 24
 set group_reach 600.0
 set driver_load 12
+set feed_step 800.0
 foreach name $regional_gates {
   set gate [$block findInst u_clock_ctrl.$name.u_cell]
   set gate_net [[$gate findITerm GCLK] getNet]
@@ -106,11 +107,21 @@ foreach name $regional_gates {
       set x [expr {$x + [lindex $place 0] / [llength $members]}]
       set y [expr {$y + [lindex $place 1] / [llength $members]}]
     }
-    if {abs($x - $hub_x) + abs($y - $hub_y) > $group_reach} {
+    set distance [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
+    if {$distance > $group_reach} {
       set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
         -buffer_name ${name}_group -net_name ${name}_group -location [list $x $y]]
-      set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
-        -buffer_name ${name}_feed -net_name ${name}_feed -location [list $hub_x $hub_y]]
+
+      # feeds from the hub in steps, so that no clock wire is longer than feed_step
+      # A single feed drove up to 1.6 mm, and the repeater that global-route repair put
+      # beside it left 0.5 ns of slew at the far end in sign-off's extraction.
+      set steps [expr {int(ceil($distance / $feed_step))}]
+      for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+        set feed_x [expr {$hub_x + ($x - $hub_x) * $step / double($steps)}]
+        set feed_y [expr {$hub_y + ($y - $hub_y) * $step / double($steps)}]
+        set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
+          -buffer_name ${name}_feed -net_name ${name}_feed -location [list $feed_x $feed_y]]
+      }
     } else {
       set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
         -buffer_name ${name}_group -net_name ${name}_group -location [list $hub_x $hub_y]]

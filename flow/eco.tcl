@@ -21,6 +21,21 @@ unset_case_analysis [get_ports scan_mode]
 set_max_transition 0.45 [current_design]
 set slew_violations [sta::max_slew_violation_count]
 
+# clock nets over their own target, by driver
+# repair_design leaves clock nets alone, so each gets a repeater halfway between its driver
+# and the centre of its loads, which splits the wire in two.
+set slow_clock_nets [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  if {[llength [get_property $pin clocks]] == 0 || [get_property $pin slew_max_rise] <= $clock_slew_target} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  dict set slow_clock_nets [get_full_name $net] [get_property $pin slew_max_rise]
+}
+dict for {name slew} $slow_clock_nets {
+  puts [format "eco: clock net %s at %.3f ns" $name $slew]
+}
+
 # Routed clock wires come out faster than the placement estimates, most on the longest trees,
 # so the padding is trimmed again on extracted parasitics. Only sinks that would break the
 # skew limit of 0.6 ns get delay cells here: a routed pad overshot its nominal delay by up to
@@ -35,9 +50,10 @@ foreach arrival $arrivals {
     incr early
   }
 }
-puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew violations, %d early clock sinks, %d named endpoints" \
-  $setup_slack $hold_slack $slew_violations $early [llength $eco_hold_pins]]
-if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $slew_violations == 0 && $early == 0 && [llength $eco_hold_pins] == 0} {
+puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew violations, %d slow clock nets, %d early clock sinks, %d named endpoints" \
+  $setup_slack $hold_slack $slew_violations [dict size $slow_clock_nets] $early [llength $eco_hold_pins]]
+if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $slew_violations == 0 && [dict size $slow_clock_nets] == 0
+    && $early == 0 && [llength $eco_hold_pins] == 0} {
   puts "eco: nothing to fix"
   write_db $flow_dir/11_eco.odb
   exit
@@ -58,6 +74,49 @@ if {$early > 0} {
     }
   }
 }
+foreach name [dict keys $slow_clock_nets] {
+  set net [$block findNet $name]
+  set loads {}
+  set x 0.0
+  set y 0.0
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lassign [location $iterm] driver_x driver_y
+    }
+  }
+  if {$driver_x eq ""} {
+    error "eco: clock net $name has no driving cell"
+  }
+  foreach iterm $loads {
+    lassign [location $iterm] load_x load_y
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+  }
+  # the loads are branch buffers and delay cells, kept from repairs
+  set kept {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  set repeater [insert_buffer -buffer_cell $clock_repeater -load_pins [lmap iterm $loads {sta_pin $iterm}] \
+    -buffer_name clock_repeater -net_name clock_repeater \
+    -location [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]]
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  set_dont_touch $repeater
+}
+# a repeater moves the clock of every sink behind it, so hold is repaired again
+if {[dict size $slow_clock_nets] > 0} {
+  set hold_slack [expr {min($hold_slack, -1.0)}]
+}
+
 # long routed nets that the placement estimate missed
 if {$slew_violations > 0} {
   repair_design

@@ -115,10 +115,7 @@ if {$placed != 8} {
   error "placed $placed of 8 buffer macros"
 }
 
-# tap store on the midline east of the clock hub, between the H and V halves
-# Flush with the east edge it drew the tap updates 1.1 mm from the hub, and their trees were
-# the latest of the core clock. Its west edge leaves room for the hub and the middle
-# channel's buses.
+# tap store flush with the east edge on the midline, so no short rows are left beside it
 set store_inst NULL
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_store_master && [string match u_tap_store.* [$inst getName]]} {
@@ -132,8 +129,7 @@ set store_width [expr {[[$store_inst getMaster] getWidth] / double($dbu)}]
 set store_height [expr {[[$store_inst getMaster] getHeight] / double($dbu)}]
 set store_top [expr {round(($midline + $store_height / 2.0 - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
 set store_bottom [expr {$store_top - $store_height}]
-set store_x [expr {ceil(($columns_x1 + $tap_store_gap) / $site_width) * $site_width}]
-place_macro -macro_name [$store_inst getName] -location [list $store_x $store_bottom] -orientation R0 -exact
+place_macro -macro_name [$store_inst getName] -location [list [expr {$core_x1 - $store_width}] $store_bottom] -orientation R0 -exact
 $store_inst setPlacementStatus FIRM
 
 # pins

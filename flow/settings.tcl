@@ -30,7 +30,6 @@ set stack_height [expr {4 * 416.54 + 2 * $channel(edge) + 2 * $channel(read) + $
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 set write_register_rows 4
-set tap_store_gap 320.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set pin_layer(horizontal) met3
@@ -51,9 +50,6 @@ set stripe(met5) {1.6 27.2 13.6}
 
 # placement
 set place_density 0.62
-set region_density 0.55
-set region_margin 10.0
-set tap_band 600.0
 set dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
@@ -72,7 +68,6 @@ set trunk_buffer_distance 700.0
 # The root gate's wire to the regional gates was 50 fF of its 65 fF load at a spacing of
 # 25 um, and put them 5 ps past their 1.6 ns limit, so they stand closer.
 set gate_spacing 12.0
-set hub_clearance 40.0
 
 # clock trees
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -106,6 +101,10 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # engineering changes on the routed block: data pins that get a delay cell in front
 set eco_hold_pins {}
 set eco_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
+# Sign-off's extraction read 0.504 ns on a clock net where the flow's read 0.454 ns, so clock
+# nets are held to 0.42 ns here.
+set clock_slew_target 0.42
+set clock_repeater sky130_fd_sc_hd__clkbuf_16
 
 # hand-off views
 set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1}
