@@ -87,8 +87,14 @@ foreach name [dict keys $slow_clock_nets] {
       lassign [location $iterm] driver_x driver_y
     }
   }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
   if {$driver_x eq ""} {
-    error "eco: clock net $name has no driving cell"
+    error "eco: clock net $name has no driver"
   }
   foreach iterm $loads {
     lassign [location $iterm] load_x load_y
@@ -112,10 +118,7 @@ foreach name [dict keys $slow_clock_nets] {
   }
   set_dont_touch $repeater
 }
-# a repeater moves the clock of every sink behind it, so hold is repaired again
-if {[dict size $slow_clock_nets] > 0} {
-  set hold_slack [expr {min($hold_slack, -1.0)}]
-}
+
 
 # long routed nets that the placement estimate missed
 if {$slew_violations > 0} {
@@ -127,6 +130,9 @@ if {$setup_slack < $setup_margin} {
 }
 if {$hold_slack < 0.0} {
   repair_timing -hold -hold_margin $hold_margin
+} elseif {[dict size $slow_clock_nets] > 0} {
+  # a repeater moves the clock of every sink behind it
+  repair_timing -hold -hold_margin 0.0
 }
 foreach pin_name $eco_hold_pins {
   insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin_name] \
