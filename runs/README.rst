@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow at full size. Slack is the worst setup slack
 (WNS) and its total (TNS) at the slow corner on core_clk, hold the worst hold
 slack at the fast corner, overflow the global-route overflow in tracks, and
-area the standard-cell area of the netlist. Clocks are ideal until the tree is
-built. A record of each run that decided something follows the table.
+cells and area the synthesized netlist's standard cells and their area,
+unless the row says placed. Clocks are ideal until the tree is built. A
+record of each run that decided something follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -53,24 +54,43 @@ built. A record of each run that decided something follows the table.
    * - r04
      - 3a9c180
      - GDS
-     - not counted
+     - 100,985
      - +0.25
      - 0
      - +0.09
      - 0
      - 0
-     - not counted
-
+     - 0.853
+   * - r05
+     - 502b235
+     - GDS, sign-off stopped after timing
+     - 101,638
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - 0.854
    * - r06
      - 88a91b4
      - GDS, whole sign-off
-     - not counted
+     - 101,638
      - +0.40
      - 0
      - +0.115
      - 0
      - 0
-     - 1.216 placed
+     - 0.854 (1.216 placed)
+   * - r07
+     - 55b143b
+     - GDS, whole sign-off
+     - 101,638
+     - R07_WNS
+     - 0
+     - R07_HOLD
+     - 0
+     - 0
+     - 0.854 (R07_PLACED placed)
 
 Records
 -------
@@ -78,3 +98,4 @@ Records
 - r01, r02: sizing at the first synthesis (runs/r01_sizing.rst)
 - r03, r04: first pass to GDS and the first whole sign-off run (runs/r03_first_pass.rst)
 - r05, r06: regional clock nets, bench convergence and the second whole sign-off run (runs/r05_clock_closure.rst)
+- r07: core clock insertion at the floorplan, and the clock net over the slew limit (runs/r07_insertion_floorplan.rst)
