@@ -6,6 +6,13 @@ synth = "build/xpic/synth/xpic.v"
 def = "build/xpic/final/xpic.def"
 gds = "build/xpic/final/xpic.gds"
 
+# the root and regional gates, seen by a monitor bound to the clock gate cells
+[[extra_bench]]
+top = "xpic_tb"
+files = ["tb/xpic_model.sv", "tb/xpic_tb.sv", "tb/gate_monitor.sv"]
+plusargs = ["+test=gates"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/xpic_func.sdc"]

@@ -253,6 +253,16 @@ package xpic_model;
     endfunction
   endclass
 
+  // clock gate cells and the rising edges each has passed, kept by tb/gate_monitor.sv
+  string gate_path[$];
+  longint gate_edges[$];
+
+  function automatic int gate_register(string path);
+    gate_path.push_back(path);
+    gate_edges.push_back(0);
+    return gate_path.size() - 1;
+  endfunction
+
   // one direction of the canceller, symbol by symbol
 
   class direction_model;

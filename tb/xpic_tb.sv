@@ -1804,7 +1804,6 @@ module xpic_tb;
 
   task automatic test_faults();
     logic [31:0] value;
-    int first_symbol;
     longint stop_cycle;
     int b;
     unchecked_allowed = 1;
@@ -1843,33 +1842,14 @@ module xpic_tb;
     wait_symbols(0, 200);
     check_all(0);
 
-    // overflow of the H main reader, both directions bypassed
+    // overflow of each main reader, both directions bypassed, with the strobes first in step with the
+    // word arrivals and then out of step
     bypass_direction(0, b);
     bypass_direction(1, b);
-    relock_allowed[0] = 1;
-    first_symbol = model[0].strobe.size();
-    set_pattern(0, "full");
-    offer_budget[0] = 1000;
-    wait (offer_budget[0] == 0);
-    set_pattern(0, "sustained");
-    wait_main_fill(0);
-    expect_events(32'h01);
-    check_all(0);
-    if (relock_allowed[0]) fail("H main reader did not move after its overflow");
-    if (widest_spacing(0, first_symbol) > 32) fail($sformatf("H strobes %0d cycles apart around its main overflow", widest_spacing(0, first_symbol)));
-
-    // overflow of the V main reader
-    relock_allowed[1] = 1;
-    first_symbol = model[1].strobe.size();
-    set_pattern(1, "full");
-    offer_budget[1] = 1000;
-    wait (offer_budget[1] == 0);
-    set_pattern(1, "sustained");
-    wait_main_fill(1);
-    expect_events(32'h02);
-    check_all(0);
-    if (relock_allowed[1]) fail("V main reader did not move after its overflow");
-    if (widest_spacing(1, first_symbol) > 32) fail($sformatf("V strobes %0d cycles apart around its main overflow", widest_spacing(1, first_symbol)));
+    for (int d = 0; d < 2; d++) begin
+      overflow_main(d, 0);
+      overflow_main(d, 1);
+    end
 
     // clamped cross target fills: 8 - 100 gives 4 and 8 + 511 gives 480
     write_config(ADDR_CROSS_OFFSET, 32'h39C);
@@ -1891,6 +1871,97 @@ module xpic_tb;
     drain();
     expect_events(0);
   endtask
+
+  // strobe parity while the strobes follow the words
+  int word_phase[2];
+
+  // a main reader overflows under a word on every receiver cycle
+  task automatic overflow_main(input int d, input bit out_of_step);
+    int first_symbol;
+    if (out_of_step) set_strobes_out_of_step(d);
+    else word_phase[d] = strobe_phase(d, model[d].strobe.size() - 1);
+    relock_allowed[d] = 1;
+    first_symbol = model[d].strobe.size();
+    set_pattern(d, "full");
+    offer_budget[d] = 1000;
+    wait (offer_budget[d] == 0);
+    set_pattern(d, "sustained");
+    wait_main_fill(d);
+    expect_events(32'h1 << d);
+    check_all(0);
+    if (relock_allowed[d]) fail($sformatf("%s main reader did not move after its overflow", direction_name[d]));
+    if (widest_spacing(d, first_symbol) > 32) fail($sformatf("%s strobes %0d cycles apart around its main overflow", direction_name[d], widest_spacing(d, first_symbol)));
+    check_overflow_jump(d, first_symbol, out_of_step);
+  endtask
+
+  // parity of a strobe cycle against the cycle of the last word taken before it
+  function automatic int strobe_phase(int d, int n);
+    longint last;
+    last = logs[d].written_by(model[d].strobe[n]) - 1;
+    return int'((model[d].strobe[n] - logs[d].cycles[last]) % 2);
+  endfunction
+
+  // Strobes that a configuration copy restarts, with words waiting, keep the parity of the copy cycle
+  // until the fill next falls to its target. Each try moves the copy by one more register cycle.
+  task automatic set_strobes_out_of_step(input int d);
+    logic [31:0] keep;
+    int n;
+    keep = image.main_fill[d];
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      write_config(ADDR_MAIN_FILL + d, 40);
+      wait_reg_cycles(attempt + 1);
+      write_config(ADDR_MAIN_FILL + d, keep);
+      wait_symbols(d, 4);
+      n = model[d].strobe.size() - 1;
+      while (n > 0 && model[d].strobe[n] - model[d].strobe[n - 1] <= 8) n--;
+      if (verbose) $display("%0t: %s strobes restart at cycle %0d with phase %0d, word phase %0d", $realtime, direction_name[d],
+                            model[d].strobe[n], strobe_phase(d, n), word_phase[d]);
+      if (strobe_phase(d, n) != word_phase[d]) return;
+    end
+    fail($sformatf("%s strobes stayed in step with the words after eight configuration copies", direction_name[d]));
+  endtask
+
+  // The fill grows by a word every two core cycles and the reader strobes every four, so the fill
+  // reaches 500 in the cycle of a strobe or the one before. The reader then moves to 500 - MAIN_FILL
+  // words past that strobe's word, and the next word is seen before the next strobe is due.
+  function automatic void check_overflow_jump(int d, int first_symbol, bit out_of_step);
+    int target;
+    int jumps;
+    int at;
+    longint skip;
+    longint spacing;
+    target = decode_config(image, d, taps).main_fill;
+    jumps = 0;
+    at = -1;
+    for (int n = first_symbol + 1; n < main_of[d].size(); n++) begin
+      if (main_of[d][n] != main_of[d][n - 1] + 1) begin
+        jumps++;
+        at = n;
+      end
+    end
+    if (jumps != 1) begin
+      fail($sformatf("%s main reader jumped %0d times around its overflow", direction_name[d], jumps));
+      return;
+    end
+    skip = main_of[d][at] - main_of[d][at - 1];
+    spacing = model[d].strobe[at] - model[d].strobe[at - 1];
+    if (verbose)
+      $display("%0t: %s overflow %s: word %0d to %0d, strobes %0d %0d %0d, phase %0d, word phase %0d", $realtime, direction_name[d],
+               out_of_step ? "out of step" : "in step", main_of[d][at - 1], main_of[d][at], model[d].strobe[at - 2], model[d].strobe[at - 1],
+               model[d].strobe[at], strobe_phase(d, at - 1), word_phase[d]);
+    for (longint g = main_of[d][at] + target - 2; g < main_of[d][at] + target + 2; g++) begin
+      if (g + 1 >= logs[d].size() || logs[d].cycles[g + 1] - logs[d].cycles[g] != 2) begin
+        fail($sformatf("%s words came irregularly around its main overflow, so the jump cannot be judged", direction_name[d]));
+        return;
+      end
+    end
+    if (skip != 500 - target)
+      fail($sformatf("%s main reader moved from word %0d to word %0d at its overflow, expected %0d words on (500 - MAIN_FILL)",
+                     direction_name[d], main_of[d][at - 1], main_of[d][at], 500 - target));
+    if (spacing != 4) fail($sformatf("%s strobes %0d cycles apart across its main overflow, expected 4", direction_name[d], spacing));
+    if ((strobe_phase(d, at - 1) != word_phase[d]) != out_of_step)
+      fail($sformatf("%s main overflow fell %s the words", direction_name[d], out_of_step ? "in step with" : "out of step with"));
+  endfunction
 
   function automatic int widest_spacing(int d, int first);
     longint widest;
@@ -2007,6 +2078,71 @@ module xpic_tb;
     foreach (boundary[k]) if (boundary[k] == 0) fail("the strobe spacings missed a visibility boundary");
   endtask
 
+  // 12: the root and regional clock gates, counted by tb/gate_monitor.sv in the gates testbench
+
+  string region_gate[6] = '{"u_root_gate", "u_gate_cross_h", "u_gate_cross_v", "u_gate_canc_h", "u_gate_canc_v", "u_gate_tap"};
+
+  function automatic bit path_holds(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part) return 1;
+    return 0;
+  endfunction
+
+  // edges passed so far by one of the six gates of clock_ctrl
+  function automatic longint region_edges(int g);
+    int found;
+    longint edges;
+    found = 0;
+    edges = 0;
+    foreach (gate_path[k]) begin
+      if (path_holds(gate_path[k], {"u_clock_ctrl.", region_gate[g], "."})) begin
+        found++;
+        edges = gate_edges[k];
+      end
+    end
+    if (found != 1) fail($sformatf("%0d clock gate cells named %s among %0d monitored", found, region_gate[g], gate_path.size()));
+    return edges;
+  endfunction
+
+  task automatic expect_regions_closed(input string when);
+    longint earlier[6];
+    foreach (earlier[g]) earlier[g] = region_edges(g);
+    wait_symbols(0, 200);
+    foreach (earlier[g])
+      if (region_edges(g) != earlier[g])
+        fail($sformatf("%s passed %0d clock edges in 200 symbols with %s", region_gate[g], region_edges(g) - earlier[g], when));
+  endtask
+
+  task automatic test_gates();
+    longint earlier[6];
+    int b;
+    power_up();
+    identify();
+    if (gate_path.size() == 0) begin
+      fail("no clock gate monitor is bound, so the gates cannot be seen");
+      return;
+    end
+    clear_tap_sets();
+    start_streams("sustained");
+    wait_symbols(0, 100);
+    expect_regions_closed("both directions bypassed since the core reset");
+
+    // every gate opens while both directions run
+    join_both();
+    wait_symbols(0, 100);
+    foreach (earlier[g]) earlier[g] = region_edges(g);
+    wait_symbols(0, 200);
+    foreach (earlier[g])
+      if (region_edges(g) == earlier[g]) fail($sformatf("%s passed no clock edge while both directions ran", region_gate[g]));
+
+    bypass_direction(0, b);
+    bypass_direction(1, b);
+    wait_core_cycles(100);
+    expect_regions_closed("both directions bypassed again");
+    stop_streams();
+    drain();
+  endtask
+
   task automatic run_test();
     case (test)
       "sustained": test_sustained();
@@ -2020,6 +2156,7 @@ module xpic_tb;
       "bypass": test_bypass();
       "skew": test_skew();
       "lowrate": test_lowrate();
+      "gates": test_gates();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
