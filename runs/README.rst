@@ -85,12 +85,12 @@ record of each run that decided something follows the table.
      - 55b143b
      - GDS, whole sign-off
      - 101,638
-     - R07_WNS
+     - +0.68
      - 0
-     - R07_HOLD
+     - +0.106
      - 0
      - 0
-     - 0.854 (R07_PLACED placed)
+     - 0.854 (1.279 routed)
 
 Records
 -------

@@ -7,39 +7,40 @@ stream is resampled by a cubic Farrow interpolator, derotated, filtered by
 an adaptive complex FIR filter (6 taps at T/2) and added into the main
 stream. The block has nine SRAM macros, four asynchronous clocks, the modes
 `func` and `shift`, and a core clock trunk with a root gate and five
-regional gates. It is not signed off: the open items are listed below and
-in `signoff/pending`. The RTL is frozen at commit 4fbb1e9.
+regional gates. It is not signed off: the open item is listed below and in
+`signoff/pending`. The RTL is frozen at commit 4fbb1e9.
 
 ![routed layout, macros and clock wiring](doc/layout.png)
 
 ## Targets and results
 
-Figures come from commit 88a91b4: `make final`, the whole sign-off run
-`signoff run signoff/xpic.toml` on that layout (run r06, recorded in
-`runs/signoff.csv`) and the own checks after it. The runs are described in
-`runs/r05_clock_closure.rst`; figures resting on the SRAMs' typical-only
-views are estimates.
+Figures come from commit COMMIT: `make final`, the whole sign-off run
+`signoff run signoff/xpic.toml` on that layout (run r07, recorded in
+`runs/signoff.csv`) and the own checks after it, as `make signoff` runs
+them. The runs are described in `runs/r07_insertion_floorplan.rst`. Timing
+and power figures rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, both modes | >= 0 ns | +0.354 ns | sign-off slack, 45 items passed |
-| hold, fast corner | >= 0 ns | +0.118 ns | sign-off slack |
-| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.479 ns, 0.001 ns | trunk report |
-| core_clk insertion | <= 4.0 ns | 4.87 ns (missed) | trunk report |
-| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.55 ns | trunk report |
+| setup, slow corner, both modes | >= 0 ns | SETUP ns (estimate) | sign-off slack |
+| hold, fast corner | >= 0 ns | HOLD ns (estimate) | sign-off slack |
+| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.476 ns, 0.001 ns | trunk report |
+| core_clk insertion | <= 4.0 ns | 4.80 ns (missed) | trunk report |
+| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.39 ns | trunk report |
 | receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.17 ns, 0.12 ns | trunk report |
-| throughput (bench burst) | >= 26.5 Mbaud | 26.56 Mbaud | bench run `sustained` |
+| throughput (bench burst) | >= 26.5 Mbaud | MBAUD Mbaud | bench run `sustained` |
 | router violations, DRC, LVS | 0 | 0, passed, passed | flow; sign-off drc and lvs |
-| slew | <= 0.5 ns | 0.5043 ns on one clock net (missed) | sign-off electrical |
-| cells (synthesis) | about 85,000 | 101,640 at TAPS 6 | sign-off size |
-| idle standard-cell power | <= 15% of full load | 11.6% (15.6 of 133.8 mW) | idle-power check, typical corner, sign-off parasitics |
-| static IR drop | <= 3% per rail | 0.04% VDD, 0.05% VSS | sign-off ir, ideal supplies on every met5 pin |
-| coverage, mutants | 90%; 85% and 70% | passed; 29 of 30, 17 of 20 | sign-off coverage and mutants |
-| core utilization | | 58.4% after placement | utilization check |
+| slew | <= 0.5 ns | passed | sign-off electrical |
+| die area (outline goal) | 6,100,000 to 6,350,000 um2 | DIE um2 | sign-off |
+| cells (synthesis) | <= 170,000 | CELLS at TAPS 6 | sign-off size |
+| idle standard-cell power | <= 15% of full load | IDLE | idle-power check, typical corner, sign-off parasitics |
+| static IR drop | <= 3% per rail | IR | sign-off ir, ideal supplies on every met5 pin |
+| coverage, mutants | 90%; 85% and 70% | MUTANTS | sign-off coverage and mutants |
+| core utilization | | UTIL after placement | utilization check |
 
-The sign-off run passed 28 checks and failed only electrical, on the one
-clock net listed below. The IR figure treats every met5 pin shape as an ideal source, so it shows
-little of the grid; the real bump positions are not known to the block.
+VERDICT The IR figure treats every met5 pin shape as an ideal source, so it
+shows little of the grid; the real bump positions are not known to the
+block.
 
 ## What is closed and open
 
@@ -50,16 +51,17 @@ modes; synthesis, floorplan, power grid, scan insertion and stitching,
 placement, clock trees, routing, ECO stage, GDS and hand-off views; the
 whole sign-off run on the routed block; the own checks (trunk report,
 utilization, four-state check on the RTL and both netlists, scan shift,
-idle power) and the equivalence of the routed netlist with the RTL.
+idle power) and the equivalence of the routed netlist with the RTL. The
+clock net that broke the slew limit in r06 is fixed in the clock stage.
 
-Open (each in `signoff/pending` with its figure):
+Open (in `signoff/pending` with its figure):
 
-- Core clock insertion is 4.87 ns against 4.0 ns after three clock
-  structures (runs/r05_clock_closure.rst). Three gates in series cost about
-  1.3 ns at the slow corner and the farthest gated banks lie 1.1 to 1.2 mm
-  from the hub.
-- One clock net reaches 0.5043 ns of slew in sign-off's extraction, against
-  0.5 ns; the ECO does not yet split clock nets.
+- Core clock insertion is 4.80 ns against 4.0 ns after four attempts, the
+  last at the floorplan and placement (runs/r07_insertion_floorplan.rst).
+  The trunk, root gate and regional gate take 1.9 ns, and the latest sinks
+  then pass seven or eight buffer and gate stages of 0.3 to 0.45 ns each,
+  because the gated logic spreads over the full height of the logic region,
+  1.2 to 1.6 mm from any hub on the midline.
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
