@@ -60,7 +60,12 @@ bench check, commit b1f471b).
        last tap unchanged by saves and auto-saves
    * - ``faults``
      - overflow of each main reader alone with strobes no more than 32 cycles
-       apart around it, underflow, cross offset at both ends of its range
+       apart around it, underflow, cross offset at both ends of its range;
+       each main reader overflowed under a word on every receiver cycle,
+       with strobes in step with the word arrivals and, after a
+       configuration copy restarts them, between arrivals; the reader must
+       move exactly 500 - ``MAIN_FILL`` words past its last word, with
+       strobes four cycles apart
    * - ``bypass``
      - bypass entry and exit by register, with the symbols across the
        transition
@@ -74,12 +79,42 @@ bench check, commit b1f471b).
 Coverage and mutants
 --------------------
 
-The sign-off coverage check passes at the required 90% of lines and
-branches. Its mutation check catches 29 of 30 mutants of the full draw
-(85% needed) and 17 of 20 in control logic (70% needed), at commit b1f471b.
-Three survivors change nothing that the specification lets the ports show:
-the register-reset flag in the core domain left without reset (the
-configuration copy moves by two core cycles), the V stream reset released
-one cycle early, and the tap-region enable held on (power only). A fourth,
-the H main overflow held as a level, realigns the reader twice to the same
-word and was not traced further.
+A second testbench shares the top ``xpic_tb`` with ``tb/gate_monitor.sv``
+and runs only ``gates``. The monitor is bound to every clock gate cell and
+counts the edges it passes. The run requires the root gate and the five
+regional gates to pass no edge in 200 symbols while both directions are
+bypassed, after the core reset and after a bypass, and every one of them to
+pass edges while both directions run. Because it reaches inside the block,
+it counts for the coverage and mutation checks but not at a release, and it
+is not run on the netlists.
+
+The sign-off coverage check passes with 98.5% of lines and 97.9% of
+branches (90% needed). The mutation check catches 29 of 30 mutants of the
+full draw (85% needed) and 19 of 20 in control logic (70% needed), on the
+bench of commit 687c647. Of the four survivors of the earlier bench, the H
+main overflow held as a level moved the reader a second time, one word
+later, and fails ``faults``; the tap store held busy kept the root and tap
+gates open and fails ``gates``. Two survive:
+
+- The core domain's register-reset flag left without reset. It only moves
+  the configuration copy after a core reset two cycles earlier, before the
+  main paths start and before a register request can reach the core, and
+  the tap reload that it also moves is absorbed by the restart. The
+  ``resets``, ``reset_transfer``, ``registers`` and ``gates`` runs traced
+  identically with and without it. Mutant runs start from all ones, the
+  flag's reset value, so power-up hides it too.
+- The V receiver-reset flag in the core released one core cycle early. The
+  first word after the reset reaches the core fill at least 11 core cycles
+  after the reset rises, and the flag releases after 4 (3 with the mutant),
+  so no word, register value or strobe changes. The same runs were traced.
+
+Weaknesses found while writing these checks: the plan's reset section
+describes a cross-domain reset flag as released through a two-stage
+synchronizer (3 edges), while the RTL adds a reset synchronizer ahead of it
+(4 edges), so the second survivor matches the plan's text; before this
+bench any landing word was accepted after a main overflow, and the
+strobes were always locked to the word arrivals; the overflow check assumes
+words two core cycles apart and fails with a message, rather than passing,
+if a receiver clock step falls at the overflow; and the reset check in
+``rx_reset_with_words`` counts the bench's own log, so only the output
+comparison sees whether the block took the word.
