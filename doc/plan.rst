@@ -434,9 +434,11 @@ rising edge of its clock after its reset input rises.
        pending core access is dropped
 
 A reset in one domain sets a flag in each other domain that it affects. The
-flag is set asynchronously by the reset input, cleared on the first edge of
-the flag's clock after the input rises, and passes a two-stage synchronizer
-before any logic uses it. The receiver write pointers pass four stages, so
+flag comes from a reset synchronizer on the flag's clock, which the reset
+input sets asynchronously and which releases on the second edge after the
+input rises, and passes a two-stage synchronizer before any logic uses it.
+Logic therefore sees the flag two edges after the reset falls and loses it
+four edges after the reset rises. The receiver write pointers pass four stages, so
 the flag stops both readers before the pointer's jump to zero can be seen.
 
 The minimum lengths follow from the slowest clock that must see each reset.

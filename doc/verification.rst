@@ -109,9 +109,10 @@ gates open and fails ``gates``. Two survive:
   so no word, register value or strobe changes. The same runs were traced.
 
 Weaknesses found while writing these checks: the plan's reset section
-describes a cross-domain reset flag as released through a two-stage
-synchronizer (3 edges), while the RTL adds a reset synchronizer ahead of it
-(4 edges), so the second survivor matches the plan's text; before this
+described a cross-domain reset flag as released through a two-stage
+synchronizer (3 edges), while the RTL has a reset synchronizer ahead of it
+(4 edges), so the second survivor matched the plan's text; the plan now
+describes the RTL, and no bench run checks the release edge; before this
 bench any landing word was accepted after a main overflow, and the
 strobes were always locked to the word arrivals; the overflow check assumes
 words two core cycles apart and fails with a message, rather than passing,
