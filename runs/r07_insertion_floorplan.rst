@@ -166,3 +166,30 @@ Routed block of commit d7c5541, flow extraction, slow corner:
 The slews in sign-off's extraction were read on every routed input pin of
 the preview run's slow-corner parasitics. With the case analysis on
 ``scan_mode`` lifted, its fanout reads 0.436 ns, below the limit.
+
+Whole sign-off run
+------------------
+
+The whole run of ``make signoff SIGNOFF_FLAGS=--record`` on commit 5da9227
+(layout inputs as in 55b143b, every stage up to date) took 105 minutes,
+DRC the longest at 104. A preview run on 55b143b with the earlier bench had
+failed only because the two slew rows of the open list no longer matched a
+fault. The final run ended::
+
+    PASS  mutants      2 of 2 items passed, 947 s
+    PASS  electrical   19 of 19 items passed, 1278 s
+    PASS  slack        45 of 45 items passed, 1287 s
+    PASS  gatesim      22 of 22 items passed, 2199 s
+    PASS  ir           2 of 2 items passed, 2429 s
+    PASS  lvs          11 of 11 items passed, 3761 s
+    PASS  drc          3 of 3 items passed, 6255 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... power_mw=211.15 period_ns=9.411 setup_slack_ns=0.6793 hold_slack_ns=0.10636
+    SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks that ``make signoff`` runs after it gave the same figures
+as on the preview: the trunk report misses core insertion (4.796 ns) and
+meets every other limit, and utilization (58.42%), the four-state check on
+the RTL and both netlists, scan shift through all eight chains and idle
+power (11.54% of full load) pass. Timing and power rest on the SRAMs'
+typical-only views and are estimates.
