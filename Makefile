@@ -32,14 +32,42 @@ signoff: final
 
 own-checks: trunk-report views-check utilization xcheck scan-shift idle-power ir-edges
 
-# each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS = function coverage final early floorplan_check utilization scan-shift xcheck equiv
+# The RTL steps run beside the flow, and the layout checks side by side once the flow is
+# built. A lane runs its steps in order, and every step runs even when another fails. The
+# netlist check rebuilds the layout netlist, so the steps that read it share one lane. When
+# the flow fails, the layout checks run one by one, since each would try to build it again.
+CI_LOG_DIR = build/ci
+CI_FIRST_LANES = "function coverage" "final"
+CI_LAYOUT_STEPS = early floorplan_check utilization scan-shift xcheck equiv
+CI_LAYOUT_LANES = "early" "floorplan_check utilization scan-shift xcheck" "equiv"
+CI_STEPS = function coverage final $(CI_LAYOUT_STEPS)
+
+define ci_lanes
+for lane in $(1); do \
+  ( for step in $$lane; do \
+      start=$$(date +%s); \
+      $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; status=$$?; \
+      echo $$status > $(CI_LOG_DIR)/$$step.status; \
+      echo "ci: $$step ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+    done ) & \
+done; \
+wait
+endef
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
+	$(call ci_lanes,$(CI_FIRST_LANES)); \
+	if [ "$$(cat $(CI_LOG_DIR)/final.status)" = 0 ]; then \
+	  $(call ci_lanes,$(CI_LAYOUT_LANES)); \
+	else \
+	  $(call ci_lanes,"$(CI_LAYOUT_STEPS)"); \
+	fi; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  cat $(CI_LOG_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
