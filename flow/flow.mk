@@ -34,16 +34,15 @@ final: $(FINAL_DIR)/xpic.gds $(foreach mode,$(MODES),$(FINAL_DIR)/xpic_$(mode).s
 # so a step runs again on new content and never on a new date alone.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@echo '$(2)' >> $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # source list from the design description, unless a list is given
 $(FLOW_DIR)/synth/rtl.f: $(DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 # run-time copies of the SRAM views
 $(STAMP_DIR)/macros.sum: FORCE
