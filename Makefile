@@ -30,7 +30,7 @@ signoff: final
 	  $(MAKE) -k own-checks; own=$$?; \
 	  test $$status -eq 0 && test $$own -eq 0
 
-own-checks: trunk-report views-check utilization xcheck scan-shift idle-power ir-edges
+own-checks: trunk-report views-check model-check utilization xcheck scan-shift idle-power ir-edges
 
 # The RTL steps run beside the flow, and the layout checks side by side once the flow is
 # built. A lane runs its steps in order, and every step runs even when another fails. The

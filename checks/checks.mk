@@ -32,7 +32,7 @@ if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1) || grep -q -E '^ERROR|BENCH FAIL
   echo "FAULT: see $(1)"; exit 1; fi
 endef
 
-.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check ir-edges
+.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check model-check ir-edges
 
 # clock trunk and trees, each corner in a session of its own
 trunk-report:
@@ -60,6 +60,28 @@ views-check: final
 	done; \
 	$(PYTHON) checks/gds_check.py $(FINAL_DIR)/xpic.gds --lef $(FINAL_DIR)/xpic.lef $(addprefix --macro ,$(VIEW_MACROS)) || failed=1; \
 	exit $$failed
+
+# each corner's timing model inside a chip top against the routed netlist with that corner's
+# parasitics, port by port, the flat sessions side by side and then the model sessions
+MODEL_CORNERS = slow typ fast
+model-check: final
+	@mkdir -p $(CHECK_DIR)/model
+	@failed=0; for side in flat model; do \
+	  for corner in $(MODEL_CORNERS); do \
+	    log=$(CHECK_DIR)/model/$$side.$$corner.log; rm -f $$log $$log.status; \
+	    ( FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(FINAL_DIR) CHECK_THREADS=$(CHECK_THREADS) MODEL_CORNER=$$corner MODEL_SIDE=$$side \
+	      MODEL_TABLE=$(CHECK_DIR)/model/$$side/$$corner.txt MODEL_REFERENCE=$(CHECK_DIR)/model/flat/$$corner.txt \
+	      openroad -no_init -no_splash -exit checks/model_check.tcl > $$log 2>&1; echo $$? > $$log.status ) & \
+	  done; \
+	  wait; \
+	  for corner in $(MODEL_CORNERS); do \
+	    log=$(CHECK_DIR)/model/$$side.$$corner.log; \
+	    grep -E '^(model|flat|FAULT)' $$log || { echo "FAULT: no result in $$log"; failed=1; }; \
+	    if [ "$$(cat $$log.status 2>/dev/null)" != 0 ] || grep -q '^FAULT' $$log; then failed=1; fi; \
+	    if [ $$side = model ] && ! grep -q "^model $$corner: [0-9]* slacks compared, 0 beyond" $$log; then failed=1; fi; \
+	  done; \
+	  if [ $$failed -ne 0 ]; then exit 1; fi; \
+	done
 
 # utilization of the core by cells, taps and macros
 utilization:

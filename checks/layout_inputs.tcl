@@ -96,3 +96,19 @@ proc bare_drivers {{clocks_only 0}} {
   }
   return $bare
 }
+
+# the hand-off netlist with one corner's cells and the SRAM views
+proc read_netlist_view {corner netlist} {
+  global corner_lib macro_dir buffer_master tap_store_master tech_lef cell_lef top
+  read_liberty $corner_lib($corner)
+  foreach master [list $buffer_master $tap_store_master] {
+    read_liberty $macro_dir/${master}_TT_1p8V_25C.lib
+  }
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master [list $buffer_master $tap_store_master] {
+    read_lef $macro_dir/$master.lef
+  }
+  read_verilog $netlist
+  link_design $top
+}

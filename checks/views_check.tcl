@@ -108,17 +108,7 @@ if {[catch {
   } else {
     # netlist, one corner's parasitics and one mode's constraints
     lassign [split $part :] corner mode
-    read_liberty $corner_lib($corner)
-    foreach master [list $buffer_master $tap_store_master] {
-      read_liberty $macro_dir/${master}_TT_1p8V_25C.lib
-    }
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach master [list $buffer_master $tap_store_master] {
-      read_lef $macro_dir/$master.lef
-    }
-    read_verilog [view_file $top.v]
-    link_design $top
+    read_netlist_view $corner [view_file $top.v]
     set ::clock_tree_built 1
     read_sdc [view_file ${top}_$mode.sdc]
     read_spef [view_file $top.$corner.spef]
