@@ -375,6 +375,53 @@ abstract's outline, both SRAM layouts merged and the fill cells. The
 figures of that read-back on the released layout are in the release record
 (run record r08, Release 1.0, in runs/).
 
+``make model-check`` times each model in a chip top that wires the block's
+ports straight through, and the routed netlist with the same corner's
+parasitics, under the functional boundary constraints with the port delays
+taken from the clock edge at the pin. Exceptions that name registers inside
+the block are left out on both sides. The model must give every data port's
+worst setup and hold slack within 0.05 ns of the netlist. On the released
+layout (the views of r08, checked at commit c00a1c5) the largest difference
+was 0.016 ns at the slow corner, 0.007 ns at the typical and 0.005 ns at the
+fast one, over 590 slacks per corner.
+
+The reset inputs are the exception. They are timed only by the crossing's
+maximum delay of 9.0 ns from the pin, which ignores clock latency, and the
+models' recovery arcs cannot carry it. The models give the resets up to
+2.5 ns more slack than the netlist, so the chip must time the reset paths
+into the block with the netlist and ``xpic_func.sdc``, or hold them to the
+netlist's figures below (setup slack in ns under the maximum delay, from
+``make model-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - slow, model
+     - slow, netlist
+     - fast, model
+     - fast, netlist
+   * - ``core_rst_n``
+     - 10.025
+     - 8.118
+     - 9.340
+     - 8.666
+   * - ``reg_rst_n``
+     - 10.410
+     - 8.213
+     - 9.484
+     - 8.713
+   * - ``rxh_rst_n``
+     - 9.975
+     - 7.443
+     - 9.349
+     - 8.440
+   * - ``rxv_rst_n``
+     - 9.780
+     - 7.585
+     - 9.279
+     - 8.495
+
 Open items
 ----------
 

@@ -113,4 +113,27 @@ the SRAM macros (black boxes in LVS and DRC, typical-only timing and power
 views); metal density; 3,198 of 31,475 compare points of the RTL against
 the routed netlist, which rest on 20,000 random cycles and not on a proof;
 glitch power; the shift mode in the crossing search. The testbench was not
-run on the timing models, and no chip-level timing was run with them.
+run on the timing models, and the models were timed only in a chip top that
+wires the ports straight through (below), not in a chip.
+
+Timing models against the netlist
+---------------------------------
+
+The model check was added after the release, at commit c00a1c5, and run on
+the views of this run (``make model-check`` with this run's build folder).
+Each corner's model in a chip top and the routed netlist with that corner's
+parasitics gave the same worst setup and hold slack at every data port
+within 0.05 ns::
+
+    model slow: largest setup difference -0.016 ns at dmh_data[24]
+    model slow: largest hold difference -0.010 ns at reg_addr[14]
+    model slow: 590 slacks compared, 0 beyond 0.05 ns
+    model typ: 590 slacks compared, 0 beyond 0.05 ns
+    model fast: 590 slacks compared, 0 beyond 0.05 ns
+
+The four reset inputs were not compared. Their only check is the crossing's
+maximum delay, which ignores clock latency, and the slow model gives them up
+to 2.5 ns more slack than the netlist (``rxh_rst_n``, 9.975 against
+7.443 ns). The integration notes tell the chip to time them on the netlist.
+The check was seen to fail once on a bad input: the fast model against the
+slow netlist's slacks gave 572 differences beyond 0.05 ns and a FAULT line.

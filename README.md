@@ -69,6 +69,12 @@ not write it. None is committed.
 | `xpic_func.sdc`, `xpic_shift.sdc` | the constraints of each mode as read for the routed block |
 | `xpic.def` | routed layout database |
 
+`make model-check` times each timing model in a chip top against the routed
+netlist with the same corner's parasitics. On the release's views every data
+port's setup and hold slack agreed within 0.016 ns. The reset inputs were
+not compared, because the models give them up to 2.5 ns more slack than the
+netlist, and the chip must time them on the netlist.
+
 The integration notes (doc/integration.rst) give the pin map, the insertion
 of every clock at both corners, the clock gates, resets, power grid and
 drop, scan chains and what the timing models leave out.
@@ -84,7 +90,8 @@ view read back; the integration notes; both whole sign-off runs of the
 release, SIGNOFF PASS; the own checks other than the trunk report's
 insertion limit (utilization, four-state check on the RTL and both netlists,
 scan shift, idle power, edge-fed IR drop, view read-back) and the
-equivalence of the routed netlist with the RTL.
+equivalence of the routed netlist with the RTL; the timing models against
+the netlist, a check added after the release and run on its views.
 
 Open (in `signoff/pending` with its figure):
 
@@ -114,12 +121,12 @@ synthesis, layout, simulation and equivalence tools named in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants, the flow to GDS, the early constraint check, floorplan, utilization, scan shift, four-state and equivalence checks; prints `N passed, N failed` |
+| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants beside the flow to GDS, then the early constraint check, floorplan, utilization, scan shift, four-state and equivalence checks side by side; prints each step's log and `N passed, N failed` |
 | `make final` | synthesis to the routed, filled layout, GDS and hand-off views in `build/xpic/final/` |
 | `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make coverage` | the sign-off coverage and mutation checks |
 | `make early` | constraints and taps on the placed design |
-| `make trunk-report`, `views-check`, `idle-power`, `ir-edges`, `utilization`, `xcheck`, `scan-shift` | the own checks |
+| `make trunk-report`, `views-check`, `model-check`, `idle-power`, `ir-edges`, `utilization`, `xcheck`, `scan-shift` | the own checks |
 
 Layout: `rtl/` (RTL), `tb/` (model and bench), `constraints/` (SDC by clock
 and interface), `flow/` (layout stages), `checks/` (own checks), `tools/`
