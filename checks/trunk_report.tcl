@@ -105,7 +105,7 @@ proc sink_region {pin} {
       break
     }
     lappend cells $cell
-    if {[regexp {^u_clock_ctrl\.u_gate_(canc_h|canc_v|cross_h|cross_v|tap)\.u_cell$} $cell -> gate]} {
+    if {[regexp {^u_clock_ctrl\.u_gate_(canc_h|canc_v|cross_h|cross_v|tap)\.u_cell(_clone\d+)?$} $cell -> gate]} {
       set region $gate
     } elseif {$cell eq "u_clock_ctrl.u_root_gate.u_cell"} {
       set region root
@@ -171,7 +171,7 @@ proc segment_table {latencies sink_regions} {
       if {$segment eq "trunk" && ![string match core_clk_trunk_* $name]} {
         set segment [expr {[string match u_clock_ctrl.u_root_gate.* $name] ? "root" : "distribution"}]
       }
-      if {[regexp {^u_clock_ctrl\.u_gate_\w+\.u_cell/CLK$} $name]} {
+      if {[regexp {^u_clock_ctrl\.u_gate_\w+\.u_cell(_clone\d+)?/CLK$} $name]} {
         set segment regional
       } elseif {$segment eq "regional" && ![string match u_clock_ctrl.* $name]} {
         set segment distribution
@@ -246,10 +246,20 @@ if {[catch {
   # root and regional gates
   set gate_arrival {}
   puts "\ncore_clk at the clock gates (ns, late)"
+  set gates {}
   foreach gate {u_root_gate u_gate_canc_h u_gate_canc_v u_gate_cross_h u_gate_cross_v u_gate_tap} {
-    set pin [get_pins -quiet u_clock_ctrl.$gate.u_cell/CLK]
+    lappend gates $gate u_clock_ctrl.$gate.u_cell/CLK
+  }
+  foreach region {canc_h canc_v cross_h cross_v tap} {
+    foreach cell [get_cells -quiet u_clock_ctrl.u_gate_$region.u_cell_clone*] {
+      set name [get_full_name $cell]
+      lappend gates [string range $name [string length u_clock_ctrl.] end] $name/CLK
+    }
+  }
+  foreach {gate pin_name} $gates {
+    set pin [get_pins -quiet $pin_name]
     if {[llength $pin] != 1} {
-      error "no clock pin u_clock_ctrl.$gate.u_cell/CLK"
+      error "no clock pin $pin_name"
     }
     dict set gate_arrival $gate [clock_arrival $pin core_clk rise]
     puts [format "  %-16s %8.3f" $gate [dict get $gate_arrival $gate]]

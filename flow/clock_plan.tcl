@@ -114,17 +114,17 @@ proc place_clock_cell {inst x y} {
   error "no free row site near ($x, $y) for [$inst getName]"
 }
 
-# trunk up from the pin, then along the midline to the hub, with the last buffer at the hub
+# trunk up from the pin, then along the midline to the hub, with the first buffer at the pin
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {[$pin_box yMax] / double($dbu)}]
+set pin_y [expr {max([$pin_box yMax], [$core yMin]) / double($dbu) + 1.0}]
 set rise [expr {$midline - $pin_y}]
 set length [expr {$rise + abs($hub_x - $pin_x)}]
 set trunk_count [expr {max(1, int(ceil($length / $trunk_buffer_distance)))}]
 set net_name core_clk
 set clock_cells {}
 for {set index 1} {$index <= $trunk_count} {incr index} {
-  set along [expr {$length * $index / $trunk_count}]
+  set along [expr {$length * ($index - 1) / $trunk_count}]
   if {$along <= $rise} {
     set x $pin_x
     set y [expr {$pin_y + $along}]

@@ -28,192 +28,140 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $sram_pins SRAM clock pins behind their own buffers"
 
-# fine gates at the median of their registers
-# Placement leaves a gate near its enable logic, often at one end of a wide bank, and the tree
-# from there across the bank was the latest of all.
+# fine gates in copies by leaf cluster
+# A fine gate drove a bank of up to 300 registers spread over 0.9 mm through a tree of two or
+# three levels. Each cluster of leaf_size registers now gets a copy of its gate on the same
+# enables, which drives the cluster directly.
+set fine_gates 0
+set copies 0
 foreach inst [$block getInsts] {
-  if {![clock_gate_inst $inst] || [string match u_clock_ctrl.u_* [$inst getName]]} {
-    continue
+  if {[clock_gate_inst $inst] && ![regexp {^u_clock_ctrl\.u_(root_gate|gate_(canc|cross)_[hv]|gate_tap)\.} [$inst getName]]} {
+    incr fine_gates
+    incr copies [split_fine_gate $inst]
   }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [location $iterm] x y
-      lappend xs $x
-      lappend ys $y
-    }
+}
+puts "cts: $fine_gates fine gates in $copies copies"
+
+# the tap gate in three parts
+# The tap update's halves lie about 1 mm apart on either side of the midline, and the northern
+# half alone needed ten drivers, whose load left 0.43 ns of slew at the gate. Two copies of the
+# tap gate on the same enable, beside it at the hub, take the northern half's western and
+# eastern loads.
+set tap_gate [$block findInst u_clock_ctrl.u_gate_tap.u_cell]
+lassign [location [$tap_gate findITerm CLK]] tap_x tap_y
+set north {}
+foreach load [net_loads [[$tap_gate findITerm GCLK] getNet]] {
+  if {[lindex $load 2] > $tap_y} {
+    lappend north $load
   }
-  if {[llength $xs] > 0} {
-    set middle [expr {[llength $xs] / 2}]
-    set x [lindex [lsort -real $xs] $middle]
-    set y [lindex [lsort -real $ys] $middle]
-    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+}
+set north [lsort -real -index 1 $north]
+set half [expr {[llength $north] / 2}]
+foreach index {1 2} part [list [lrange $north 0 [expr {$half - 1}]] [lrange $north $half end]] {
+  set tap_copy [copy_clock_gate $tap_gate [$tap_gate getName]_clone$index]
+  place_inst -name [$tap_copy getName] -location [list $tap_x [expr {$tap_y + $index * $gate_spacing}]] -status PLACED
+  set_dont_touch [get_cells [$tap_copy getName]]
+  foreach load $part {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect [[$tap_copy findITerm GCLK] getNet]
   }
+}
+
+# registers on the regional nets and the hub net behind leaf buffers
+set regional_cells [regional_gate_cells]
+set distribution_nets [list $hub_net]
+foreach cell $regional_cells {
+  lappend distribution_nets [[[$block findInst $cell] findITerm GCLK] getNet]
+}
+foreach net $distribution_nets {
+  puts "cts: [leaf_buffers $net] leaf buffers on [$net getName]"
 }
 detailed_placement
 
-# loads of each regional gate in groups by place, one buffer at the hub for each group
-# A tree built on the regional net balanced the fine gates against each other and took
-# 2.6 ns to reach them, so the regional nets are buffered by hand and get no tree. One
-# driver beside each gate keeps the gate's own load, and the slew that it passes on, small.
-set group_size 200.0
-set group_load 24
-set group_reach 600.0
-set driver_load 12
-set feed_step 800.0
-foreach name $regional_gates {
-  set gate [$block findInst u_clock_ctrl.$name.u_cell]
-  set gate_net [[$gate findITerm GCLK] getNet]
-  set groups [dict create]
-  set split {}
-  foreach iterm [$gate_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [location $iterm] x y
-      # a fine gate or an SRAM buffer weighs as much as four register clock pins
-      set weight [expr {[is_clock_sink $iterm] ? 1 : 4}]
-      dict lappend groups [list [expr {int($x / $group_size)}] [expr {int($y / $group_size)}]] [list [sta_pin $iterm] $weight [location $iterm]]
-    }
-  }
-
-  # groups split by weight
-  set group_inputs {}
-  foreach members [dict values $groups] {
-    set pins {}
-    set load 0
-    foreach member $members {
-      set weight [lindex $member 1]
-      if {$load + $weight > $group_load} {
-        lappend split $pins
-        set pins {}
-        set load 0
-      }
-      lappend pins $member
-      incr load $weight
-    }
-    lappend split $pins
-  }
-
-  # a group far from the hub gets its buffer at its centre and a feed at the hub, so that
-  # no long wire ends on many clock pins
-  lassign [location [$gate findITerm GCLK]] hub_x hub_y
-  foreach members $split {
-    set pins {}
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-      lassign $member pin weight place
-      lappend pins $pin
-      set x [expr {$x + [lindex $place 0] / [llength $members]}]
-      set y [expr {$y + [lindex $place 1] / [llength $members]}]
-    }
-    set distance [expr {abs($x - $hub_x) + abs($y - $hub_y)}]
-    if {$distance > $group_reach} {
-      set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
-        -buffer_name ${name}_group -net_name ${name}_group -location [list $x $y]]
-
-      # feeds from the hub in steps, so that no clock wire is longer than feed_step
-      # A single feed drove up to 1.6 mm, and the repeater that global-route repair put
-      # beside it left 0.5 ns of slew at the far end in sign-off's extraction.
-      set steps [expr {int(ceil($distance / $feed_step))}]
-      for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
-        set feed_x [expr {$hub_x + ($x - $hub_x) * $step / double($steps)}]
-        set feed_y [expr {$hub_y + ($y - $hub_y) * $step / double($steps)}]
-        set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins [get_full_name $buffer]/A] \
-          -buffer_name ${name}_feed -net_name ${name}_feed -location [list $feed_x $feed_y]]
-      }
-    } else {
-      set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
-        -buffer_name ${name}_group -net_name ${name}_group -location [list $hub_x $hub_y]]
-    }
-    lappend group_inputs [list [get_pins [get_full_name $buffer]/A] [expr {atan2($y - $hub_y, $x - $hub_x)}]]
-  }
-
-  # drivers by direction
-  # One driver for the tap region's 31 groups passed on 0.41 ns of slew and cost 0.53 ns, so
-  # each driver takes at most driver_load groups, those whose centres lie in one direction.
-  set driver_count [expr {int(ceil([llength $group_inputs] / double($driver_load)))}]
-  set per_driver [expr {int(ceil([llength $group_inputs] / double($driver_count)))}]
-  set ordered [lsort -real -index 1 $group_inputs]
-  for {set first 0} {$first < [llength $ordered]} {incr first $per_driver} {
-    set pins {}
-    foreach item [lrange $ordered $first [expr {$first + $per_driver - 1}]] {
-      lappend pins [lindex $item 0]
-    }
-    insert_buffer -buffer_cell $branch_buffer -load_pins $pins -buffer_name ${name}_driver \
-      -net_name ${name}_driver -location [location [$gate findITerm GCLK]]
-  }
-  puts "cts: $name drives [llength $split] groups through $driver_count drivers"
+# each regional gate's loads in groups, behind drivers at the gate
+foreach cell $regional_cells {
+  set gate [$block findInst $cell]
+  set name [lindex [split $cell .] 1][string range [lindex [split $cell .] 2] [string length u_cell] end]
+  lassign [distribute [[$gate findITerm GCLK] getNet] [location [$gate findITerm GCLK]] $name] groups drivers feeds
+  puts "cts: $cell drives $groups groups through $drivers drivers and $feeds feeds"
 }
-detailed_placement
 
-# ungated branch at the hub, with its gates and its registers behind separate buffers,
-# the root gate alone on the hub net
-set gate_loads {}
-set register_loads {}
-foreach iterm [$hub_net getITerms] {
-  if {![$iterm isInputSignal] || [$iterm getInst] eq $root_gate} {
-    continue
-  }
-  if {[register_load $iterm]} {
-    lappend register_loads [sta_pin $iterm]
-  } else {
-    lappend gate_loads [sta_pin $iterm]
-  }
-}
+# the ungated branch behind a buffer of its own at the hub, so that the trunk drives the root
+# gate and that buffer alone
 set hub [location [$root_gate findITerm CLK]]
-insert_buffer -buffer_cell $branch_buffer -load_pins $gate_loads -buffer_name core_clk_ungated \
-  -net_name core_clk_ungated -location $hub
-insert_buffer -buffer_cell $branch_buffer -load_pins $register_loads -buffer_name core_clk_ungated_registers \
-  -net_name core_clk_ungated_registers -location $hub
+set ungated_pins [lmap load [net_loads $hub_net $root_gate] {sta_pin [lindex $load 0]}]
+set ungated [insert_buffer -buffer_cell $branch_buffer -load_pins $ungated_pins -buffer_name core_clk_ungated \
+  -net_name core_clk_ungated -location $hub]
+set ungated_net [[[$block findInst [get_full_name $ungated]] findITerm X] getNet]
+lassign [distribute $ungated_net $hub core_clk_ungated] groups drivers feeds
+puts "cts: the ungated branch drives $groups groups through $drivers drivers and $feeds feeds"
 detailed_placement
 
-# every net below the hub that drives clock pins, and the receiver and register clocks
-set tree_nets [core_tree_nets]
+# receiver and register clock trees
 set tree_names {}
-foreach net $tree_nets {
-  lappend tree_names [$net getName]
-}
 foreach port {rxh_clk rxv_clk reg_clk} {
   lappend tree_names [[[$block findBTerm $port] getNet] getName]
 }
-
 set tree_options {}
 run_hook cts_options
 clock_tree_synthesis -clk_nets $tree_names -root_buf $tree_root_buffer -buf_list $tree_buffers {*}$tree_options
 report_cts -out_file $report_dir/cts.rpt
 
-# padding up to the latest tree, or to the target if that is later
-# The gated trees are built one by one and end up far apart, so delay cells go in ahead of
-# every tree or register that is early until all core sinks lie within the insertion window.
-set points [pad_points [concat $tree_nets [group_nets]]]
-puts "cts: [llength $points] places for padding"
+# padding up to the latest sink
+# Leaf clusters nearer the hub, the ungated branch and the SRAM clock pins see the clock early.
+# Delay cells go in ahead of each place whose sinks lie more than the insertion window before
+# the latest, and none is padded past the latest sink. The ungated branch, one stage shallower
+# than the gated regions, is padded first as a whole ahead of its buffer at the hub, so that
+# its clusters need few cells of their own.
+estimate_parasitics -placement
+set points [pad_points [final_nets $hub_net]]
+set arrivals [point_arrivals $points]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set ranked {}
+foreach point $points arrival $arrivals {
+  lappend ranked [list [[[lindex $point 0] getInst] getName] $arrival]
+}
+foreach item [lrange [lsort -real -decreasing -index 1 $ranked] 0 9] {
+  puts [format "cts: the clock reaches the sinks behind %s at %.3f ns" {*}$item]
+}
+set ungated_sinks {}
+foreach point [pad_points [final_nets $ungated_net]] {
+  lappend ungated_sinks {*}[lindex $point 1]
+}
+set ungated_point [list [list [[$block findInst [get_full_name $ungated]] findITerm A] $ungated_sinks]]
 set pad_count 0
-for {set round 1} {$round <= 10} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [point_arrivals $points]
-  set latest [tcl::mathfunc::max $insertion_target {*}$arrivals]
-  if {$round == 1} {
-    set ranked {}
-    foreach point $points arrival $arrivals {
-      lappend ranked [list [[[lindex $point 0] getInst] getName] $arrival]
-    }
-    foreach item [lrange [lsort -real -decreasing -index 1 $ranked] 0 9] {
-      puts [format "cts: the clock reaches the sinks behind %s at %.3f ns" {*}$item]
-    }
-  }
-  set inserted [pad_early $points $arrivals $latest]
+for {set round 1} {$round <= 4} {incr round} {
+  set inserted [pad_early $ungated_point [point_arrivals $ungated_point] $latest]
   incr pad_count $inserted
-  puts [format "cts: padding round %d, latest sink %.3f ns, %d delay cells added" $round $latest $inserted]
+  estimate_parasitics -placement
   if {$inserted == 0} {
     break
   }
 }
+puts [format "cts: %d delay cells ahead of the ungated branch, its latest sink at %.3f ns" $pad_count \
+  [point_arrivals $ungated_point]]
+for {set round 1} {$round <= 12} {incr round} {
+  set arrivals [point_arrivals $points]
+  set inserted [pad_early $points $arrivals $latest]
+  incr pad_count $inserted
+  puts [format "cts: padding round %d, latest sink %.3f ns, %d delay cells added" $round \
+    [tcl::mathfunc::max {*}$arrivals] $inserted]
+  if {$inserted == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
 puts "cts: $pad_count delay cells in all"
 
-# repairs keep the branch buffers and delay cells
+# repairs keep the clock nets as built, and the branch buffers and delay cells
+# The repairs buffered the trunk and the drivers' long wires like data nets, which added
+# a stage of 0.2 to 0.5 ns on most clock paths.
+foreach net [core_clock_nets] {
+  $net setDoNotTouch 1
+}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_pad|core_clk_ungated|sram_clock|u_gate_\w+_(group|feed|driver))} [$inst getName]]} {
+  if {[regexp {^(clock_pad|clock_leaf|core_clk_ungated|sram_clock|u_gate_\w+_(group|feed|driver))} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -36,32 +36,48 @@ dict for {name slew} $slow_clock_nets {
   puts [format "eco: clock net %s at %.3f ns" $name $slew]
 }
 
-# Routed clock wires come out faster than the placement estimates, most on the longest trees,
-# so the padding is trimmed again on extracted parasitics. Only sinks that would break the
-# skew limit of 0.6 ns get delay cells here: a routed pad overshot its nominal delay by up to
-# 0.5 ns, and padding to the tree's own window of 0.3 ns raised both insertion and skew.
-set insertion_window 0.55
-set points [pad_points [concat [core_tree_nets] [group_nets]]]
+# cells and places before the edits
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Routed clock wires come out faster than the placement estimates, most on the longest paths,
+# so padding is set again on extracted parasitics. The delay cell ahead of a padded place that
+# the clock now reaches after the latest unpadded sink is swapped for a smaller one or taken
+# out. Early places get delay cells only where they would come near the skew limit of 0.6 ns:
+# a routed pad overshot its nominal delay by up to 0.5 ns.
+set rerouted_nets {}
+set root_gate [$block findInst u_clock_ctrl.u_root_gate.u_cell]
+set hub_net [[$root_gate findITerm CLK] getNet]
+set points [pad_points [final_nets $hub_net]]
 set arrivals [point_arrivals $points]
-set latest [tcl::mathfunc::max {*}$arrivals]
+set unpadded {}
+foreach point $points arrival $arrivals {
+  if {![padded [lindex $point 0]]} {
+    lappend unpadded $arrival
+  }
+}
+set latest [tcl::mathfunc::max {*}$unpadded]
+set trimmed [trim_late $points $arrivals $latest]
+set arrivals [point_arrivals $points]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set insertion_window 0.45
 set early 0
 foreach arrival $arrivals {
   if {$arrival < $latest - $insertion_window} {
     incr early
   }
 }
+puts [format "eco: latest unpadded sink %.3f ns, %d delay cells made smaller, latest sink now %.3f ns" \
+  $latest $trimmed [tcl::mathfunc::max {*}$arrivals]]
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew violations, %d slow clock nets, %d early clock sinks, %d named endpoints" \
   $setup_slack $hold_slack $slew_violations [dict size $slow_clock_nets] $early [llength $eco_hold_pins]]
 if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $slew_violations == 0 && [dict size $slow_clock_nets] == 0
-    && $early == 0 && [llength $eco_hold_pins] == 0} {
+    && $early == 0 && $trimmed == 0 && [llength $eco_hold_pins] == 0} {
   puts "eco: nothing to fix"
   write_db $flow_dir/11_eco.odb
   exit
-}
-
-# cells and places before the edits
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 remove_fillers
@@ -101,7 +117,8 @@ foreach name [dict keys $slow_clock_nets] {
     set x [expr {$x + $load_x / [llength $loads]}]
     set y [expr {$y + $load_y / [llength $loads]}]
   }
-  # the loads are branch buffers and delay cells, kept from repairs
+  # the loads are branch buffers and delay cells, kept from repairs like the net itself
+  $net setDoNotTouch 0
   set kept {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -117,6 +134,8 @@ foreach name [dict keys $slow_clock_nets] {
     $inst setDoNotTouch 1
   }
   set_dont_touch $repeater
+  $net setDoNotTouch 1
+  [[[$block findInst [get_full_name $repeater]] findITerm X] getNet] setDoNotTouch 1
 }
 
 
@@ -155,7 +174,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
+foreach net [lsort -unique [concat [dict values $touched] $rerouted_nets]] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -12,10 +12,8 @@ proc clock_sinks {} {
       if {$port eq "core_clk"} {
         set region ungated
         foreach gate $gates {
-          foreach name $regional_gates {
-            if {$gate eq "u_clock_ctrl.$name.u_cell"} {
-              set region $name
-            }
+          if {[regexp {^u_clock_ctrl\.(u_gate_\w+)\.u_cell(_clone\d+)?$} $gate -> name] && $name in $regional_gates} {
+            set region $name
           }
         }
       }
@@ -53,10 +51,10 @@ proc report_clock_tree {report_file} {
     lappend lines [format "clock %-10s sinks %5d  insertion %.3f  skew %.3f" $port [llength $by_port($port)] $high [expr {$high - $low}]]
   }
   set gate_arrivals {}
-  foreach name $regional_gates {
-    set arrival [get_property [get_pins u_clock_ctrl.$name.u_cell/CLK] arrival_max_rise]
+  foreach cell [regional_gate_cells] {
+    set arrival [get_property [get_pins $cell/CLK] arrival_max_rise]
     lappend gate_arrivals $arrival
-    lappend lines [format "regional gate %-16s %.3f" $name $arrival]
+    lappend lines [format "regional gate %-30s %.3f" [string range $cell [string length u_clock_ctrl.] end] $arrival]
   }
   lassign [spread $gate_arrivals] low high
   lappend lines [format "regional gates latest %.3f  spread %.3f" $high [expr {$high - $low}]]

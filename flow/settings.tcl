@@ -61,28 +61,42 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set scan_enable_fanout 20
 
 # clock plan
-# A trunk buffer drives 700 um of met3 or met4 with a few picoseconds of wire delay, and each
-# buffer costs about 0.3 ns at the slow corner, so the trunk uses as few buffers as that reach allows.
+# One trunk buffer at the pin drives the whole trunk to the hub. The port's driving cell then
+# sees a short wire, and the buffer's slew at the root gate stays near 0.45 ns.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_buffer_distance 700.0
+set trunk_buffer_distance 1400.0
 # The root gate's wire to the regional gates was 50 fF of its 65 fF load at a spacing of
 # 25 um, and put them 5 ps past their 1.6 ns limit, so they stand closer.
 set gate_spacing 12.0
 
-# clock trees
-set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
+# clock distribution
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
-set tree_max_skew 0.2
-set insertion_target 3.3
-set insertion_window 0.3
+# registers behind each copy of a fine gate or leaf buffer, and its wire to them
+set leaf_size 12
+set leaf_wire 300.0
+# loads of a group buffer, and its wire to them
+set group_size 8
+set group_wire 600.0
+# A driver or feed wire of 1200 um with four loads leaves about 0.42 ns of slew at the slow
+# corner in the placement estimate, the most that the clock nets are held to. A group up to
+# 600 um beyond that reach gets its buffer at the reach, and a farther one gets feeds.
+set spine_limit 1200.0
+set group_reach 600.0
+set driver_wire 1200.0
+set driver_fanout 4
+set insertion_window 0.2
 # delay cells for padding, with their delay at the slow corner into one clock pin, in ns
 set pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_1 0.82
   sky130_fd_sc_hd__clkdlybuf4s25_1 0.48
   sky130_fd_sc_hd__clkbuf_2 0.19
 }
+
+# receiver and register clock trees
+set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_max_skew 0.2
 set hold_margin 0.15
 # The cross-path lanes end within 0.05 ns of the period after every repair at no margin, and
 # routing moved their launch and capture clocks apart by up to 0.4 ns, so repairs aim 0.35 ns higher.
@@ -101,9 +115,11 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 # engineering changes on the routed block: data pins that get a delay cell in front
 set eco_hold_pins {}
 set eco_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
-# Sign-off's extraction read 0.504 ns on a clock net where the flow's read 0.454 ns, so clock
-# nets are held to 0.42 ns here.
-set clock_slew_target 0.42
+# Sign-off's extraction read 0.504 ns on a clock net where the flow's read 0.454 ns, 11% more,
+# so clock nets are held to 0.43 ns here, 0.48 ns in sign-off's reading against its 0.5 ns.
+# A repeater adds a stage to every sink behind it, and at 0.42 ns nets of 0.422 to 0.427 ns
+# got one.
+set clock_slew_target 0.43
 set clock_repeater sky130_fd_sc_hd__clkbuf_16
 
 # hand-off views
