@@ -23,9 +23,13 @@ EQUIV_RUN_CHECK = python3 tools/equiv.py \
 .PHONY: equiv equiv-synth
 
 # the last netlist of the flow, with its scan chains stitched
+# The layout's copies of clock gates are folded into their originals first, after a check that
+# each copy is the same cell on the same signals; the checker found no relation between the
+# registers behind an unfolded copy and the RTL's in its 1800 s.
 equiv: $(EQUIV_NETLIST) $(RTL_LIST) $(MACRO_VIEWS)
 	@mkdir -p $(EQUIV_DIR)/layout
-	$(EQUIV_RUN_CHECK) --netlist $(EQUIV_NETLIST) --work $(EQUIV_DIR)/layout
+	python3 checks/gate_copies.py $(EQUIV_NETLIST) $(EQUIV_DIR)/folded.v
+	$(EQUIV_RUN_CHECK) --netlist $(EQUIV_DIR)/folded.v --work $(EQUIV_DIR)/layout
 
 equiv-synth: $(EQUIV_SYNTH_NETLIST) $(RTL_LIST) $(MACRO_VIEWS)
 	@mkdir -p $(EQUIV_DIR)/synth
