@@ -5,7 +5,14 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Findings R1 to R12 came from the first
 review and S1 to S6 from a second one. T1 to T6 came from a review of the
 changed clock structure and floorplan sections alone, when the tap store was
-to move beside the hub (runs/r07_insertion_floorplan.rst). Each row gives
+to move beside the hub (runs/r07_insertion_floorplan.rst). U1 to U9 came
+from a review of the rewritten clock structure section with its insertion
+budget, for release 1.1. That review also worked the enable timing of the
+regional gates and of the fine gate copies at both corners (5.3 and 6.2 ns of
+setup slack, 1.0 and 0.32 ns of hold slack), skew at the fast corner
+(0.17 ns), scan shift within ``core_clk``, the added cells (about 2,600, two
+points of utilization), the SRAMs' half-cycle reads and the gating hierarchy,
+and found them passing. Each row gives
 the failing case, the fix now in the specification or the reason for none,
 and what covers it. Bench runs are named by
 their ``+test`` value (doc/verification.rst).
@@ -196,3 +203,71 @@ their ``+test`` value (doc/verification.rst).
      - The store stays at the east edge, since the move did not shorten
        insertion (r07).
      - runs/r07_insertion_floorplan.rst
+   * - U1
+     - The budget gives the port's ``clkbuf_8`` 0.032 ns where its Liberty
+       table gives 0.206 ns, which would put the latest sink at 3.71 ns.
+     - medium
+     - None to the structure. Timing and sign-off count a port's driving
+       cell only for the delay that its load adds (0.03 ns on the routed
+       block), because the cell belongs to the chip's clock source. The plan
+       now says so.
+     - trunk report, pin to root gate
+   * - U2
+     - A driver's wire of 1300 um leaves 0.44 ns of slew, above the 0.42 ns
+       that the clock nets are held to.
+     - medium
+     - Driver and feed wires are limited to 1200 um (0.42 ns in the
+       placement estimate). Clock nets above 0.42 ns on the routed block get
+       a repeater in the ECO.
+     - ECO clock slew count, sign-off electrical
+   * - U3
+     - Half-perimeter bounds let a cluster of 12 registers need 500 um of
+       wire and a group of eight loads 1000 um, which gives a fine gate
+       0.78 ns and the latest sink about 4.15 ns.
+     - medium
+     - Clusters and groups are bounded by the spanning-tree wire from their
+       centre (300 and 600 um), the budget's loads.
+     - trunk report, fine gate and distribution segments
+   * - U4
+     - A gated group beyond 1600 um of the hub gets a feed buffer, a stage
+       that the budget lacks, and would arrive at 4.2 to 4.4 ns.
+     - medium
+     - None to the rules. The tree stage reports the feeds of each region,
+       and the placed block has none in a gated region.
+     - tree stage log, trunk report
+   * - U5
+     - Scan shift across clocks fails hold at the fast corner by 0.2 to
+       0.9 ns, since the receiver and register trees are not balanced
+       against the core tree.
+     - medium
+     - None needed: no chain mixes clocks (Scan).
+     - floorplan and scan check, sign-off slack in the ``shift`` mode
+   * - U6
+     - The plan did not say where the tap gate's copy stands. At the
+       northern half it would raise the root gate's load to 0.14 pF and the
+       regional gates to the 1.6 ns limit.
+     - low
+     - The copies (two, since a single one needed ten drivers) stand beside
+       the tap gate at the hub, and only their outputs run north.
+     - trunk report, gate arrival and spread
+   * - U7
+     - Padding each cluster of the ungated branch on its own adds about 640
+       delay cells, 13% more switched clock capacitance in idle.
+     - low
+     - The ungated branch is padded first as a whole, ahead of its buffer at
+       the hub.
+     - idle-power check
+   * - U8
+     - The text said that one buffer drives the trunk where the budget has two
+       cells, and put the trunk and root gate at 1.1 ns.
+     - low
+     - Wording fixed: the port's driving cell and the trunk buffer, 1.1 ns
+       with the port.
+     - plan, clock structure
+   * - U9
+     - At the fast corner padded sinks can lie up to 0.08 ns after the
+       latest unpadded one, so a direct path between them has 0.22 ns of
+       hold requirement against 0.22 ns of clock-to-output.
+     - low
+     - None to the structure: hold is repaired at the fast corner.
+     - sign-off hold slack

@@ -508,21 +508,228 @@ positions and the update reads position k or k + 2.
 Clock structure
 ---------------
 
-The core clock enters at the middle of the south edge and runs in a trunk of
-placed buffers to a hub on the midline of the logic region. At the hub it
-splits into the ungated branch and the root gate. The ungated branch clocks
-the main paths, the output registers, the register crossings, ``clock_ctrl``
-and the main buffers' read ports. The root gate feeds five regional gates at
-the hub: ``canc_h``, ``canc_v``, ``cross_h``, ``cross_v`` and ``tap``. The ``tap``
-region holds the update logic of both directions and the tap store.
+The core clock enters at the middle of the south edge. One buffer at the pin
+drives the trunk, 1.3 mm of met3 and met4, to a hub on the midline of the logic
+region. The trunk ends on the root gate and on the buffer of the ungated branch
+and on nothing else, so that its slew at the root gate stays near 0.42 ns at
+the slow corner (0.39 ns routed). The
+ungated branch clocks the main paths, the output registers, the register
+crossings, ``clock_ctrl`` and the main buffers' read ports. The root gate feeds
+five regional gates beside it: ``canc_h``, ``canc_v``, ``cross_h``, ``cross_v``
+and ``tap``. The ``tap`` region holds the update logic of both directions and
+the tap store. Its two halves lie about 1 mm apart on either side of the
+midline, and the northern half alone needed ten drivers, whose load left
+0.43 ns of slew at one gate. The layout therefore gives the tap gate two
+copies on the same enable, which stand beside it at the hub and clock the
+western and eastern parts of the northern half. All three count as regional
+gates for arrival and spread.
 
 The regional enables are registers at the hub on the ungated branch, decided
 one cycle ahead from the strobe schedule, because the gates see the clock
-about 2 ns before the leaves. Inside each region each pipeline stage group
-has its own clock gate enabled by the strobe delayed to that stage, so each
-of its registers sees one edge per symbol. A gate drives one bank within its
-Liberty limits, with a buffer tree below it. Every clock gate is a
-``sky130_fd_sc_hd__sdlclkp`` cell whose test enable is ``scan_en``.
+more than 2 ns before the leaves. Inside each region each pipeline stage group
+has its own fine gate enabled by the strobe delayed to that stage, so each
+of its registers sees one edge per symbol. Every clock gate is a
+``sky130_fd_sc_hd__sdlclkp_4`` cell whose test enable is ``scan_en``.
+
+The regional gates stay beside the root gate because their clock pins must
+see the clock within 1.6 ns, and the port, trunk and root gate already take
+1.1 ns.
+The distance from the hub to the regions is covered after the regional gate:
+
+* A fine gate drives its registers directly. The layout gives each fine gate
+  one copy on the same clock and enables for each cluster of up to 12 of its
+  registers that its centre reaches with 300 um of wire, and places the copy
+  there.
+  The banks of the datapath spread over up to 0.9 mm, and a tree below a
+  single gate cost two or three more stages.
+* A register that a regional gate or the ungated branch clocks directly
+  stands behind a leaf buffer of such a cluster, and each SRAM clock pin
+  behind a buffer at the pin.
+* These loads are grouped by place, up to eight in a group that its centre
+  reaches with 600 um of wire, each group behind a buffer at its centre.
+* Drivers beside the gate take the groups by direction, at most four each
+  and as many as keep each driver's wire within 1200 um. That wire on a
+  ``clkbuf_16`` leaves about 0.42 ns of slew, the most that the clock nets are
+  held to. A group buffer farther than 1200 um from the hub stands at that
+  reach if its loads lie within 600 um of it, and otherwise gets a feed buffer
+  every 1200 um, a stage that the budget below does not include. The placed
+  block needs no feed in any region.
+
+The ungated branch is built the same way from its buffer at the hub. The
+receiver and register clocks get trees from the tree builder.
+
+The latest sinks are those behind the gates. Leaf clusters near the hub, the
+ungated branch and the SRAM clock pins arrive earlier and are padded with
+delay cells. The ungated branch, which lacks the two gate stages, is padded
+first as a whole ahead of its buffer at the hub, and then every place whose
+sinks lie more than 0.2 ns before the latest unpadded sink gets a cell ahead
+of its cluster, one per round. Each cell is chosen at 1.6 times its nominal
+delay, the most that a delay cell was seen to take on a slow net, so that no
+padded sink passes the latest unpadded one at placement. Routed clock wires
+come out faster than the placement estimate, so on the routed block each
+delay cell whose sinks now lie after the latest unpadded sink is swapped for
+a smaller one. The insertion delay is therefore that of the latest unpadded
+sink. The window of 0.2 ns leaves 0.4 ns of the 0.6 ns skew limit for the
+change from placement to routing, seen up to 0.25 ns, and keeps the skew
+between the pipeline stages of the cross paths, whose setup slack is the
+block's smallest, below what a wider window cost at global route.
+
+The budget below takes each stage's delay from the slow-corner Liberty at its
+planned load and input slew, with the wire's capacitance and resistance from
+the kit's extraction rules at the routing pitch and its Elmore delay to the
+farthest load. It counts the total load, so it reads a little slower than
+timing with effective capacitance. The port's driving cell counts only for
+the delay that its load adds, as timing and sign-off count it, because the
+cell itself belongs to the chip's clock source. The planned loads follow from the rules
+above and the placed layout of release 1.0: drivers drive four group buffers
+over 1200 um of wire, group buffers eight fine gates over 600 um, and a fine
+gate 12 registers over 300 um. Each region has six or seven drivers at its
+gate, and the ungated buffer ten.
+
+.. clock budget: begin
+   generated by doc/clock_budget.py from sky130_fd_sc_hd__ss_100C_1v60.lib and rules.openrcx.sky130A.max.calibre
+
+Stages of the latest sink (tap), slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - cell
+     - wire (um)
+     - load (pF)
+     - delay (ns)
+     - arrival (ns)
+   * - pin to root gate
+     - clkbuf_8
+     - 20
+     - 0.011
+     - 0.032
+     - 0.032
+   * - pin to root gate
+     - clkbuf_16
+     - 1324
+     - 0.271
+     - 0.516
+     - 0.548
+   * - root gate
+     - sdlclkp_4
+     - 100
+     - 0.048
+     - 0.573
+     - 1.122
+   * - regional gate
+     - sdlclkp_4
+     - 105
+     - 0.073
+     - 0.595
+     - 1.717
+   * - distribution
+     - clkbuf_16
+     - 1200
+     - 0.265
+     - 0.635
+     - 2.352
+   * - distribution
+     - clkbuf_16
+     - 600
+     - 0.149
+     - 0.523
+     - 2.874
+   * - fine gate
+     - sdlclkp_4
+     - 300
+     - 0.087
+     - 0.642
+     - 3.517
+
+Insertion of the latest sink of each region by segment (ns), slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - pin to root gate
+     - root gate
+     - root gate to regional gate
+     - regional gate
+     - ungated buffer
+     - distribution
+     - fine gate
+     - leaf tree
+     - total
+   * - canc_h
+     - 0.548
+     - 0.573
+     -
+     - 0.561
+     -
+     - 1.140
+     - 0.642
+     -
+     - 3.464
+   * - canc_v
+     - 0.548
+     - 0.573
+     -
+     - 0.561
+     -
+     - 1.138
+     - 0.642
+     -
+     - 3.463
+   * - cross_h
+     - 0.548
+     - 0.573
+     -
+     - 0.595
+     -
+     - 1.154
+     - 0.642
+     -
+     - 3.513
+   * - cross_v
+     - 0.548
+     - 0.573
+     -
+     - 0.595
+     -
+     - 1.154
+     - 0.642
+     -
+     - 3.513
+   * - tap
+     - 0.548
+     - 0.573
+     -
+     - 0.595
+     -
+     - 1.158
+     - 0.642
+     -
+     - 3.517
+   * - ungated branch
+     - 0.548
+     -
+     -
+     -
+     - 0.474
+     - 1.117
+     -
+     - 0.400
+     - 2.540
+   * - SRAM clock pins
+     - 0.548
+     - 0.573
+     -
+     - 0.595
+     -
+     - 1.158
+     -
+     - 0.331
+     - 3.205
+
+.. clock budget: end
 
 .. list-table::
    :header-rows: 1
@@ -531,31 +738,17 @@ Liberty limits, with a buffer tree below it. Every clock gate is a
      - budget
      - limit
    * - pin to regional gate clock pin
-     - 1.3 ns
+     - 1.2 ns
      - 1.6 ns, spread 0.25 ns
    * - regional gate to sink
-     - 2.0 ns
+     - 2.4 ns
      -
-   * - core pin to any flop or SRAM clock pin
-     - 3.3 ns
+   * - core pin to any flop or SRAM clock pin, flow extraction
+     - 3.7 ns
      - 4.0 ns, skew 0.6 ns
    * - receiver pin to any flop or SRAM clock pin
      - 3.0 ns
      - 3.5 ns, skew 0.6 ns
-
-The regional nets are buffered by hand and get no tree of their own. Each
-regional gate drives up to 12 group buffers through each driver beside it,
-the drivers split by the direction of their groups from the hub. The group
-buffers feed the gate's loads in groups by place, a group being up to 24
-register clock pins, where a fine gate or an SRAM clock buffer counts as
-four. A group within 600 um of the hub
-has its buffer at the hub, and a farther group has its buffer at its centre
-with feed buffers from the hub, one every 800 um of its distance, so that
-no clock wire is longer. Trees are built only below the fine gates and
-the ungated branch, and the earlier trees and group loads are then padded to
-within 0.3 ns of the latest. Each SRAM clock pin gets a buffer at the pin
-before the trees are built, and that buffer is an ordinary sink of the trees
-and groups.
 
 Floorplan
 ---------
