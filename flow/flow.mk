@@ -19,13 +19,14 @@ VIEW_CORNERS = slow typ fast
 MODES = func shift
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: synth floorplan place placed_def picture floorplan_check cts route final FORCE
+.PHONY: synth floorplan place placed_def picture layout_picture floorplan_check cts route final FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/03_pdn.odb
 place: $(FLOW_DIR)/07_detail_place.odb
 placed_def: $(FLOW_DIR)/placed.def
 picture: $(FLOW_DIR)/placed.png
+layout_picture: $(FLOW_DIR)/layout.png
 cts: $(FLOW_DIR)/08_cts.odb
 route: $(FLOW_DIR)/10_detail_route.odb
 final: $(FINAL_DIR)/xpic.gds $(foreach mode,$(MODES),$(FINAL_DIR)/xpic_$(mode).sdc) $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/xpic_$(corner).lib)
@@ -115,3 +116,8 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 # floorplan and scan targets
 floorplan_check: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/placed.def
 	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit checks/floorplan_check.tcl
+
+# the README's picture: the routed layout with the registers coloured by clock region
+$(FLOW_DIR)/layout.png: $(FINAL_DIR)/xpic.def flow/picture.tcl
+	FLOW_DIR=$(FLOW_DIR) PICTURE_DEF=$(FINAL_DIR)/xpic.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1

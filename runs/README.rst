@@ -101,6 +101,16 @@ record of each run that decided something follows the table.
      - 0
      - 0
      - 0.854 (1.279 routed)
+   * - r09
+     - trials ahead of acc0a63, the last on its scripts
+     - routed, flow extraction
+     - 101,638
+     - +0.56
+     - 0
+     - +0.09
+     - 1
+     - 0
+     - 0.854 (1.233 at global route)
 
 Records
 -------
@@ -110,3 +120,4 @@ Records
 - r05, r06: regional clock nets, bench convergence and the second whole sign-off run (runs/r05_clock_closure.rst)
 - r07: core clock insertion at the floorplan, and the clock net over the slew limit (runs/r07_insertion_floorplan.rst)
 - r08: release 1.0, the clean ``make signoff`` and the release run (runs/r08_release.rst)
+- r09: core clock distribution from the insertion budget (runs/r09_budgeted_distribution.rst)
