@@ -17,8 +17,8 @@ import sys
 INSTANCE = re.compile(r"^ (sky130_fd_sc_hd__\w+) (\\\S+ |\S+) \((.*?)\);\n", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\((\\\S+ |[^()\s]+)\s*\)")
 COPY = re.compile(r"^(\\?.+)_clone(\d+)( ?)$")
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*$")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\w+$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|dlygate|dlymetal|clkdlybuf)\w*$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv_|clkinv_|clkinvlp_|bufinv_)\w*$")
 
 
 def fail(text):
