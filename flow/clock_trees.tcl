@@ -164,9 +164,12 @@ proc copy_clock_gate {gate name} {
   return $copy
 }
 
-# registers of a fine gate in clusters by place, each behind a copy of the gate at its centre
+# registers of a fine gate in clusters by place, each behind a copy of the gate and a leaf
+# buffer at its centre
+# A gate driving its registers directly left up to 0.23 ns of slew at their clock pins at the
+# typical corner, where sign-off allows 0.15 ns.
 proc split_fine_gate {gate} {
-  global leaf_size leaf_wire
+  global leaf_size leaf_wire branch_buffer
   set net [[$gate findITerm GCLK] getNet]
   set clusters [split_by_place [net_loads $net] $leaf_size $leaf_wire]
   set index 0
@@ -184,6 +187,8 @@ proc split_fine_gate {gate} {
       }
     }
     place_inst -name [$owner getName] -location [list $x $y] -status PLACED
+    insert_buffer -buffer_cell $branch_buffer -load_pins [lmap load $cluster {sta_pin [lindex $load 0]}] \
+      -buffer_name clock_leaf -net_name clock_leaf -location [list $x $y]
     incr index
   }
   return [llength $clusters]

@@ -31,7 +31,7 @@ puts "cts: $sram_pins SRAM clock pins behind their own buffers"
 # fine gates in copies by leaf cluster
 # A fine gate drove a bank of up to 300 registers spread over 0.9 mm through a tree of two or
 # three levels. Each cluster of leaf_size registers now gets a copy of its gate on the same
-# enables, which drives the cluster directly.
+# enables, with one leaf buffer below it.
 set fine_gates 0
 set copies 0
 foreach inst [$block getInsts] {

@@ -73,7 +73,7 @@ set gate_spacing 12.0
 set branch_buffer sky130_fd_sc_hd__clkbuf_16
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 # registers behind each copy of a fine gate or leaf buffer, and its wire to them
-set leaf_size 12
+set leaf_size 16
 set leaf_wire 300.0
 # loads of a group buffer, and its wire to them
 set group_size 8
