@@ -181,8 +181,8 @@ ROOT_WIRE = 100         # root gate to the seven regional gates beside it
 DRIVER_WIRE = 1200      # a driver's wire to its group buffers
 GROUP_LOADS = 8
 GROUP_WIRE = 600        # a group buffer's wire to its loads, within 500 um of half-perimeter
-LEAF_FLOPS = 12
-LEAF_WIRE = 300         # a fine gate copy's wire to its registers, within 250 um
+LEAF_FLOPS = 16
+LEAF_WIRE = 300         # a leaf buffer's wire to its registers
 REGIONS = [
     # region, drivers at its regional gate, hub to its farthest group buffer
     ("canc_h", 6, 1200),
@@ -215,7 +215,8 @@ def region_stages(drivers, reach):
         Stage("root gate", GATE, ROOT_WIRE, 30, [(GATE, 7)]),
         Stage("regional gate", GATE, 15 * drivers, 15, [(BUF, drivers)]),
     ] + distribution(reach, [(GATE, GROUP_LOADS)]) + [
-        Stage("fine gate", GATE, LEAF_WIRE, 150, [(FLOP, LEAF_FLOPS)]),
+        Stage("fine gate", GATE, 20, 20, [(BUF, 1)]),
+        Stage("leaf tree", BUF, LEAF_WIRE, 150, [(FLOP, LEAF_FLOPS)]),
     ]
 
 

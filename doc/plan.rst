@@ -536,12 +536,14 @@ see the clock within 1.6 ns, and the port, trunk and root gate already take
 1.1 ns.
 The distance from the hub to the regions is covered after the regional gate:
 
-* A fine gate drives its registers directly. The layout gives each fine gate
-  one copy on the same clock and enables for each cluster of up to 12 of its
-  registers that its centre reaches with 300 um of wire, and places the copy
-  there.
-  The banks of the datapath spread over up to 0.9 mm, and a tree below a
-  single gate cost two or three more stages.
+* The layout gives each fine gate one copy on the same clock and enables for
+  each cluster of up to 16 of its registers that the cluster's centre reaches
+  with 300 um of wire, and places the copy there with one leaf buffer, which
+  drives the cluster. The banks of the datapath spread over up to 0.9 mm, and
+  a tree below a single gate cost two or three more stages. A gate driving
+  its cluster directly saved the leaf buffer's 0.17 ns but left up to
+  0.23 ns of slew at the registers at the typical corner, where sign-off
+  allows 0.15 ns.
 * A register that a regional gate or the ungated branch clocks directly
   stands behind a leaf buffer of such a cluster, and each SRAM clock pin
   behind a buffer at the pin.
@@ -582,8 +584,8 @@ timing with effective capacitance. The port's driving cell counts only for
 the delay that its load adds, as timing and sign-off count it, because the
 cell itself belongs to the chip's clock source. The planned loads follow from the rules
 above and the placed layout of release 1.0: drivers drive four group buffers
-over 1200 um of wire, group buffers eight fine gates over 600 um, and a fine
-gate 12 registers over 300 um. Each region has six or seven drivers at its
+over 1200 um of wire, group buffers eight fine gates over 600 um, a fine
+gate its leaf buffer beside it, and a leaf buffer 16 registers over 300 um. Each region has six or seven drivers at its
 gate, and the ungated buffer ten.
 
 .. clock budget: begin
@@ -638,10 +640,16 @@ Stages of the latest sink (tap), slow corner:
      - 2.874
    * - fine gate
      - sdlclkp_4
+     - 20
+     - 0.011
+     - 0.382
+     - 3.256
+   * - leaf tree
+     - clkbuf_16
      - 300
-     - 0.087
-     - 0.642
-     - 3.517
+     - 0.096
+     - 0.327
+     - 3.583
 
 Insertion of the latest sink of each region by segment (ns), slow corner:
 
@@ -665,9 +673,9 @@ Insertion of the latest sink of each region by segment (ns), slow corner:
      - 0.561
      -
      - 1.140
-     - 0.642
-     -
-     - 3.464
+     - 0.382
+     - 0.327
+     - 3.531
    * - canc_v
      - 0.548
      - 0.573
@@ -675,9 +683,9 @@ Insertion of the latest sink of each region by segment (ns), slow corner:
      - 0.561
      -
      - 1.138
-     - 0.642
-     -
-     - 3.463
+     - 0.382
+     - 0.327
+     - 3.529
    * - cross_h
      - 0.548
      - 0.573
@@ -685,9 +693,9 @@ Insertion of the latest sink of each region by segment (ns), slow corner:
      - 0.595
      -
      - 1.154
-     - 0.642
-     -
-     - 3.513
+     - 0.382
+     - 0.327
+     - 3.580
    * - cross_v
      - 0.548
      - 0.573
@@ -695,9 +703,9 @@ Insertion of the latest sink of each region by segment (ns), slow corner:
      - 0.595
      -
      - 1.154
-     - 0.642
-     -
-     - 3.513
+     - 0.382
+     - 0.327
+     - 3.580
    * - tap
      - 0.548
      - 0.573
@@ -705,9 +713,9 @@ Insertion of the latest sink of each region by segment (ns), slow corner:
      - 0.595
      -
      - 1.158
-     - 0.642
-     -
-     - 3.517
+     - 0.382
+     - 0.327
+     - 3.583
    * - ungated branch
      - 0.548
      -
@@ -716,8 +724,8 @@ Insertion of the latest sink of each region by segment (ns), slow corner:
      - 0.474
      - 1.117
      -
-     - 0.400
-     - 2.540
+     - 0.410
+     - 2.550
    * - SRAM clock pins
      - 0.548
      - 0.573
