@@ -74,9 +74,9 @@ full ppm range.
 Insertion
 ~~~~~~~~~
 
-Each clock pin drives the block's own distribution. ``core_clk`` runs in a
-trunk of placed buffers from the south edge to a hub on the midline, where
-it splits into the ungated branch and the root gate. The receiver and
+Each clock pin drives the block's own distribution. ``core_clk`` runs from
+one buffer at the south edge pin, 1.3 mm to a hub on the midline, where it
+splits into the ungated branch and the root gate. The receiver and
 register clocks have no gates. The chip balances each clock pin to the
 insertion below, which runs from the pin to the register and SRAM clock
 pins.
@@ -84,9 +84,10 @@ pins.
 .. include:: insertion.rst
 
 The table is generated from the trunk report (``make trunk-report``, script
-``checks/trunk_report.tcl``) on the routed layout of run r08 (release 1.0,
-commit d2a109a), with each corner read in a session of its own. ``u_root_gate`` feeds only the five regional
-gates, so no sink sits behind it alone.
+``checks/trunk_report.tcl``) on the routed layout of run r10 (release 1.1),
+with each corner read in a session of its own. ``u_root_gate`` feeds only
+the regional gates, so no sink sits behind it alone. The tap gate's two
+copies count with ``u_gate_tap``.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -103,7 +104,7 @@ Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_4`` cell whose test enable
      - enable
    * - root gate (``u_clock_ctrl.u_root_gate``)
      - trunk, at the hub
-     - the five regional gates
+     - the five regional gates and the tap gate's two copies
      - any regional enable, registered
    * - ``u_gate_canc_h``, ``u_gate_canc_v``
      - root gate
@@ -120,10 +121,14 @@ Every clock gate is a ``sky130_fd_sc_hd__sdlclkp_4`` cell whose test enable
      - the tap update of both directions and the tap store
        (``u_tap_update_h``, ``u_tap_update_v``, ``u_tap_store``)
      - as above, also while a reload, save or register access to the tap
-       store is pending
+       store is pending. Two copies of the gate on the same enable
+       (``u_cell_clone1`` and ``u_cell_clone2``) stand beside it at the hub
+       and clock the northern half.
    * - fine gates
-     - a regional gate or the ungated branch
-     - one pipeline stage group, with a buffer tree below the gate
+     - a regional gate or the ungated branch, through a driver and a group
+       buffer
+     - one pipeline stage group, in copies of the gate on the same enables
+       (``u_cell_cloneN``), each driving a cluster of up to 12 registers
      - the strobe delayed to that stage, so each register sees one edge
        per symbol
 
@@ -238,23 +243,23 @@ at the same position. The chip runs no other met5 over the block.
      - value
      - source
    * - total, full load
-     - 211.1 mW, of which 81.6 mW is the SRAMs
-     - sign-off power, run r08, typical corner, bench run ``sustained``
+     - 212.6 mW, of which 81.6 mW is the SRAMs
+     - sign-off power, run r10, typical corner, bench run ``sustained``
        over its whole length
    * - standard cells, full load and idle
-     - 135.9 mW and 15.4 mW (11.4%, limit 15%)
-     - ``make idle-power`` after run r08, typical corner, bench runs
+     - 137.7 mW and 16.3 mW (11.8%, limit 15%)
+     - ``make idle-power`` after run r10, typical corner, bench runs
        ``sustained`` and ``idle`` from 40 us to 80 us
    * - static drop, a source on every met5 pin shape
      - 0.044% VDD, 0.046% VSS
-     - sign-off IR, run r08
+     - sign-off IR, run r10
    * - static drop, met5 straps fed only at the west and east edges, full load
-     - 0.578% VDD, 0.578% VSS (10.4 mV), at 178.9 mW
-     - ``make ir-edges`` after run r08, bench run ``sustained`` from 40 us
+     - 0.585% VDD, 0.589% VSS (10.6 mV), at 180.7 mW
+     - ``make ir-edges`` after run r10, bench run ``sustained`` from 40 us
        to 80 us
    * - the same, default activity
-     - 2.41% VDD, 2.40% VSS (43.4 mV), at 723 mW
-     - ``make ir-edges`` after run r08
+     - 2.42% VDD, 2.41% VSS (43.6 mV), at 733 mW
+     - ``make ir-edges`` after run r10
 
 The sign-off power adds the specified 5 mW for each 512 x 32 SRAM and 3 mW
 for the 256 x 32 one to what their typical-only Liberty views give, so the
@@ -280,7 +285,7 @@ a serpentine through columns 40 um wide, with its falling-edge flops first,
 and ends on a flop with a reset outside the synchronizers' first stages, so
 ``scan_out`` is known after reset. No chain mixes clocks.
 
-.. list-table:: Scan chains on the routed layout of run r08
+.. list-table:: Scan chains on the routed layout of run r10
    :header-rows: 1
 
    * - chain
@@ -311,7 +316,7 @@ runs every clock at its shift period (Clocks). No capture mode is
 constrained.
 
 The chains exist only in the layout. The RTL ties ``scan_out`` to 0, and the
-sign-off comparison of the routed netlist with the RTL (run r08) held
+sign-off comparison of the routed netlist with the RTL (run r10) held
 ``scan_en`` at 0 and left ``scan_out`` out. Chip-level scan simulation must
 use the routed netlist.
 
@@ -372,23 +377,22 @@ with the kit's Liberty and LEF, and reads each corner's parasitics with one
 of the two constraint views, finding parasitics on every loaded driver and
 the four clocks. KLayout reads the GDS and finds one top cell with the
 abstract's outline, both SRAM layouts merged and the fill cells. The
-figures of that read-back on the released layout are in the release record
-(run record r08, Release 1.0, in runs/).
+figures of that read-back on the layout of r10 are in its run record
+(run record r10, in runs/).
 
 ``make model-check`` times each model in a chip top that wires the block's
 ports straight through, and the routed netlist with the same corner's
 parasitics, under the functional boundary constraints with the port delays
 taken from the clock edge at the pin. Exceptions that name registers inside
 the block are left out on both sides. The model must give every data port's
-worst setup and hold slack within 0.05 ns of the netlist. On the released
-layout (the views of r08, checked at commit c00a1c5) the largest difference
-was 0.016 ns at the slow corner, 0.007 ns at the typical and 0.005 ns at the
-fast one, over 590 slacks per corner.
+worst setup and hold slack within 0.05 ns of the netlist. On the views of
+r10 the largest difference was 0.012 ns at the slow corner, 0.006 ns at the
+typical and 0.004 ns at the fast one, over 590 slacks per corner.
 
 The reset inputs are the exception. They are timed only by the crossing's
 maximum delay of 9.0 ns from the pin, which ignores clock latency, and the
 models' recovery arcs cannot carry it. The models give the resets up to
-2.5 ns more slack than the netlist, so the chip must time the reset paths
+2.8 ns more slack than the netlist, so the chip must time the reset paths
 into the block with the netlist and ``xpic_func.sdc``, or hold them to the
 netlist's figures below (setup slack in ns under the maximum delay, from
 ``make model-check``).
@@ -402,33 +406,30 @@ netlist's figures below (setup slack in ns under the maximum delay, from
      - fast, model
      - fast, netlist
    * - ``core_rst_n``
-     - 10.025
-     - 8.118
-     - 9.340
-     - 8.666
+     - 9.979
+     - 8.110
+     - 9.323
+     - 8.685
    * - ``reg_rst_n``
-     - 10.410
-     - 8.213
-     - 9.484
-     - 8.713
+     - 10.412
+     - 8.232
+     - 9.478
+     - 8.722
    * - ``rxh_rst_n``
-     - 9.975
-     - 7.443
-     - 9.349
-     - 8.440
+     - 10.226
+     - 7.435
+     - 9.431
+     - 8.437
    * - ``rxv_rst_n``
-     - 9.780
-     - 7.585
-     - 9.279
-     - 8.495
+     - 9.832
+     - 7.384
+     - 9.291
+     - 8.408
 
 Open items
 ----------
 
-The specification's limit on core clock insertion is missed. The trunk
-report on the routed layout of run r08 gives 4.80 ns at the slow corner
-against 4.0 ns. The trunk, the root gate and a regional gate take 1.9 ns, and
-the latest sinks then pass seven or eight buffer and gate stages of 0.3 to
-0.45 ns each, because the gated logic spreads over the full 2 mm height of
-the logic region, 1.2 to 1.6 mm from any hub on the midline. The chip must
-balance to the insertion in the table under Clocks, not to the limit.
+Every limit of the specification is met on the routed layout of run r10,
+core clock insertion at 3.73 ns of 4.0 ns included. The chip balances to the
+insertion in the table under Clocks, which it must rebalance to when it moves
+from release 1.0's views (4.80 ns) to these.

@@ -26,7 +26,7 @@ What was built
 * One ``clkbuf_16`` at the pin drives the whole trunk. The trunk ends on the
   root gate and the ungated buffer alone.
 * Each fine gate has a copy on the same clock and enables for each cluster of
-  up to 12 registers, which it drives directly (886 copies of 170 gates).
+  up to 16 registers, with one leaf buffer below it.
 * Loads go in groups of eight behind a buffer, and drivers at the gate take
   up to four groups within 1200 um of wire. No region needed a feed.
 * The tap gate has two copies at the hub for the western and eastern parts
@@ -83,7 +83,11 @@ Trials
    * - vc
      - tap gate in three parts, clock nets held to 0.43 ns
      - 3.61
-     - 3.517 ns, skew 0.301 ns
+     - 3.517 ns, skew 0.301 ns; sign-off's clock check failed (below)
+   * - vd
+     - a leaf buffer below each fine gate copy, clusters of 16 registers
+     - 3.71
+     - 3.730 ns, skew 0.443 ns; typical clock-pin slew 0.104 ns
 
 Segments
 --------
@@ -151,7 +155,7 @@ routed layout and the flow's extraction. The trunk includes the port.
      - 0.655
      -
      - 3.516
-   * - budget, latest region
+   * - budget before the leaf buffers, latest region
      - 0.548
      - 0.560
      - 0.589
@@ -159,6 +163,20 @@ routed layout and the flow's extraction. The trunk includes the port.
      - 0.642
      -
      - 3.550
+
+The table's vc rows come from the layout before the leaf buffers. A whole
+sign-off run on that layout (clean checkout of 894ebf6, whose flow is
+acc0a63's) was stopped during DRC, once the fault was known. Its clock check
+failed: the copies drove their registers at up to 0.227 ns of slew at the
+typical corner, on 1,721 of 10,284 clock pins, against 0.15 ns. The 26
+other checks that had ended passed, among them equivalence, RTL, structure,
+crossings, slack, electrical, power, IR, gate-level simulation, routing, LVS,
+bench, coverage and mutants. DRC, goals and record did not end. vd put a leaf buffer below
+each copy, which costs about 0.17 ns on the budget and gave a worst typical
+clock-pin slew of 0.104 ns in the flow's extraction. On vd the latest sink
+(3.730 ns, ``canc_v``) lies behind a repeater that the ECO put on a driver
+whose routed slew was 0.441 ns; the other regions' latest unpadded sinks lie
+at 3.41 to 3.55 ns.
 
 The root gate came out 0.06 ns over its budget, because it drives seven
 regional gates where the budget counted six, and the distribution 0.05 to

@@ -7,51 +7,75 @@ stream is resampled by a cubic Farrow interpolator, derotated, filtered by
 an adaptive complex FIR filter (6 taps at T/2) and added into the main
 stream. The block has nine SRAM macros, four asynchronous clocks, the modes
 `func` and `shift`, and a core clock trunk with a root gate and five
-regional gates. Release 1.0, commit d2a109a, is not signed off: the
-sign-off command passes it (SIGNOFF PASS, also at the release bars), but
-core clock insertion, a target that the command does not measure, is
-4.80 ns against the specification's 4.0 ns after four attempts, so the
-trunk report fails. That item stays open in `signoff/pending`, and the
-hand-off views are built from this routed layout. The RTL is frozen at
-commit 4fbb1e9.
+regional gates. Release 1.1, commit 8a9cea8, meets every target of the
+specification, core clock insertion included (3.73 ns against 4.0 ns), and
+`make signoff` on a clean checkout ended in SIGNOFF PASS with every own
+check passing (run r10). The run at the release bars has not been made on
+it yet, so 1.1 is not yet released. Release 1.0, commit d2a109a, stays
+buildable from its own checkout; it missed core insertion (4.80 ns). The
+RTL is frozen at commit 4fbb1e9 and is the same in both.
 
-![routed layout, macros and clock wiring](doc/layout.png)
+![routed layout: registers of each clock region in green (canc_h), yellow (canc_v), cyan (cross_h), magenta (cross_v) and red (tap), clock gates as white dots, drivers and group buffers as orange triangles, the clock nets from the hub in white and the trunk in orange](doc/layout.png)
+
+The picture (`make layout_picture`, `flow/picture.tcl`) shows the routed
+layout of r10. Only the registers and clock gates carry their unit's name,
+so the coloured areas show where each region's registers stand.
+
+## What changed from release 1.0
+
+Release 1.1 changes the core clock distribution alone, from a budget
+written from the slow-corner Liberty before any run (doc/plan.rst, Clock
+structure; runs/r09_budgeted_distribution.rst). One buffer at the pin drives
+the trunk. Each fine gate is copied for each cluster of up to 16 registers,
+with a leaf buffer below each copy, in place of one gate per bank with a
+tree of two or three levels below it. The tap gate has two copies at the hub.
+Drivers beside each regional gate feed group buffers directly, with no feed
+stages, and the clock nets are kept from the repairs. The equivalence run
+folds the copies into their originals after checking them
+(`checks/gate_copies.py`).
+
+| figure | release 1.0 (r08) | release 1.1 (r10) |
+|---|---|---|
+| core_clk insertion, slow corner | 4.796 ns | 3.730 ns |
+| core_clk skew | 0.391 ns | 0.443 ns |
+| regional gate arrival, spread | 1.476 ns, 0.001 ns | 1.100 ns, 0.000 ns |
+| setup, hold (sign-off) | +0.679 ns, +0.106 ns | +0.670 ns, +0.084 ns |
+| power, full load (sign-off) | 211.15 mW | 212.63 mW |
+| idle standard-cell power | 11.4% | 11.8% |
+| clock gates, copies included | 176 | 715 |
 
 ## Targets and results
 
-Figures come from run r08, the release runs on commit d2a109a in a clean
-checkout: `make signoff`, which built the layout from scratch, ran the
-whole sign-off run `signoff run signoff/xpic.toml` and then the own checks,
-and the release run `signoff run signoff/xpic.toml --release` on the same
-layout. Their verdicts and report lines are in `runs/r08_release.rst`.
-Timing and power figures rest on the SRAMs' typical-only views and are
-estimates.
+Figures come from run r10: `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 8a9cea8, which built the layout from scratch, ran the
+whole sign-off run `signoff run signoff/xpic.toml` and then the own checks.
+Its verdict and report lines are in `runs/r10_release.rst`. Timing and
+power figures rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, both modes | >= 0 ns | +0.679 ns (estimate) | sign-off slack |
-| hold, fast corner | >= 0 ns | +0.106 ns (estimate) | sign-off slack |
-| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.476 ns, 0.001 ns | trunk report |
-| core_clk insertion | <= 4.0 ns | 4.80 ns (missed) | trunk report |
-| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.39 ns | trunk report |
-| receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.17 ns, 0.12 ns | trunk report |
+| setup, slow corner, both modes | >= 0 ns | +0.670 ns (estimate) | sign-off slack |
+| hold, fast corner | >= 0 ns | +0.084 ns (estimate) | sign-off slack |
+| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.100 ns, 0.000 ns | trunk report |
+| core_clk insertion | <= 4.0 ns | 3.730 ns | trunk report |
+| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.443 ns | trunk report |
+| receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.17 ns, 0.09 ns | trunk report |
+| clock-pin slew, typical corner | <= 0.15 ns | passed | sign-off clocks |
 | throughput (bench burst) | >= 26.5 Mbaud | 26.56 Mbaud | bench run `sustained` |
-| router violations, DRC, LVS | 0 | 0, passed, passed | sign-off routing, drc and lvs |
-| slew | <= 0.5 ns | 0.315 ns worst pin (SRAM address) | sign-off electrical |
+| router violations, DRC, LVS | 0 | 0, 0, passed | sign-off routing, drc and lvs |
+| slew | <= 0.5 ns | 0.308 ns worst pin (SRAM address) | sign-off electrical |
 | die area (outline goal) | 6,100,000 to 6,350,000 um2 | 6,317,700 um2 | sign-off |
 | cells (synthesis) | <= 170,000 | 101,638 at TAPS 6 | sign-off size |
-| idle standard-cell power | <= 15% of full load | 11.4% (15.4 of 135.9 mW) | idle-power check, typical corner |
+| idle standard-cell power | <= 15% of full load | 11.8% (16.3 of 137.7 mW) | idle-power check, typical corner |
 | static IR drop, sources on every met5 pin | <= 3% per rail | 0.044% VDD, 0.046% VSS | sign-off ir |
-| static IR drop, met5 fed at the edges only | <= 3% per rail | 0.578% per rail at full load, 2.41% at default activity | edge-fed IR check |
-| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.9% branches; 29 of 30, 19 of 20 (18 of 20 at the release) | sign-off coverage and mutants |
+| static IR drop, met5 fed at the edges only | <= 3% per rail | 0.59% per rail at full load, 2.42% at default activity | edge-fed IR check |
+| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.9% branches; 29 of 30, 19 of 20 (the design's own bench: 29 of 30, 18 of 20) | sign-off coverage and mutants |
 | core utilization | | 58.4% after placement | utilization check |
 
-Both sign-off runs ended in SIGNOFF PASS. Core insertion is not one of the
-command's checks, and the trunk report misses it, so `make signoff` exits
-with an error. The first IR figure treats every met5 pin shape as an ideal
-source and shows little of the grid. The edge-fed figure feeds each met5
-strap only at its two ends, as the chip will, and is the bound that
-integration must keep (doc/integration.rst, Power).
+The first IR figure treats every met5 pin shape as an ideal source and
+shows little of the grid. The edge-fed figure feeds each met5 strap only at
+its two ends, as the chip will, and is the bound that integration must keep
+(doc/integration.rst, Power).
 
 ## Hand-off views
 
@@ -70,9 +94,9 @@ not write it. None is committed.
 | `xpic.def` | routed layout database |
 
 `make model-check` times each timing model in a chip top against the routed
-netlist with the same corner's parasitics. On the release's views every data
-port's setup and hold slack agreed within 0.016 ns. The reset inputs were
-not compared, because the models give them up to 2.5 ns more slack than the
+netlist with the same corner's parasitics. On the views of r10 every data
+port's setup and hold slack agreed within 0.012 ns. The reset inputs were
+not compared, because the models give them up to 2.8 ns more slack than the
 netlist, and the chip must time them on the netlist.
 
 The integration notes (doc/integration.rst) give the pin map, the insertion
@@ -81,27 +105,23 @@ drop, scan chains and what the timing models leave out.
 
 ## What is closed and open
 
-Closed: the specification, the interface and the review table (doc/); the
-RTL, frozen; the reference model, an eleven-run testbench and a clock gate testbench,
-all runs passing, with coverage and mutation checks in CI; constraints for both
+Closed: the specification, the interface and the review tables (doc/),
+with the clock insertion budget and its review; the RTL, frozen; the
+reference model, an eleven-run testbench and a clock gate testbench, all
+runs passing, with coverage and mutation checks in CI; constraints for both
 modes; synthesis, floorplan, power grid, scan insertion and stitching,
-placement, clock trees, routing, ECO stage, GDS and hand-off views, each
-view read back; the integration notes; both whole sign-off runs of the
-release, SIGNOFF PASS; the own checks other than the trunk report's
-insertion limit (utilization, four-state check on the RTL and both netlists,
-scan shift, idle power, edge-fed IR drop, view read-back) and the
-equivalence of the routed netlist with the RTL; the timing models against
-the netlist, a check added after the release and run on its views.
+placement, the clock distribution, routing, ECO stage, GDS and hand-off
+views, each view read back; the integration notes; the whole sign-off run
+of r10, SIGNOFF PASS; every own check of r10 (trunk report, utilization,
+four-state check on the RTL and both netlists, scan shift, idle power,
+edge-fed IR drop, view read-back, timing models against the netlist) and the
+equivalence of the routed netlist with the RTL. `signoff/pending` holds no
+row.
 
-Open (in `signoff/pending` with its figure):
-
-- Core clock insertion is 4.80 ns against 4.0 ns after four attempts, the
-  last at the floorplan and placement (runs/r07_insertion_floorplan.rst),
-  so the block is not signed off.
-  The trunk, root gate and regional gate take 1.9 ns, and the latest sinks
-  then pass seven or eight buffer and gate stages of 0.3 to 0.45 ns each,
-  because the gated logic spreads over the full height of the logic region,
-  1.2 to 1.6 mm from any hub on the midline.
+Open: the run at the release bars (`signoff run signoff/xpic.toml
+--release`) on the layout of r10, and with it the release of 1.1. The
+hand-off views of 1.1 are built, but the release record has only the whole
+run so far.
 
 Two mutants survive the bench (doc/verification.rst, coverage and
 mutants): the core's register-reset flag without a reset and the V
