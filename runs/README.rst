@@ -113,7 +113,7 @@ record of each run that decided something follows the table.
      - 0.854 (1.233 at global route)
    * - r10
      - 8a9cea8, release 1.1
-     - GDS, whole sign-off
+     - GDS, whole sign-off and release run
      - 101,638
      - +0.67
      - 0
@@ -131,4 +131,4 @@ Records
 - r07: core clock insertion at the floorplan, and the clock net over the slew limit (runs/r07_insertion_floorplan.rst)
 - r08: release 1.0, the clean ``make signoff`` and the release run (runs/r08_release.rst)
 - r09: core clock distribution from the insertion budget (runs/r09_budgeted_distribution.rst)
-- r10: release 1.1, the clean ``make signoff`` (runs/r10_release.rst)
+- r10: release 1.1, the clean ``make signoff`` and the release run (runs/r10_release.rst)

@@ -1,9 +1,10 @@
-Release 1.1, the whole sign-off run (r10)
-=========================================
+Release 1.1, the whole sign-off run and the release run (r10)
+=============================================================
 
 r10 is the sign-off of commit 8a9cea8, the core clock distribution of r09
 with a leaf buffer below each fine gate copy. A clean checkout built the
-block from scratch and ran ``make signoff SIGNOFF_FLAGS=--record``. The RTL
+block from scratch and ran ``make signoff SIGNOFF_FLAGS=--record``; then
+``signoff run signoff/xpic.toml --release`` ran on the same layout. The RTL
 is the frozen one, and the layout equals r09's trial vd up to the clock
 stage, where it starts from the same database.
 
@@ -109,6 +110,32 @@ driver whose routed slew was 0.441 ns, above the 0.43 ns that clock nets are
 held to, and that repeater is the segment that passed its budget. Without
 it, the latest unpadded sink would be the tap's at 3.55 ns.
 
+Run at the release bars
+-----------------------
+
+``signoff run signoff/xpic.toml --release`` then ran on the same checkout
+and layout, with nothing rebuilt, in 95 minutes on 15 cores (DRC again the
+longest, at 5,696 s). At the release bars the mutation score counts only the
+design's own bench, and the record check compares every figure with
+``runs/signoff.csv`` as the whole run wrote it. It ended::
+
+    PASS  mutants      2 of 2 items passed, 704 s
+            note: survivor 8 (all): rtl/sync_cell.sv:14: u_clock_ctrl.u_reg_flag.stage_q is never reset
+            note: survivor 105 (control): rtl/reset_sync.sv:11: u_main_path_v.u_stream_reset.first_q stuck at 1
+            note: survivor 107 (control): rtl/tap_store.sv:268: 'assign busy = |reload_request || |save_request || access_request' stuck at 1, in the logic of u_tap_store.busy
+    PASS  lvs          11 of 11 items passed, 3107 s
+    PASS  rtl          7 of 7 items passed, 3554 s
+    PASS  drc          3 of 3 items passed, 5696 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_mbaud=26.56 ... power_mw=212.63 period_ns=9.411 setup_slack_ns=0.67014 hold_slack_ns=0.083899
+    SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its mutation items read 29 of 30 caught (96.7%, at least 85) and 18 of 20
+in the control logic (90%, at least 70); coverage 98.5% of lines and 97.9%
+of branches, as in the whole run. Every recorded figure equalled the whole
+run's.
+
 Verdicts
 --------
 
@@ -119,15 +146,15 @@ Verdicts
      - verdict
    * - ``make signoff SIGNOFF_FLAGS=--record``, clean checkout of 8a9cea8
      - ``SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, then the own checks, all passed
-   * - ``signoff run signoff/xpic.toml --release``
-     - not run yet
+   * - ``signoff run signoff/xpic.toml --release``, same checkout and layout
+     - ``SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults``
 
 Not checked
 -----------
 
-The run at the release bars was not made in this session. Sign-off noted
-what it left out, and these stay unchecked: the inside of the SRAM macros
-(black boxes in LVS and DRC, typical-only timing and power views); metal
-density; 3,195 of 31,476 compare points of the RTL against the routed
-netlist, which rest on 20,000 random cycles and not on a proof; glitch
-power; the shift mode in the crossing search.
+Sign-off noted what it left out in both runs, and these stay unchecked: the
+inside of the SRAM macros (black boxes in LVS and DRC, typical-only timing
+and power views); metal density; about 3,200 of 31,480 compare points of the
+RTL against the routed netlist (3,195 of 31,476 in the whole run, 3,199 of
+31,479 in the release run), which rest on 20,000 random cycles and not on a
+proof; glitch power; the shift mode in the crossing search.

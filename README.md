@@ -10,8 +10,8 @@ stream. The block has nine SRAM macros, four asynchronous clocks, the modes
 regional gates. Release 1.1, commit 8a9cea8, meets every target of the
 specification, core clock insertion included (3.73 ns against 4.0 ns), and
 `make signoff` on a clean checkout ended in SIGNOFF PASS with every own
-check passing (run r10). The run at the release bars has not been made on
-it yet, so 1.1 is not yet released. Release 1.0, commit d2a109a, stays
+check passing, as did the run at the release bars on the same layout (run
+r10). Release 1.0, commit d2a109a, stays
 buildable from its own checkout; it missed core insertion (4.80 ns). The
 RTL is frozen at commit 4fbb1e9 and is the same in both.
 
@@ -48,8 +48,10 @@ folds the copies into their originals after checking them
 
 Figures come from run r10: `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout of commit 8a9cea8, which built the layout from scratch, ran the
-whole sign-off run `signoff run signoff/xpic.toml` and then the own checks.
-Its verdict and report lines are in `runs/r10_release.rst`. Timing and
+whole sign-off run `signoff run signoff/xpic.toml` and then the own checks;
+`signoff run signoff/xpic.toml --release` on the same layout then passed
+too, with the same recorded figures. The verdicts and report lines of both
+are in `runs/r10_release.rst`. Timing and
 power figures rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | source |
@@ -112,16 +114,22 @@ runs passing, with coverage and mutation checks in CI; constraints for both
 modes; synthesis, floorplan, power grid, scan insertion and stitching,
 placement, the clock distribution, routing, ECO stage, GDS and hand-off
 views, each view read back; the integration notes; the whole sign-off run
-of r10, SIGNOFF PASS; every own check of r10 (trunk report, utilization,
-four-state check on the RTL and both netlists, scan shift, idle power,
-edge-fed IR drop, view read-back, timing models against the netlist) and the
-equivalence of the routed netlist with the RTL. `signoff/pending` holds no
-row.
+of r10 and its run at the release bars, both SIGNOFF PASS; every own check
+of r10 (trunk report, utilization, four-state check on the RTL and both
+netlists, scan shift, idle power, edge-fed IR drop, view read-back, timing
+models against the netlist) and the equivalence of the routed netlist with
+the RTL. No pending row remains, so the project has no `signoff/pending`.
 
-Open: the run at the release bars (`signoff run signoff/xpic.toml
---release`) on the layout of r10, and with it the release of 1.1. The
-hand-off views of 1.1 are built, but the release record has only the whole
-run so far.
+Open, as sign-off reported in both runs of r10 (`runs/r10_release.rst`,
+Not checked): the inside of the SRAM macros, which are black boxes in LVS
+and DRC and have typical-only timing and power views, so timing, power and
+IR figures are estimates; metal density; about 3,200 of 31,480 compare
+points of the RTL against the routed netlist, which rest on 20,000 random
+cycles and not on a proof; glitch power; the shift mode in the crossing
+search. In the flow's extraction the latest core sink (3.73 ns, behind a
+repeater that the ECO added for slew) lies 0.03 ns past the 3.7 ns that the
+insertion budget allows there; the 4.0 ns target holds (trunk report of
+r10).
 
 Two mutants survive the bench (doc/verification.rst, coverage and
 mutants): the core's register-reset flag without a reset and the V
