@@ -822,6 +822,368 @@ stitched by location after the first global placement. Each chain ends on a
 flop with a reset, so ``scan_out`` is known after reset. ``scan_out`` is tied
 low in the RTL.
 
+Spare cells and decoupling
+--------------------------
+
+Release 1.2 adds spare cells and decoupling cells to the base layers, so that
+a fix after tape-out needs new metal masks only. The RTL is unchanged, and
+only the layout flow places the new cells. The figures in this section come
+from a trial build of the flow at commit 071dd17 with the spare and
+decoupling stages added (the flow of release 1.2 before its sign-off run).
+The release run's figures will replace them.
+
+Spare modules
+~~~~~~~~~~~~~
+
+A module is one tie cell and ten cells of sky130_fd_sc_hd, one for each role
+below. The flops are the scan twins that the registers use. Areas and leakage
+are the Liberty's, leakage being the cell leakage of each corner's view
+(ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) averaged over input states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - cell
+     - area (um2)
+     - leakage ss / tt / ff (nW)
+   * - ``tie``
+     - ``conb_1``
+     - 3.75
+     - 0.0030 / 0.0032 / 0.0038
+   * - ``flop_r0``, ``flop_r1``
+     - ``sdfrtp_1``
+     - 31.28 each
+     - 20.69 / 0.0147 / 0.0121 each
+   * - ``flop_s``
+     - ``sdfstp_1``
+     - 33.78
+     - 24.66 / 0.0129 / 0.0253
+   * - ``nand``
+     - ``nand2_2``
+     - 6.26
+     - 3.00 / 0.0025 / 0.0091
+   * - ``nor``
+     - ``nor2_2``
+     - 6.26
+     - 2.69 / 0.0019 / 0.0065
+   * - ``and``
+     - ``and2_2``
+     - 7.51
+     - 5.37 / 0.0034 / 0.0094
+   * - ``or``
+     - ``or2_2``
+     - 6.26
+     - 4.14 / 0.0024 / 0.0032
+   * - ``mux``
+     - ``mux2_2``
+     - 11.26
+     - 6.32 / 0.0039 / 0.0164
+   * - ``inv``
+     - ``inv_2``
+     - 3.75
+     - 4.57 / 0.0042 / 0.0062
+   * - ``buf``
+     - ``buf_4``
+     - 7.51
+     - 6.94 / 0.0048 / 0.0156
+   * - module
+     - 11 cells
+     - 148.9
+     - 99.07 / 0.0686 / 0.1197
+   * - 125 modules, trial build
+     - 1,375 cells, 0.95% of the 144,680 standard cells of the routed block
+     - 18,613
+     - 12,384 / 8.58 / 14.96
+
+Instances are named ``spare_<index>_<role>`` (for example
+``spare_17_flop_r0``), and the tie nets ``spare_<index>_lo`` and
+``spare_<index>_hi``. Each ``conb_1`` ties the inputs of its own module only.
+RESET_B and SET_B are tied high and every other input low, the flops' clock
+pins included, which makes 25 inputs low and 3 high in a module (3,125 and
+375 in the trial). The outputs are open. The clock reports and the clock tree
+builder count no register clock pin that a tie cell drives as a clock sink,
+so no tree reaches a spare flop. The gates and the tie cell are marked
+dont_touch, so that no repair removes or resizes them, but the flops are not,
+because the clock tree builder stops at a flop marked dont_touch.
+
+Placement of the modules
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register must have a complete module within 150 um, that is, every
+cell of the module within 150 um of the register (Manhattan distance between
+cell centres). The modules are placed after the scan chains are stitched and
+before the clock plan, and detailed placement legalizes them with the rest.
+They stand on a lattice turned by 45 degrees with a pitch of 120 um. Its rows
+are 120 um apart, its points 240 um apart along a row, and every other row is
+shifted by 120 um, so every place lies within 120 um of a lattice point. The
+other 30 um of the reach are left for the module's extent and for
+legalization. A module stands in two rows, the tie cell and the flops in
+38.2 um and the gates in 20.7 um, and its farthest cell centre lies 18.4 um
+from its place. At a pitch of 130 um an earlier trial left 5 of the 10,284
+registers 150.1 to 151.2 um from their nearest module after legalization.
+
+A lattice point that no register has for its nearest is left out. The
+keep-outs are each macro with its 4 um halo widened by 12 um, and a margin of
+12 um inside the core edge. A point inside a keep-out moves to the nearest
+free place, which in a channel between macros points from both sides share,
+so a moved point that lands within 240 um of a module is left out. The read
+channels hold capture registers of the cross paths and the receive writers,
+and every module there displaces cells of the read paths: with every moved
+point kept, 25 modules stood in the read channels and global routing read
+-0.38 ns of setup on the H cross path, against +0.18 ns with the moved points
+thinned.
+
+A register still more than 120 um from every module gets a module at its
+nearest free place, unless one already stands within 24 um of that place.
+Registers that global placement leaves in a keep-out share one free place,
+and without this rule a trial placed 458 extra modules. Every clock region
+must also have a module whose nearest register belongs to it, and a region
+without one gets one at its register nearest to the centre of its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - modules, trial build
+     - count
+   * - on the lattice
+     - 91
+   * - beside registers far from the lattice
+     - 34
+   * - added for clock regions
+     - 0
+   * - by the region of the nearest register, routed block
+     - ``canc_h`` 13, ``canc_v`` 16, ``cross_h`` 20, ``cross_v`` 17,
+       ``reg`` 4, ``rx_h`` 8, ``rx_v`` 8, ``tap`` 26, ungated 13
+
+On the routed trial layout every one of the 10,284 registers has a complete
+module within 150 um, by the spare check of the floorplan and scan step.
+
+Decoupling and fill
+~~~~~~~~~~~~~~~~~~~
+
+After detailed routing, and again after each ECO round, one filler pass fills
+the free sites with ``decap_12``, ``decap_8``, ``decap_6``, ``decap_4``,
+``decap_3``, ``fill_2`` and ``fill_1``, the widest first. Decap takes every
+gap that it fits, and fill cells take gaps of one or two sites and the rest
+of a wider gap (a gap of 5 sites gets ``decap_4`` and ``fill_1``). Release
+1.1 filled with ``fill_8`` to ``fill_1`` only. An ECO round first removes
+the fill with the router's filler command and the decap cells by their
+masters, because decap cells are core cells, which that command leaves. The
+decap cells' abstracts obstruct only li1 and the met1 rails, and in the trial
+the router's check found no violation after either filler pass.
+
+The tie cells keep one free site on either side at every legalization
+(placement padding), because ``conb_1`` breaks npc.2 where it abuts
+``o21ai_0``, ``and3_1`` and a few other cells. The placement check counts
+decap cells as core cells, so this padding is dropped once decap and fill
+have taken the free sites. A DRC run of the kit's KLayout deck (front and
+back end) on a test layout with ``decap_3`` between two copies of each of 142
+sky130_fd_sc_hd cells (every _0 and _1 logic cell) found no violation, where
+``conb_1`` in the same places broke npc.2 beside ``a2111oi_0``, ``a21boi_0``,
+``and2_0``, ``and3_1`` and ``o21ai_0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - placed, trial build
+     - area (um2)
+   * - ``decap_12``
+     - 109,646
+     - 1,646,229
+   * - ``decap_8``
+     - 30,572
+     - 306,014
+   * - ``decap_6``
+     - 9,399
+     - 70,560
+   * - ``decap_4``
+     - 13,194
+     - 66,033
+   * - ``decap_3``
+     - 30,143
+     - 113,145
+   * - ``fill_2`` and ``fill_1``
+     - 40,556
+     -
+
+The 192,954 decap cells cover 2.20 mm2 (35% of the core) and leak 0.68 uW at
+the slow corner, 0.63 uW at the typical and 0.73 uW at the fast. The Liberty
+gives no capacitance for them, so no decoupling figure is stated. Like fill
+and taps they are physical-only cells, which the hand-off netlist leaves out
+because LVS compares the layout with the database.
+
+Clock cells get no placement padding. A trial that kept 3 free sites on both
+sides of every clock gate, clock buffer and clock delay cell read -1.06 ns of
+setup at global route on the cross path reads at the mouth of the H read
+channel, where the clock gates and leaf buffers are dense, against +0.25 ns
+for the same placement without it. Decap therefore stands beside a clock cell
+only where a gap is. The spare check reports the share: of the 7,610 cells of
+the clock gate, clock buffer and clock delay masters on the routed trial
+layout (repair buffers of clock masters among them), 3,899 have a decap cell
+within 2 sites on their row. Of the 2,492 clock gates and tree buffers alone,
+1,271 have one within 5 um and 2,427 (97%) one within 10 um (Manhattan,
+centre to centre).
+
+Effect on the budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The power figures are estimates, because the SRAMs have typical views only
+and the full-load figure adds their specified power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - release 1.1 (run r10)
+     - release 1.2, trial build
+   * - utilization (cells, taps and macros)
+     - 58.42%
+     - about 58.7% (the spares add 18,613 um2, 0.30 point of the 6.21 mm2 core)
+   * - full-load power, typical corner
+     - 212.6 mW
+     - plus 0.64 uW (spares 8.6 nW, decap 625 nW), 3 parts per million
+   * - standard cells idle, typical corner
+     - 16.3 mW, 11.8% of full load
+     - plus 0.64 uW, unchanged to 0.01 point
+   * - leakage of spares and decap, slow corner
+     -
+     - 13.1 uW (spares 12.38 uW, decap 0.68 uW)
+   * - scan chains
+     - 8
+     - 8, unchanged
+
+Utilization counts the spares but not decap and fill, as sign-off's figure
+does. After the flow's own ECO the trial read a worst setup slack of
++0.42 ns, a latest core sink of 3.610 ns and a core skew of 0.412 ns (the
+block's trunk report). These are trial figures from the flow's extraction,
+not sign-off, and the release run replaces them.
+
+The scan chains are unchanged, because the spares are placed after the
+stitching, and the scan check expects no spare on any chain. With constant
+inputs and open outputs the spare flops reach no port and no register, so the
+equivalence run, which matches registers freely, is expected to pass without
+naming them. The flow's spares report gives their number.
+
+Fixes with the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix joins spare cells to the design with new wires and vias. A
+spare input leaves its tie net only when it takes a signal. A used spare flop
+takes RESET_B or SET_B from the reset of its clock domain and its clock from a
+leaf net of that domain. A replaced cell stays in the base layers with its
+output cut from its loads. A fix that needs more cells than the nearest
+module holds takes them from the next, about 240 um away at most (254 um on
+the trial's placed layout, read channels aside). In the trial 138 of the
+register port's 252 registers share one nearest module, which three of the
+cases below use. A fix is timed at all corners and checked for equivalence
+against the changed RTL before its masks are made. The cases below are worked
+on paper, with distances from a register to the farthest cell of a module on
+the trial's placed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - spare cells
+     - module used, next module
+   * - enable term of a fine gate
+     - ``and``, or ``inv`` and ``nor``
+     - 82 um, 192 um from ``u_canceller_h.at_cycle[23]``
+   * - reset value of a configuration bit
+     - ``flop_s`` and ``or``, or ``inv`` and ``nor``, for each of the two
+       registers
+     - 110 um and 115 um (one module for each), 169 um and 175 um
+   * - sticky status bit
+     - ``flop_r0``, ``nand``, ``and``, ``or``, ``mux``
+     - 49 um to 154 um, 131 um to 294 um
+   * - changed constant
+     - ``or``, ``inv``, ``and``
+     - 38 um and 122 um, 147 um and 234 um
+
+*Enable term of a fine gate.* ``u_canceller_h.u_gate_error`` clocks the H
+canceller's error stage, enabled by ``u_canceller_h.at_cycle[23]``. A term
+that must be high to open the gate enters through the ``and``, and one that
+must be low through the ``nor`` with the enable inverted by the ``inv``. The
+new gate's output takes over the GATE pins of the gate and of all its
+copies, and ``at_cycle[24]`` keeps the old net. A strobe enable, such as
+``strobe[0]`` of ``u_clock_ctrl.g_symbol[0].u_gate_symbol``, is changed the
+same way. The latch sees the clock about 0.7 ns before the registers, and the
+new gate with up to 300 um of extra wire must fit in that path's slack at the
+slow corner. No clock, reset or scan connection changes.
+
+*Reset value of a configuration bit.* Example: ``CONTROL.FREEZE_H`` from 0
+to 1. The bit is held by ``u_reg_if.config_bus[154]`` and its core copy
+``u_clock_ctrl.settings_q[151]``, which resets to the same value and reloads
+it while the register reset flag is set (Configuration crossing), so both
+registers change. In the trial each has its own nearest module.
+
+* With set flops, each register's ``flop_s`` takes the old flop's data net,
+  clock leaf net and loads, and SET_B from its domain's reset. The new sinks
+  join the register tree (25 MHz) and the ungated branch, and hold to and
+  from them is checked at the fast corner. The core copy's ``or`` forces its
+  reload to 1 while the register reset flag is set. The old flops keep their
+  places on chains 7 and 0 to 4 unless the new flops take them.
+* With the complement, each flop keeps its place, with an ``inv`` on its new
+  data (ahead of its hold path) and a ``nor`` with its second input low on
+  its output, so reset and reload give 0 in the flop and 1 at its loads.
+  Clock and scan are unchanged.
+
+The reset value in the interface document (Register map) changes with the
+fix.
+
+*Sticky status bit.* Example: a new bit 2 of ``REG_STATUS``, set while the
+core reset flag (``u_reg_if.u_core_flag.stage_q[1]``, the live
+``CORE_IN_RESET``) is high and cleared by writing 1 to it, as ``CORE_ERROR``
+is. One module holds the whole bit:
+
+* ``flop_r0`` holds it, with RESET_B on the register reset and its clock on
+  the leaf net of ``u_reg_if.core_error_q``, a new sink of the register tree.
+* The ``nand`` of the ``REG_STATUS`` write decode and ``core_write_data[2]``
+  gives the inverted clear, and the ``and`` of it and the bit holds the bit.
+* The ``or`` of that and the set term drives the flop's D.
+* The ``mux`` selects the bit into the read data of bit 2 ahead of
+  ``u_reg_if.reg_rdata[2]`` under the ``REG_STATUS`` read select, with the
+  other addresses' data on its other input.
+
+The module lies 66 um from ``core_error_q``, 49 um from ``reg_rdata[2]`` and
+154 um from the core reset flag. Where the netlist holds no net for the write
+decode or the read select alone, the next module's gates build them. The flop
+stays off scan, or joins chain 7 between two of its flops.
+
+*Changed constant.* ``BUILD`` reads 0x0106 (revision 1, ``TAPS`` 6), and
+revision 2 reads 0x0206, so bit 8 clears and bit 9 sets. Ahead of
+``u_reg_if.reg_rdata[9]`` the ``or`` adds the ``BUILD`` select to the read
+data, and ahead of ``reg_rdata[8]`` the ``and`` masks it with the select
+inverted by the ``inv``. One module lies 38 um from ``reg_rdata[8]`` and
+122 um from ``reg_rdata[9]``. No flop, clock or scan connection changes.
+Where the netlist holds no net for the select alone, it is decoded again from
+``core_address`` with the gates of several modules.
+
+*Spare flops in scan.* A spare flop stays out of scan until a fix stitches it
+into a chain of the same clock: SCE to the chain's ``scan_en`` net, SCD from
+the previous flop's Q and its Q to the next flop's SCD. A spare that takes a
+scan flop's place keeps the chain's length, and the replaced flop leaves the
+chain with SCD and SCE tied low. A flop added between two flops makes its
+chain one longer. The scan check must then expect the used spares on their
+chains and the replaced flop and the unused spares on none, and the shift
+test the new lengths. Hold on the new shift path is checked at the fast
+corner, and the module's ``buf`` can serve as its delay.
+
+*Spare flop behind a regional gate.* Such a flop takes its clock from the
+nearest leaf net of the region: the leaf buffer below the copy of the fine
+gate whose enable loads it, or a leaf of the registers that the regional gate
+clocks directly. A module holds no clock gate, so a flop that must load on
+fewer edges than its leaf gives uses the ``mux`` as its hold path (Q on A0,
+the new data on A1 and the enable on S). The new sink lies up to 150 um from
+the cluster, and its wire and pin add to the leaf buffer's load of 16
+registers over 300 um of wire. Its arrival must stay within the 0.6 ns skew
+limit. A later sink shortens the hold margin of the paths into it and an
+earlier one that of the paths out of it, so hold is checked at the fast
+corner and a ``buf`` in the data path mends a miss. Its RESET_B takes the
+core reset, and for scan it joins one of chains 0 to 4.
+
 Sizing
 ------
 
