@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-load_stage $flow_dir/05_scan_stitch.odb
+load_stage $flow_dir/05_spares.odb
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -44,7 +44,18 @@ proc is_clock_sink {iterm} {
   if {[$master isBlock]} {
     return [string match clk* $pin]
   }
-  return [expr {[regexp {__s?e?df} [$master getName]] && $pin in {CLK CLK_N}}]
+  if {![regexp {__s?e?df} [$master getName]] || $pin ni {CLK CLK_N}} {
+    return 0
+  }
+  # a spare flop's clock pin is tied, and no tree reaches it
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # a register or SRAM clock pin, or the buffer that an SRAM clock pin sits behind

@@ -19,6 +19,7 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 filler_placement $fill_cells
+clear_padding
 global_connect
 check_placement -verbose -report_file_name $report_dir/route_placement_faults.rpt
 

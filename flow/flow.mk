@@ -76,7 +76,8 @@ $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/01_floorplan.odb,$(FLOW_DIR)/02
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/02_scan_swap.odb,$(FLOW_DIR)/03_pdn.odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/03_pdn.odb,$(FLOW_DIR)/04_global_place.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/04_global_place.odb,$(FLOW_DIR)/05_scan_stitch.odb))
-$(eval $(call layout_stage,clock_plan,$(FLOW_DIR)/05_scan_stitch.odb,$(FLOW_DIR)/06_clock_plan.odb))
+$(eval $(call layout_stage,spares,$(FLOW_DIR)/05_scan_stitch.odb,$(FLOW_DIR)/05_spares.odb))
+$(eval $(call layout_stage,clock_plan,$(FLOW_DIR)/05_spares.odb,$(FLOW_DIR)/06_clock_plan.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/06_clock_plan.odb,$(FLOW_DIR)/07_detail_place.odb $(FLOW_DIR)/placed.def))
 
 ROUTE_INPUTS = flow/clock_trees.tcl flow/reports.tcl $(wildcard $(PNR_HOOK_DIR)/*.tcl)

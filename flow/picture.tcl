@@ -57,6 +57,9 @@ foreach inst [$block getInsts] {
   if {$buffer} {
     add_label -position $center -color orange -size 5 "\u25b2"
   }
+  if {[string match spare_*_tie $name]} {
+    add_label -position $center -color blue -size 7 "\u25a0"
+  }
   if {[string match core_clk_trunk_1* $name]} {
     set trunk_pin $center
     foreach iterm [$inst getITerms] {
@@ -100,6 +103,8 @@ foreach {group color label patterns} $regions {
 add_label -position [list 2800.0 $legend_y] -anchor "left center" -color white -size 9 "\u2022 gate"
 add_label -position [list 2800.0 [expr {$legend_y - 70.0}]] -anchor "left center" -color orange -size 9 \
   "\u25b2 buffer"
+add_label -position [list 2800.0 [expr {$legend_y - 140.0}]] -anchor "left center" -color blue -size 9 \
+  "\u25a0 spare module"
 add_label -position [list [lindex $trunk_pin 0] 60.0] -anchor "left center" -color orange -size 9 \
   "  core_clk trunk"
 

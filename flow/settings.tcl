@@ -60,6 +60,38 @@ set scan_column_width 40.0
 set scan_enable_buffer sky130_fd_sc_hd__buf_8
 set scan_enable_fanout 20
 
+# spare modules
+# Each module is one tie cell and the cells below, by role. Flops are the scan twins with an
+# asynchronous reset or set that the registers use, kept out of the chains with SCE tied low.
+set spare_cells {
+  tie    sky130_fd_sc_hd__conb_1
+  flop_r0 sky130_fd_sc_hd__sdfrtp_1
+  flop_r1 sky130_fd_sc_hd__sdfrtp_1
+  flop_s sky130_fd_sc_hd__sdfstp_1
+  nand   sky130_fd_sc_hd__nand2_2
+  nor    sky130_fd_sc_hd__nor2_2
+  and    sky130_fd_sc_hd__and2_2
+  or     sky130_fd_sc_hd__or2_2
+  mux    sky130_fd_sc_hd__mux2_2
+  inv    sky130_fd_sc_hd__inv_2
+  buf    sky130_fd_sc_hd__buf_4
+}
+# inputs tied high (asynchronous reset and set); every other input is tied low
+set spare_high_pins {RESET_B SET_B}
+# Every register has a complete module within spare_reach (Manhattan distance between cell
+# centres). Modules stand on a lattice rotated by 45 degrees, whose points are spare_pitch
+# apart along x and y on alternate rows, so that every point of the plane is within
+# spare_pitch of one; the rest of the reach is left for the module's own extent (18 um from
+# its place to its farthest cell) and for legalization.
+set spare_reach 150.0
+set spare_pitch 120.0
+
+# decoupling and fill after routing: decap cells take every gap that one fits, fill cells the rest
+set decap_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+}
+
 # clock plan
 # One trunk buffer at the pin drives the whole trunk to the hub. The port's driving cell then
 # sees a short wire, and the buffer's slew at the root gate stays near 0.45 ns.
@@ -110,7 +142,7 @@ set clock_layers met3-met4
 set layer_adjustment {}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
-set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set fill_cells [concat $decap_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}]
 
 # engineering changes on the routed block: data pins that get a delay cell in front
 set eco_hold_pins {}
@@ -123,7 +155,7 @@ set clock_slew_target 0.43
 set clock_repeater sky130_fd_sc_hd__clkbuf_16
 
 # hand-off views
-set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1}
+set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1}
 set sram_gds_dir $kit_dir/libs.ref/sky130_sram_macros/gds
 set cell_gds $platform_dir/gds/sky130_fd_sc_hd.gds
 set layer_map $platform_dir/sky130hd.lyt
@@ -228,6 +260,12 @@ proc load_stage {odb_file {corners {}}} {
   set_wire_values $corners
   set_dont_use $dont_use
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+}
+
+# Decap cells are core cells to the placement check, unlike fill, so the tie cells' padding is
+# dropped once decap and fill have taken the free sites.
+proc clear_padding {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 }
 
 # tool-specific additions, sourced at named points of a stage when the build provides them
