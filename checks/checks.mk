@@ -32,7 +32,24 @@ if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1) || grep -q -E '^ERROR|BENCH FAIL
   echo "FAULT: see $(1)"; exit 1; fi
 endef
 
-.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check model-check ir-edges
+# spare modules, decap and fill on the routed block, for the floorplan and scan target
+SPARES_CHECK = ( mkdir -p $(CHECK_DIR); $(CHECK_ENV) $(CHECK_PNR) checks/spares_check.tcl > $(CHECK_DIR)/spares_check.log 2>&1; \
+  status=$$?; grep -v -E $(LOG_NOISE) $(CHECK_DIR)/spares_check.log; exit $$status )
+SPARES_FAULT_REGION ?= canc_h
+
+.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check model-check ir-edges spares-fault
+
+# The spare check on a copy of the routed block without the modules of one clock region
+# passes only when it fails and names the region.
+spares-fault: $(FLOW_DIR)/11_eco.odb
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_ENV) SPARES_FAULT_REGION=$(SPARES_FAULT_REGION) SPARES_FAULT_DB=$(CHECK_DIR)/spares_fault.odb \
+	  $(CHECK_PNR) checks/spares_fault.tcl > $(CHECK_DIR)/spares_fault.log 2>&1 || (tail -5 $(CHECK_DIR)/spares_fault.log; exit 1)
+	@grep '^spares fault' $(CHECK_DIR)/spares_fault.log
+	@$(CHECK_ENV) SPARES_DB=$(CHECK_DIR)/spares_fault.odb $(CHECK_PNR) checks/spares_check.tcl > $(CHECK_DIR)/spares_fault_check.log 2>&1; \
+	  status=$$?; rm -f $(CHECK_DIR)/spares_fault.odb; grep -v -E $(LOG_NOISE) $(CHECK_DIR)/spares_fault_check.log; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAULT: clock regions without a spare module:.* $(SPARES_FAULT_REGION)\b' $(CHECK_DIR)/spares_fault_check.log; then \
+	    echo "FAULT: the spare check let the block without the $(SPARES_FAULT_REGION) modules pass"; exit 1; fi
 
 # clock trunk and trees, each corner in a session of its own
 trunk-report:

@@ -330,6 +330,9 @@ if {[catch {
         set end $load
         break
       }
+      if {[string match spare_* [$load getName]]} {
+        fault "chain $chain runs through the spare flop [$load getName]"
+      }
       incr length
       set clock_pin [$load findITerm CLK]
       if {$clock_pin eq "NULL"} {
@@ -348,9 +351,11 @@ if {[catch {
     }
     incr stitched $length
   }
+  # spare flops have scan pins but stay off the chains
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![string match *dlclkp* [[$inst getMaster] getName]]} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match *dlclkp* [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

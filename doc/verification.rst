@@ -119,3 +119,112 @@ words two core cycles apart and fails with a message, rather than passing,
 if a receiver clock step falls at the overflow; and the reset check in
 ``rx_reset_with_words`` counts the bench's own log, so only the output
 comparison sees whether the block took the word.
+
+Spare modules and decap cells
+-----------------------------
+
+The routed block carries spare modules for metal-only fixes, and decap cells
+in the free sites of its rows. The spare check (``checks/spares_check.tcl``)
+reads the final layout database and holds the rules below. It takes the
+module's roles and masters, the reach, the tie levels and the decap and fill
+cells from the flow's settings. Each broken rule prints a line that begins
+with ``FAULT:`` and the check ends with status 1. A check that cannot run ends
+with status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - holds
+   * - modules
+     - There is at least one module. Every module has each role once with its
+       planned master, and no other cell is named ``spare_*``.
+   * - reach
+     - Every register (a standard cell with a ``CLK`` or ``CLK_N`` pin, clock
+       gates and spare flops aside) has every cell of one complete module
+       within 150 um, measured as the Manhattan distance between cell centres.
+   * - clock regions
+     - Each of the nine clock regions has a module. A module belongs to the
+       region of the register nearest to its centre, and a register's region
+       is traced through clock buffers, clock delay cells, inverters and clock
+       gates up to a regional gate or a clock port.
+   * - ties and outputs
+     - Every spare input is on its own module's tie net, ``RESET_B`` and
+       ``SET_B`` high and every other input low. No spare output drives a
+       load.
+   * - dont_touch
+     - Gates and tie cells are dont_touch and flops are not.
+   * - scan
+     - No ``SCD``, ``SCE`` or ``Q`` pin of a spare flop reaches a scan chain.
+   * - decap and fill
+     - Decap cells are present and only the planned decap and fill masters
+       are used, so no ``fill_4`` or ``fill_8``. Every run of adjacent fill
+       cells is narrower than the narrowest decap cell (3 sites), and no site
+       of a row is empty outside the macros and hard blockages.
+   * - clock cells
+     - Reported, not held: the count of clock gate, clock buffer and clock
+       delay cells and how many have a decap cell within 2 sites on their row
+       (the plan keeps no sites free beside them).
+
+``make floorplan_check`` runs the floorplan and scan check on the floorplan
+and placement DEF files, then the spare check on ``11_eco.odb``
+(``SPARES_DB`` names another database), and fails if either fails. The CI
+runs it in its floorplan and scan step. The floorplan and scan check leaves
+spare flops out of its count of scan flops and fails if a chain runs through
+one.
+
+``make spares-fault`` is the fault injection. It copies the routed block
+without the modules whose nearest register is in one clock region
+(``SPARES_FAULT_REGION``, ``canc_h`` by default), runs the spare check on the
+copy, and passes only if the check fails and names that region.
+
+Results
+~~~~~~~
+
+On the routed block of the flow at commit c1ea70a (the build that came before
+the release run) the spare check passed. It printed, besides its region and decap counts:
+
+.. code-block:: text
+
+   ok: 125 spare modules, 1375 spare cells, 0.95% of 144680 standard cells (fill, decap, taps and macros aside)
+   ok: every spare input on its own module's tie net at the planned level, every output open
+   ok: gates and ties dont_touch, flops not
+   ok: 375 spare flops, SCD, SCE and Q off every scan chain
+   ok: 10284 registers, each with a complete module within 150.0 um
+   ok: every clock region has a spare module
+   decap cells: 192954, 2202020.7 um2; fill cells: 40556
+   ok: no empty site in the rows
+   ok: every run of fill cells narrower than 3 sites
+   clock gates, clock buffers and delay cells: 7610, 3899 with a decap cell within 2 sites on their row
+   spares check: passed
+
+An earlier trial, whose spare placement kept modules out of the read
+channels, failed the reach rule for 437 registers in those channels (the
+nearest module 403 um away). The check caught it, and the placement now puts
+modules in the channels where registers need them.
+
+``make spares-fault`` removed the 13 modules of ``canc_h`` and passed. The
+check on the copy printed, cut here after the first names:
+
+.. code-block:: text
+
+   FAULT: registers without a complete module within 150.0 um (1268 of 10284): u_canceller_h.at_cycle\[18\]$_DFF_PP0_, ...
+   region canc_h    1363 registers    0 modules
+   FAULT: clock regions without a spare module: canc_h
+   FAULT: gaps in the rows with 1547 empty sites in all (107): 6 sites at (2544.72, 1172.32), ...
+   spares check: 3 faults
+
+The CI runs ``make spares-fault`` after the floorplan and scan step, so the
+check is seen to fail on this input at every run.
+
+On the earlier trial, ``SPARES_FAULT_REGION=rx_v`` removed 11 modules and the
+check named ``rx_v``. Two faults were also made by hand in copies of that
+trial's database.
+With one spare input moved to the high tie, the check printed
+``FAULT: spare inputs off their own tie net or level (1): spare_0_nand/A on spare_0_hi``.
+With one ``decap_4`` swapped for a ``fill_4``, it printed these two lines:
+
+.. code-block:: text
+
+   FAULT: sky130_fd_sc_hd__fill_4 is not among the planned fill and decap cells (1 placed)
+   FAULT: runs of fill cells 3 sites or wider (2): FILLER_0_55 at (35.42, 10.88), FILLER_0_59 at (37.26, 10.88)

@@ -114,9 +114,12 @@ $(FINAL_DIR)/xpic.gds: $(STAMP_DIR)/gds.sum
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
-# floorplan and scan targets
-floorplan_check: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/placed.def
-	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit checks/floorplan_check.tcl
+# floorplan and scan targets, then the spare modules and decap cells of the routed block
+floorplan_check: $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/11_eco.odb
+	@status=0; \
+	FLOW_DIR=$(FLOW_DIR) openroad -no_init -no_splash -exit checks/floorplan_check.tcl || status=1; \
+	$(SPARES_CHECK) || status=1; \
+	exit $$status
 
 # the README's picture: the routed layout with the registers coloured by clock region
 $(FLOW_DIR)/layout.png: $(FINAL_DIR)/xpic.def flow/picture.tcl
