@@ -104,7 +104,7 @@ add_label -position [list 2800.0 $legend_y] -anchor "left center" -color white -
 add_label -position [list 2800.0 [expr {$legend_y - 70.0}]] -anchor "left center" -color orange -size 9 \
   "\u25b2 buffer"
 add_label -position [list 2800.0 [expr {$legend_y - 140.0}]] -anchor "left center" -color blue -size 9 \
-  "\u25a0 spare module"
+  "\u25a0 spare"
 add_label -position [list [lindex $trunk_pin 0] 60.0] -anchor "left center" -color orange -size 9 \
   "  core_clk trunk"
 
