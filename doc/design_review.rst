@@ -7,7 +7,9 @@ review and S1 to S6 from a second one. T1 to T6 came from a review of the
 changed clock structure and floorplan sections alone, when the tap store was
 to move beside the hub (runs/r07_insertion_floorplan.rst). U1 to U9 came
 from a review of the rewritten clock structure section with its insertion
-budget, for release 1.1. That review also worked the enable timing of the
+budget, for release 1.1. V1 to V23 came from a review of the spare cells and
+decoupling section alone, for release 1.2, which worked the four fixes, a
+spare flop behind a regional gate, the placement rule and the budgets. That review also worked the enable timing of the
 regional gates and of the fine gate copies at both corners (5.3 and 6.2 ns of
 setup slack, 1.0 and 0.32 ns of hold slack), skew at the fast corner
 (0.17 ns), scan shift within ``core_clk``, the added cells (about 2,600, two
@@ -271,3 +273,168 @@ their ``+test`` value (doc/verification.rst).
      - low
      - None to the structure: hold is repaired at the fast corner.
      - sign-off hold slack
+   * - V1
+     - The flow's ECO removes and places decap and fill again and legalizes,
+       so a fix after tape-out run through it would change the base layers.
+     - high
+     - A fix after tape-out is not an ECO round of the flow: it reconnects
+       spares and routes metal only, with no placement, filler, resizing or
+       repair, and its sign-off holds [frozen] base_layers against the
+       released database (Fixes with the spares).
+     - sign-off frozen (base_layers) in the fix's own run; not yet exercised
+   * - V2
+     - The four fixes are worked on paper only; none was routed, timed or
+       checked for DRC, antenna, LVS or equivalence.
+     - high
+     - None for release 1.2. The fixes are examples of capacity and reach,
+       and a trial fix on the routed database is left open.
+     - open item (README)
+   * - V3
+     - A module holds no diode, and a spare input joined to 300 um of new
+       wire can break the antenna rule.
+     - medium
+     - The fix's router repairs antennas by layer change only, and its sign-
+       off runs the antenna check; the next module's gates can split a long
+       net.
+     - sign-off antenna in the fix's run; not yet exercised
+   * - V4
+     - Three register-port fixes in one revision need two and and two or
+       gates from the module that 138 of the 252 register-port registers
+       share.
+     - medium
+     - None: the next module is 131 to 294 um away, and the plan says that a
+       fix needing more cells takes them from it.
+     - spare check (4 modules among the reg registers)
+   * - V5
+     - The fallback decode of the BUILD select or the REG_STATUS decodes from
+       core_address needs about 15 two-input gates, three modules.
+     - medium
+     - The plan states it as the fallback; whether the netlist keeps those
+       nets is not yet checked.
+     - open item
+   * - V6
+     - The enable-term case gives no slack figure, and a strobe enable
+       decided a cycle ahead needs its new term a cycle early too.
+     - medium
+     - The plan requires the fix to fit the enable path's slack at the slow
+       corner (release 1.1's review found 5.3 and 6.2 ns for regional and
+       fine gates); a strobe term is registered a cycle ahead like the
+       strobe.
+     - sign-off slack (gating checks) in the fix's run
+   * - V7
+     - A spare flop on a leaf adds up to 150 um of wire to a leaf of 16
+       registers and delays all of them.
+     - medium
+     - None in the base layers; the fix's sign-off times every sink of the
+       changed leaf.
+     - sign-off slack, clocks and electrical in the fix's run
+   * - V8
+     - One buf_4 mends only tens of ps of hold at the fast corner.
+     - medium
+     - A larger hold miss takes the buf of the next module, or the mux as a
+       hold path; hold is checked at the fast corner in both modes.
+     - sign-off hold slack in the fix's run
+   * - V9
+     - The section did not say which reset a used spare flop takes, nor that
+       recovery and removal are checked.
+     - low
+     - A used flop takes the synchronized reset of its domain (the plan,
+       Fixes with the spares), and sign-off times recovery and removal.
+     - sign-off slack (recovery, removal)
+   * - V10
+     - Equivalence of the base release with spares was only expected, and a
+       complement fix needs inverted register matching.
+     - medium
+     - The release run's rtl and equiv checks compare the routed netlist with
+       its spares; a fix is compared with the changed RTL.
+     - sign-off equiv and rtl, run r12; project equivalence run
+   * - V11
+     - The 375 spare flops with tied clocks could fail the checks for
+       unclocked or unconstrained registers.
+     - medium
+     - None needed: sign-off's constrained and clocks checks passed on the
+       trial layout with spares, with no setting for them.
+     - sign-off constrained and clocks (trial t3, run r12)
+   * - V12
+     - The hand-off netlist leaves out 192,954 decap cells that hold
+       transistors, which a chip LVS from netlists would miss.
+     - medium
+     - The integration notes say that decap, like fill and taps, is in the
+       DEF and GDS and not in the netlist, so chip LVS takes the block from
+       its layout.
+     - sign-off lvs, run r12
+   * - V13
+     - DRC evidence for decap was a test layout with decap_3 only.
+     - medium
+     - The whole block's GDS with every decap cell goes through the kit's DRC
+       deck in the release run.
+     - sign-off drc, run r12
+   * - V14
+     - The placement rule guarantees the reach only before legalization;
+       after clock tree, repair and the ECO only a check holds it.
+     - medium
+     - The spare check runs on the final database in CI's floorplan and scan
+       step and fails on any register out of reach; the fix is a module at
+       the nearest free place in the spares stage.
+     - spare check in CI; spares-fault
+   * - V15
+     - A channel narrower than about 37 um between macros has no free place
+       for a module, and its middle registers would lose the reach.
+     - medium
+     - None needed: the channels are 50 to 101 um wide (Floorplan), and the
+       read channels hold 21 modules.
+     - spare check (every register within 150 um, t5 and run r12)
+   * - V16
+     - Leaving the spare flops without dont_touch rests on a reason that no
+       longer applies, and tie nets are not checked.
+     - low
+     - None: a repair that touched a spare flop or a tie net would fail the
+       spare check's ties, outputs and completeness rules on the final
+       database.
+     - spare check
+   * - V17
+     - Two figures in the budget table were off (0.64 uW for 0.63, and the
+       idle ratio's base).
+     - low
+     - Fixed: 0.63 uW, and the idle figure is a share of the standard cells'
+       full load (137.7 mW).
+     - plan, Effect on the budgets
+   * - V18
+     - The decap's purpose is not quantified, and the Liberty gives no
+       capacitance.
+     - low
+     - None: the plan states counts and area only and makes no claim on
+       capacitance; the edge-fed IR check measures the static drop with decap
+       in place.
+     - edge-fed IR check, run r12
+   * - V19
+     - The trial timing gave setup, insertion and skew only.
+     - low
+     - The release run gives setup and hold in both modes at every corner,
+       and the trunk report gives gate arrival and spread.
+     - sign-off slack and clocks, trunk report, run r12
+   * - V20
+     - Several trial figures named no run.
+     - low
+     - The trials are recorded as r11 (runs/r11_spares.rst).
+     - runs/r11_spares.rst
+   * - V21
+     - The fix procedure listed timing and equivalence only.
+     - low
+     - The plan lists the fix's checks: gate-level bench, DRC, LVS, antenna,
+       frozen base layers, and the interface and bench changes of the sticky
+       and BUILD cases.
+     - plan, Fixes with the spares
+   * - V22
+     - The complement option on the core copy of a configuration bit needs
+       its inverter on the crossing data, ahead of the reload gating.
+     - low
+     - The plan's case says so.
+     - plan, Fixes with the spares
+   * - V23
+     - The routed cell count is close to the machine's limit, and the clock
+       region rule added no module.
+     - low
+     - None: the region rule is a guard for a floorplan where a small domain
+       lies outside the lattice's reach; it costs nothing when unused.
+     - spare check (modules per region)

@@ -1043,10 +1043,10 @@ and the full-load figure adds their specified power.
      - about 58.7% (the spares add 18,613 um2, 0.30 point of the 6.21 mm2 core)
    * - full-load power, typical corner
      - 212.6 mW
-     - plus 0.64 uW (spares 8.6 nW, decap 625 nW), 3 parts per million
+     - plus 0.63 uW (spares 8.6 nW, decap 625 nW), 3 parts per million
    * - standard cells idle, typical corner
-     - 16.3 mW, 11.8% of full load
-     - plus 0.64 uW, unchanged to 0.01 point
+     - 16.3 mW, 11.8% of the standard cells' 137.7 mW at full load
+     - plus 0.63 uW, unchanged to 0.01 point
    * - leakage of spares and decap, slow corner
      -
      - 13.1 uW (spares 12.38 uW, decap 0.68 uW)
@@ -1069,16 +1069,22 @@ naming them. The flow's spares report gives their number.
 Fixes with the spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-A metal-only fix joins spare cells to the design with new wires and vias. A
-spare input leaves its tie net only when it takes a signal. A used spare flop
-takes RESET_B or SET_B from the reset of its clock domain and its clock from a
-leaf net of that domain. A replaced cell stays in the base layers with its
+A metal-only fix joins spare cells to the design with new wires and vias. It
+is not an ECO round of the flow, which places decap and fill again: it
+reconnects cells and routes metal only, with no placement, filler, resizing
+or repair, and its sign-off holds the base layers frozen against the released
+database. Antennas are repaired by layer changes only. A spare input leaves
+its tie net only when it takes a signal. A used spare flop takes RESET_B or
+SET_B from the synchronized reset of its clock domain and its clock from a
+leaf net of that domain, and recovery and removal are timed. A replaced cell stays in the base layers with its
 output cut from its loads. A fix that needs more cells than the nearest
 module holds takes them from the next, about 240 um away at most (254 um on
 the trial's placed layout, read channels aside). In the trial 138 of the
 register port's 252 registers share one nearest module, which three of the
 cases below use. A fix is timed at all corners and checked for equivalence
-against the changed RTL before its masks are made. The cases below are worked
+against the changed RTL before its masks are made, and its sign-off runs the
+gate-level bench, DRC, LVS and the antenna check; the sticky and BUILD cases
+also change the interface document and the bench. The cases below are worked
 on paper, with distances from a register to the farthest cell of a module on
 the trial's placed layout.
 
@@ -1109,9 +1115,12 @@ must be low through the ``nor`` with the enable inverted by the ``inv``. The
 new gate's output takes over the GATE pins of the gate and of all its
 copies, and ``at_cycle[24]`` keeps the old net. A strobe enable, such as
 ``strobe[0]`` of ``u_clock_ctrl.g_symbol[0].u_gate_symbol``, is changed the
-same way. The latch sees the clock about 0.7 ns before the registers, and the
-new gate with up to 300 um of extra wire must fit in that path's slack at the
-slow corner. No clock, reset or scan connection changes.
+same way, and because strobe enables are decided a cycle ahead, its new term
+must be registered a cycle ahead too. The latch sees the clock about 0.7 ns
+before the registers, and the new gate with up to 300 um of extra wire must
+fit in that path's slack at the slow corner, which the release 1.1 review put
+at 5.3 ns for the regional and 6.2 ns for the fine gates. No clock, reset or
+scan connection changes.
 
 *Reset value of a configuration bit.* Example: ``CONTROL.FREEZE_H`` from 0
 to 1. The bit is held by ``u_reg_if.config_bus[154]`` and its core copy
@@ -1128,7 +1137,9 @@ registers change. In the trial each has its own nearest module.
 * With the complement, each flop keeps its place, with an ``inv`` on its new
   data (ahead of its hold path) and a ``nor`` with its second input low on
   its output, so reset and reload give 0 in the flop and 1 at its loads.
-  Clock and scan are unchanged.
+  On the core copy the ``inv`` goes on the crossing data ahead of the reload
+  gating, so that the reload also stores the complement. Clock and scan are
+  unchanged.
 
 The reset value in the interface document (Register map) changes with the
 fix.
