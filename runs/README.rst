@@ -121,6 +121,16 @@ record of each run that decided something follows the table.
      - 1
      - 0
      - 0.854
+   * - r11
+     - trials t1 to t5 ahead of c1ea70a, t5 on its scripts
+     - routed, flow extraction
+     - 101,638
+     - +0.42
+     - 0
+     - +0.10
+     - 0
+     - 0
+     - 0.854
 
 Records
 -------
@@ -132,3 +142,4 @@ Records
 - r08: release 1.0, the clean ``make signoff`` and the release run (runs/r08_release.rst)
 - r09: core clock distribution from the insertion budget (runs/r09_budgeted_distribution.rst)
 - r10: release 1.1, the clean ``make signoff`` and the release run (runs/r10_release.rst)
+- r11: spare modules and decap cells, trials (runs/r11_spares.rst)
