@@ -54,13 +54,14 @@ def main():
             sys.exit(f"FAULT: no instance of {macro} in {args.gds}")
         if layout.cell(macro).bbox().empty():
             sys.exit(f"FAULT: {macro} has no layout")
-    fill = sum(count for name, count in placed.items() if "__fill_" in name or "__decap_" in name)
-    if fill == 0:
-        sys.exit("FAULT: no fill cells in the layout")
+    fill = sum(count for name, count in placed.items() if "__fill_" in name)
+    decap = sum(count for name, count in placed.items() if "__decap_" in name)
+    if fill + decap == 0:
+        sys.exit("FAULT: no fill or decap cells in the layout")
 
     layers = len([index for index in layout.layer_indexes() if not top.bbox_per_layer(index).empty()])
     print(f"gds: {args.top} {box.width():.2f} x {box.height():.2f} um as in the abstract, "
-          f"{sum(placed.values())} instances of {len(placed)} cells, {fill} fill cells, "
+          f"{sum(placed.values())} instances of {len(placed)} cells, {fill} fill and {decap} decap cells, "
           + ", ".join(f"{placed[macro]} {macro}" for macro in args.macro)
           + f", {layers} layers drawn")
 

@@ -5,6 +5,8 @@ import sys
 from collections import defaultdict
 
 CHAINS = 8
+OUTPUTS = ("Q", "Q_N", "X", "Y", "GCLK")
+SPARE = re.compile(r"spare_(\d+)_\w+$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 SKIPPED = {"module", "input", "output", "inout", "wire", "reg", "supply0", "supply1", "endmodule"}
 
@@ -84,12 +86,16 @@ def read_netlist(path):
     return instances, aliases
 
 
-def trace(instances, aliases):
+def net_loads(instances):
     loads = defaultdict(list)
     for name, (master, pins) in instances.items():
         for pin, net in pins.items():
-            if pin not in ("Q", "Q_N", "X", "Y", "GCLK"):
+            if pin not in OUTPUTS:
                 loads[net].append((name, pin))
+    return loads
+
+
+def trace(instances, aliases, loads):
     ends = defaultdict(list)
     for port, net in aliases.items():
         ends[net].append(port)
@@ -136,6 +142,25 @@ def trace(instances, aliases):
     return chains
 
 
+# Spare flops stay off the chains with every input on their own module's tie nets and their
+# outputs open. One that is not counts as a fault, so that no register of the design can pass
+# as a spare by its name alone.
+def spare_faults(instances, aliases, loads, spares):
+    ports = set(aliases.values())
+    faults = []
+    for name in spares:
+        master, pins = instances[name]
+        index = SPARE.match(name).group(1)
+        ties = (f"spare_{index}_lo", f"spare_{index}_hi")
+        for pin, net in sorted(pins.items()):
+            if pin in OUTPUTS:
+                if loads[net] or net in ports:
+                    faults.append(f"{name}/{pin} drives {net}")
+            elif net not in ties:
+                faults.append(f"{name}/{pin} on {net}, not a tie net of spare_{index}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan chains of a flat netlist")
     parser.add_argument("netlist")
@@ -143,18 +168,37 @@ def main():
     args = parser.parse_args()
 
     instances, aliases = read_netlist(args.netlist)
-    chains = trace(instances, aliases)
-    scan_flops = sum(1 for master, pins in instances.values() if "SCD" in pins and "GCLK" not in pins)
-    stitched = sum(len(flops) for flops, inverted in chains)
+    loads = net_loads(instances)
+    chains = trace(instances, aliases, loads)
+    flops = [name for name, (master, pins) in instances.items() if "SCD" in pins and "GCLK" not in pins]
+    spares = [name for name in flops if SPARE.match(name)]
+    scan_flops = len(flops) - len(spares)
+    stitched = sum(len(members) for members, inverted in chains)
     with open(args.plusargs, "w") as plusargs:
-        for chain, (flops, inverted) in enumerate(chains):
-            print(f"chain {chain}: {len(flops)} flops{', inverted' if inverted else ''}, {flops[0]} to {flops[-1]}")
-            plusargs.write(f"+chain_length_{chain}={len(flops)}\n+chain_invert_{chain}={int(inverted)}\n")
-    print(f"{stitched} of {scan_flops} scan flops on the chains")
-    if stitched != scan_flops:
-        print(f"FAULT: {scan_flops - stitched} scan flops are on no chain")
-        return 1
-    return 0
+        for chain, (members, inverted) in enumerate(chains):
+            print(f"chain {chain}: {len(members)} flops{', inverted' if inverted else ''}, {members[0]} to {members[-1]}")
+            plusargs.write(f"+chain_length_{chain}={len(members)}\n+chain_invert_{chain}={int(inverted)}\n")
+
+    # spare flops, counted apart
+    modules = {SPARE.match(name).group(1) for name in spares}
+    chained = [(chain, name) for chain, (members, inverted) in enumerate(chains) for name in members if SPARE.match(name)]
+    wired = spare_faults(instances, aliases, loads, spares)
+    print(f"{len(spares)} spare flops in {len(modules)} modules, left out of the count below")
+    print(f"{stitched - len(chained)} of {scan_flops} scan flops on the chains")
+    faults = 0
+    if chained:
+        print(f"FAULT: {len(chained)} spare flops on a chain: "
+              + ", ".join(f"{name} (chain {chain})" for chain, name in chained[:5]))
+        faults += 1
+    if wired:
+        print(f"FAULT: {len(wired)} spare flop pins off their tie nets or driving a load: {', '.join(wired[:5])}")
+        faults += 1
+    else:
+        print("every spare flop input on its own module's tie net, every output open")
+    if stitched - len(chained) != scan_flops:
+        print(f"FAULT: {scan_flops - stitched + len(chained)} scan flops are on no chain")
+        faults += 1
+    return 1 if faults else 0
 
 
 if __name__ == "__main__":

@@ -4,6 +4,9 @@ import re
 import sys
 
 
+SPARE = re.compile(r"spare_\d+_\w+$")
+
+
 class CheckError(Exception):
     pass
 
@@ -77,9 +80,10 @@ def main():
         x_high, y_high = max(x_high, x + width), max(y_high, y + height)
     core_area = (x_high - x_low) * (y_high - y_low)
 
-    # placed cells by kind, without fill and decap
-    area = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill and decap": 0.0}
-    count = dict.fromkeys(area, 0)
+    # placed cells by kind, of which fill and decap do not count
+    counted = {"cells": True, "spares": True, "taps": True, "macros": True, "fill": False, "decap": False}
+    area = dict.fromkeys(counted, 0.0)
+    count = dict.fromkeys(counted, 0)
     found = 0
     for entry in components.split(";"):
         words = entry.split()
@@ -99,8 +103,12 @@ def main():
             kind = "macros"
         elif lef_class == "CORE WELLTAP":
             kind = "taps"
-        elif lef_class == "CORE SPACER" or "decap" in master:
-            kind = "fill and decap"
+        elif "decap" in master:
+            kind = "decap"
+        elif lef_class == "CORE SPACER":
+            kind = "fill"
+        elif SPARE.match(words[1]):
+            kind = "spares"
         else:
             kind = "cells"
         area[kind] += width * height
@@ -108,14 +116,16 @@ def main():
     if found != declared:
         raise CheckError(f"COMPONENTS declares {declared} entries, {found} read")
 
-    used = area["cells"] + area["taps"] + area["macros"]
+    used = sum(area[kind] for kind in area if counted[kind])
     utilization = 100.0 * used / core_area
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
     print(f"core {x_high - x_low:.2f} x {y_high - y_low:.2f} um = {core_area:.0f} um2, die {die_area:.0f} um2")
-    print(f"{'kind':<16} {'count':>8} {'area um2':>12}")
+    print(f"{'kind':<16} {'count':>8} {'area um2':>12}   counted")
     for kind in area:
-        print(f"{kind:<16} {count[kind]:>8} {area[kind]:>12.0f}")
-    print(f"utilization: {utilization:.2f}% of the core (cells, taps and macros)")
+        print(f"{kind:<16} {count[kind]:>8} {area[kind]:>12.0f}   {'yes' if counted[kind] else 'no'}")
+    print(f"spare cells: {count['spares']}, {area['spares']:.0f} um2, {100.0 * area['spares'] / core_area:.2f}% of the core, "
+          f"{100.0 * (used - area['spares']) / core_area:.2f}% without them")
+    print(f"utilization: {utilization:.2f}% of the core (cells, spares, taps and macros, without fill and decap)")
     if args.max_pct is not None and utilization > args.max_pct:
         print(f"FAULT: utilization {utilization:.2f}% above {args.max_pct:.2f}%")
         return 1
