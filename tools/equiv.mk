@@ -12,12 +12,17 @@ EQUIV_LIBS = $(EQUIV_CELL_LIB) $(foreach macro,$(EQUIV_MACROS),$(FLOW_DIR)/macro
 EQUIV_CONSTANTS = scan_en=0 scan_mode=0
 EQUIV_REMOVED_PORTS = scan_out
 
+# Spare modules stay in the netlist once each cell is seen to load only its module's tie nets
+# and to drive nothing. Their flops are registers that the RTL lacks, which the checker leaves free.
+EQUIV_SPARE_PREFIX = spare_
+
 EQUIV_RUN_CHECK = python3 tools/equiv.py \
 	--reference-tool $(SYNTH_TOOL) --check-tool $(EQUIV_TOOL) \
 	--design $(DESIGN_JSON) --files $(RTL_LIST) \
 	$(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	$(foreach item,$(EQUIV_CONSTANTS),--const $(item)) \
 	$(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
+	--spare-prefix $(EQUIV_SPARE_PREFIX) \
 	--threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
 
 .PHONY: equiv equiv-synth

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import json
 import os
 import re
@@ -16,6 +17,13 @@ CHECK_EXIT = {
     4: "job, library or reference refused",
     5: "checker could not run",
 }
+
+
+LIB_CELL = re.compile(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)')
+LIB_PIN = re.compile(r'\s*(pg_)?pin\s*\(\s*"?([\w$]+)"?\s*\)')
+LIB_DIRECTION = re.compile(r'\s*direction\s*:\s*"?(\w+)"?\s*;')
+LIB_STORE = re.compile(r'\s*(ff|latch)\s*\(')
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
 
 
 def fail(text):
@@ -54,6 +62,95 @@ def remove_ports(text, ports):
     return head + body
 
 
+# pin directions and storage of the named cells, from Liberty
+def cell_views(paths, cells):
+    directions = {}
+    stores = set()
+    for path in paths:
+        cell = pin = None
+        with open(path, errors="replace") as handle:
+            for line in handle:
+                match = LIB_CELL.match(line)
+                if match:
+                    cell = match.group(1) if match.group(1) in cells else None
+                    pin = None
+                    continue
+                if cell is None:
+                    continue
+                match = LIB_PIN.match(line)
+                if match:
+                    pin = None if match.group(1) else match.group(2)
+                    continue
+                match = LIB_DIRECTION.match(line)
+                if match and pin and (cell, pin) not in directions:
+                    directions[(cell, pin)] = match.group(1)
+                elif LIB_STORE.match(line):
+                    stores.add(cell)
+    return directions, stores
+
+
+# Spare cells (PREFIX<index>_<role>) must load only their own module's tie nets
+# (PREFIX<index>_lo and _hi), which their tie cell alone drives, and drive nothing.
+def spare_cells(text, prefix, libraries):
+    pattern = re.compile(rf"^\s*([A-Za-z_][\w$]*)\s+({re.escape(prefix)}(\d+)_\w+)\s*\((.*?)\);",
+                         re.M | re.S)
+    cells = []
+    faults = []
+    for match in pattern.finditer(text):
+        master, name, index, body = match.groups()
+        pins = dict(re.findall(r"\.([\w$]+)\(\s*([^()\s]*)\s*\)", body))
+        if "{" in body or len(pins) != body.count("."):
+            faults.append(f"{name}: unparsed connections")
+        cells.append((name, master, index, pins, match.span()))
+    if not cells:
+        return cells, 0, faults
+    directions, stores = cell_views(libraries, {cell[1] for cell in cells})
+
+    # pins by direction
+    ties = {}
+    outputs = {}
+    drivers = {}
+    for name, master, index, pins, span in cells:
+        own = {f"{prefix}{index}_lo", f"{prefix}{index}_hi"}
+        for net in own:
+            ties[net] = index
+        for pin, net in pins.items():
+            direction = directions.get((master, pin))
+            if direction is None:
+                faults.append(f"{name}/{pin}: no direction for {master} in the libraries")
+            elif not net:
+                continue
+            elif direction == "output" and net in own:
+                drivers.setdefault(net, []).append(name)
+            elif direction == "output":
+                outputs[net] = index
+            elif net not in own:
+                faults.append(f"{name}/{pin} on {net}, not a tie net of {prefix}{index}")
+    for net in sorted(ties):
+        if len(drivers.get(net, [])) != 1:
+            faults.append(f"{net} driven by {len(drivers.get(net, []))} tie cells of its module")
+
+    # every other use of these nets lies in a cell of the same module or in a declaration
+    watched = {**ties, **outputs}
+    spans = sorted((span, index) for name, master, index, pins, span in cells)
+    starts = [span[0] for span, index in spans]
+    for token in TOKEN.finditer(text):
+        net = token.group(0).lstrip("\\")
+        if net not in watched:
+            continue
+        position = token.start()
+        line_start = text.rfind("\n", 0, position) + 1
+        if re.match(r"\s*wire\b", text[line_start:position]):
+            continue
+        slot = bisect.bisect_right(starts, position) - 1
+        if slot >= 0 and spans[slot][0][1] > position and spans[slot][1] == watched[net]:
+            continue
+        context = text[line_start:text.find("\n", position)].strip()
+        faults.append(f"{net} used outside spare module {prefix}{watched[net]}: {context[:80]}")
+    flops = sum(1 for cell in cells if cell[1] in stores)
+    return cells, flops, faults
+
+
 def run_logged(command, log_path, cwd=None, timeout=None):
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, cwd=cwd, stdout=log, stderr=subprocess.STDOUT,
@@ -79,6 +176,7 @@ def main():
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--const", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--spare-prefix", default="")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1800)
@@ -106,6 +204,22 @@ def main():
         if value not in ("0", "1"):
             fail(f"constant {item} is not NAME=0 or NAME=1")
         constants[name] = int(value)
+
+    # spare cells, which stay in the netlist when idle
+    with open(args.netlist) as handle:
+        text = handle.read()
+    spares, spare_flops, faults = spare_cells(text, args.spare_prefix, libraries) if args.spare_prefix else ([], 0, [])
+    if faults:
+        fail(f"{len(faults)} faults on spare cells: " + "; ".join(faults[:5]))
+    modules = len({cell[2] for cell in spares})
+    if args.spare_prefix and spares:
+        spare_lines = [f"{len(spares)} spare cells in {modules} modules, {spare_flops} of them flops, each loading "
+                       f"only its module's tie nets and driving nothing",
+                       "spare cells left in the netlist, where their flops are registers that the RTL lacks"]
+    elif args.spare_prefix:
+        spare_lines = [f"no spare cells ({args.spare_prefix}*) in the netlist"]
+    else:
+        spare_lines = ["spare cells not looked for"]
 
     # the checker refuses paths through links and inputs beside its job
     work = os.path.realpath(args.work)
@@ -139,8 +253,6 @@ def main():
         fail("reference stopped: " + "".join(stops))
 
     # candidate without the removed ports
-    with open(args.netlist) as handle:
-        text = handle.read()
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(remove_ports(text, args.remove_port))
 
@@ -194,6 +306,8 @@ def main():
     print(f"equiv: {os.path.relpath(args.netlist)} against the RTL of {top}")
     print(f"equiv: clocks {' '.join(clocks)}, held {' '.join(args.const) or 'none'}, "
           f"removed {' '.join(args.remove_port) or 'none'}")
+    for line in spare_lines:
+        print(f"equiv: {line}")
     print(f"equiv: {verdict or 'no verdict'}")
     print(f"equiv: {elapsed:.0f} s, exit {status}, folder {work}")
     if status != 0:
@@ -205,6 +319,10 @@ def main():
         report = json.load(handle)
     if report.get("verdict") != "EQUIVALENT":
         fail(f"exit 0 but the report says {report.get('verdict')}")
+    stores = report.get("counted", {}).get("stores")
+    if stores and len(stores) == 2:
+        print(f"equiv: registers and latches, {stores[0]} in the RTL and {stores[1]} in the netlist, "
+              f"{spare_flops} of them spare flops")
     print("equiv: PASS")
 
 
