@@ -84,8 +84,8 @@ pins.
 .. include:: insertion.rst
 
 The table is generated from the trunk report (``make trunk-report``, script
-``checks/trunk_report.tcl``) on the routed layout of run r10 (release 1.1),
-with each corner read in a session of its own. ``u_root_gate`` feeds only
+``checks/trunk_report.tcl``) on the routed layout of run r12 (the flow of
+commit c1ea70a, with spares and decap), with each corner read in a session of its own. ``u_root_gate`` feeds only
 the regional gates, so no sink sits behind it alone. The tap gate's two
 copies count with ``u_gate_tap``.
 
@@ -243,23 +243,23 @@ at the same position. The chip runs no other met5 over the block.
      - value
      - source
    * - total, full load
-     - 212.6 mW, of which 81.6 mW is the SRAMs
-     - sign-off power, run r10, typical corner, bench run ``sustained``
+     - 214.0 mW, of which 81.6 mW is the SRAMs
+     - sign-off power, run r12, typical corner, bench run ``sustained``
        over its whole length
    * - standard cells, full load and idle
-     - 137.7 mW and 16.3 mW (11.8%, limit 15%)
-     - ``make idle-power`` after run r10, typical corner, bench runs
+     - 139.3 mW and 17.0 mW (12.2%, limit 15%)
+     - ``make idle-power`` after run r12, typical corner, bench runs
        ``sustained`` and ``idle`` from 40 us to 80 us
    * - static drop, a source on every met5 pin shape
-     - 0.044% VDD, 0.046% VSS
-     - sign-off IR, run r10
+     - 0.046% at most
+     - sign-off IR, run r12
    * - static drop, met5 straps fed only at the west and east edges, full load
-     - 0.585% VDD, 0.589% VSS (10.6 mV), at 180.7 mW
-     - ``make ir-edges`` after run r10, bench run ``sustained`` from 40 us
+     - 0.589% VDD, 0.590% VSS (10.6 mV), at 182.3 mW
+     - ``make ir-edges`` after run r12, bench run ``sustained`` from 40 us
        to 80 us
    * - the same, default activity
-     - 2.42% VDD, 2.41% VSS (43.6 mV), at 733 mW
-     - ``make ir-edges`` after run r10
+     - 2.43% VDD, 2.42% VSS (43.7 mV), at 729 mW
+     - ``make ir-edges`` after run r12
 
 The sign-off power adds the specified 5 mW for each 512 x 32 SRAM and 3 mW
 for the 256 x 32 one to what their typical-only Liberty views give, so the
@@ -285,7 +285,7 @@ a serpentine through columns 40 um wide, with its falling-edge flops first,
 and ends on a flop with a reset outside the synchronizers' first stages, so
 ``scan_out`` is known after reset. No chain mixes clocks.
 
-.. list-table:: Scan chains on the routed layout of run r10
+.. list-table:: Scan chains on the routed layout of run r12
    :header-rows: 1
 
    * - chain
@@ -316,7 +316,8 @@ runs every clock at its shift period (Clocks). No capture mode is
 constrained.
 
 The chains exist only in the layout. The RTL ties ``scan_out`` to 0, and the
-sign-off comparison of the routed netlist with the RTL (run r10) held
+sign-off comparison of the routed netlist with the RTL (run r10; in run r12
+that check failed on the sign-off tool's register pairing, see Open items) held
 ``scan_en`` at 0 and left ``scan_out`` out. Chip-level scan simulation must
 use the routed netlist.
 
@@ -326,6 +327,94 @@ Registers
 The register port protocol and the register map are specified in the
 interface document (Etesian-XPIC interface, sections Register port and
 Register map).
+
+Spare cells and decap
+---------------------
+
+The base layers carry spare modules for fixes in metal only. A module is one
+tie cell and ten cells, and every register has a complete module within
+150 um (Manhattan distance between cell centres). Every input is tied through
+the module's own ``conb_1``, ``RESET_B`` and ``SET_B`` high and all others
+low, the flops' clock pins included, and every output is open. The gates and
+the tie cell are dont_touch. The spare flops are out of every scan chain.
+
+.. list-table:: Spare module
+   :header-rows: 1
+
+   * - role
+     - cell
+     - count in the block
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - 125
+   * - ``flop_r0``, ``flop_r1``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 250
+   * - ``flop_s``
+     - ``sky130_fd_sc_hd__sdfstp_1``
+     - 125
+   * - ``nand``, ``nor``, ``and``, ``or``
+     - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``
+     - 125 each
+   * - ``mux``
+     - ``mux2_2``
+     - 125
+   * - ``inv``
+     - ``inv_2``
+     - 125
+   * - ``buf``
+     - ``buf_4``
+     - 125
+
+.. list-table:: Spare modules by clock region (region of the nearest register), run r12
+   :header-rows: 1
+
+   * - region
+     - registers
+     - modules
+   * - ``canc_h``
+     - 1,363
+     - 13
+   * - ``canc_v``
+     - 1,363
+     - 16
+   * - ``cross_h``
+     - 1,465
+     - 20
+   * - ``cross_v``
+     - 1,465
+     - 17
+   * - ``tap``
+     - 2,591
+     - 26
+   * - ungated branch
+     - 1,609
+     - 13
+   * - ``reg`` (``reg_clk``)
+     - 254
+     - 4
+   * - ``rx_h`` (``rxh_clk``)
+     - 87
+     - 8
+   * - ``rx_v`` (``rxv_clk``)
+     - 87
+     - 8
+
+Instances are named ``spare_<index>_<role>`` and tie nets
+``spare_<index>_lo`` and ``spare_<index>_hi``, so an ECO script finds the
+nearest spare of a kind by a query on ``spare_*_<role>`` and the instance
+locations. A used flop takes its clock from a leaf net of its domain and its
+reset or set from that domain's reset, and is timed as a new sink. The
+Etesian-XPIC block plan (Spare cells and decoupling) works four fixes through
+a module.
+
+Every free site of the rows holds a decap cell where one fits and a fill cell
+elsewhere. In run r12 the block holds 192,954 decap cells (``decap_12``
+109,646, ``decap_8`` 30,572, ``decap_6`` 9,399, ``decap_4`` 13,194,
+``decap_3`` 30,143) over 2.20 mm2, and 40,556 ``fill_2`` and ``fill_1``
+cells. The Liberty leakage of the decap cells is 0.63 uW at the typical
+corner and that of the spares 8.6 nW. Decap, fill and taps are left out of
+the hand-off netlist and are in the DEF and GDS.
 
 Hand-off views
 --------------
@@ -377,8 +466,8 @@ with the kit's Liberty and LEF, and reads each corner's parasitics with one
 of the two constraint views, finding parasitics on every loaded driver and
 the four clocks. KLayout reads the GDS and finds one top cell with the
 abstract's outline, both SRAM layouts merged and the fill cells. The
-figures of that read-back on the layout of r10 are in its run record
-(run record r10, in runs/).
+figures of that read-back on the layout of r12 are in its run record
+(run record r12, in runs/).
 
 ``make model-check`` times each model in a chip top that wires the block's
 ports straight through, and the routed netlist with the same corner's
@@ -386,7 +475,7 @@ parasitics, under the functional boundary constraints with the port delays
 taken from the clock edge at the pin. Exceptions that name registers inside
 the block are left out on both sides. The model must give every data port's
 worst setup and hold slack within 0.05 ns of the netlist. On the views of
-r10 the largest difference was 0.012 ns at the slow corner, 0.006 ns at the
+r12 the largest difference was 0.012 ns at the slow corner, 0.006 ns at the
 typical and 0.004 ns at the fast one, over 590 slacks per corner.
 
 The reset inputs are the exception. They are timed only by the crossing's
@@ -395,7 +484,7 @@ models' recovery arcs cannot carry it. The models give the resets up to
 2.8 ns more slack than the netlist, so the chip must time the reset paths
 into the block with the netlist and ``xpic_func.sdc``, or hold them to the
 netlist's figures below (setup slack in ns under the maximum delay, from
-``make model-check``).
+``make model-check``, run r12).
 
 .. list-table::
    :header-rows: 1
@@ -406,30 +495,37 @@ netlist's figures below (setup slack in ns under the maximum delay, from
      - fast, model
      - fast, netlist
    * - ``core_rst_n``
-     - 9.979
-     - 8.110
-     - 9.323
-     - 8.685
+     - 10.094
+     - 8.122
+     - 9.363
+     - 8.689
    * - ``reg_rst_n``
-     - 10.412
-     - 8.232
-     - 9.478
-     - 8.722
+     - 10.518
+     - 8.190
+     - 9.517
+     - 8.706
    * - ``rxh_rst_n``
-     - 10.226
-     - 7.435
-     - 9.431
-     - 8.437
+     - 10.679
+     - 7.687
+     - 9.604
+     - 8.533
    * - ``rxv_rst_n``
-     - 9.832
-     - 7.384
-     - 9.291
-     - 8.408
+     - 9.484
+     - 7.685
+     - 9.161
+     - 8.518
 
 Open items
 ----------
 
-Every limit of the specification is met on the routed layout of run r10,
-core clock insertion at 3.73 ns of 4.0 ns included. The chip balances to the
-insertion in the table under Clocks, which it must rebalance to when it moves
-from release 1.0's views (4.80 ns) to these.
+Every limit of the specification is met on the routed layout of run r12,
+with spares and decap, core clock insertion at 3.61 ns of 4.0 ns included.
+The chip balances to the insertion in the table under Clocks, which it must
+rebalance to when it moves from release 1.1's views (3.73 ns) or release
+1.0's (4.80 ns) to these.
+
+The layout of run r12 is not yet released. Sign-off's comparison of the
+routed netlist with the RTL failed on it (and alike with its spare or decap
+cells removed), while the project's equivalence run proves that netlist equal
+to the RTL; the README lists the item. Release 1.1's views remain the
+released ones until release 1.2 passes.

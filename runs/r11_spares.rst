@@ -1,5 +1,5 @@
 Spare modules and decap cells, trials (r11)
-==========================================
+===========================================
 
 r11 holds the trials that put spare modules and decap cells into the layout of
 release 1.1 (commit 071dd17) and led to the flow of commit c1ea70a. Each trial

@@ -7,19 +7,53 @@ stream is resampled by a cubic Farrow interpolator, derotated, filtered by
 an adaptive complex FIR filter (6 taps at T/2) and added into the main
 stream. The block has nine SRAM macros, four asynchronous clocks, the modes
 `func` and `shift`, and a core clock trunk with a root gate and five
-regional gates. Release 1.1, commit 8a9cea8, meets every target of the
-specification, core clock insertion included (3.73 ns against 4.0 ns), and
-`make signoff` on a clean checkout ended in SIGNOFF PASS with every own
-check passing, as did the run at the release bars on the same layout (run
-r10). Release 1.0, commit d2a109a, stays
-buildable from its own checkout; it missed core insertion (4.80 ns). The
-RTL is frozen at commit 4fbb1e9 and is the same in both.
+regional gates. Release 1.1, commit 8a9cea8, is the released block: it
+meets every target of the specification, core clock insertion included
+(3.73 ns against 4.0 ns), and `make signoff` on a clean checkout and the run
+at the release bars on the same layout both ended in SIGNOFF PASS (run r10).
+Release 1.0, commit d2a109a, stays buildable from its own checkout; it
+missed core insertion (4.80 ns). The RTL is frozen at commit 4fbb1e9 and is
+the same in all releases.
 
-![routed layout: registers of each clock region in green (canc_h), yellow (canc_v), cyan (cross_h), magenta (cross_v) and red (tap), clock gates as white dots, drivers and group buffers as orange triangles, the clock nets from the hub in white and the trunk in orange](doc/layout.png)
+Release 1.2 adds spare cells and decap cells to the base layers, so that a
+fix after tape-out needs metal masks only. Its layout (the flow of commit
+c1ea70a, run r12) meets every target of the specification, and every own
+check passes on it, but it is not released: `make signoff` ended in SIGNOFF
+FAIL on one check, sign-off's comparison of the routed netlist with the RTL
+(`rtl`), which stands as a `tool:` row in `signoff/pending` (What is closed
+and open). The run at the release bars was not started.
+
+![routed layout: registers of each clock region in green (canc_h), yellow (canc_v), cyan (cross_h), magenta (cross_v) and red (tap), clock gates as white dots, drivers and group buffers as orange triangles, spare modules as blue squares, the clock nets from the hub in white and the trunk in orange](doc/layout.png)
 
 The picture (`make layout_picture`, `flow/picture.tcl`) shows the routed
-layout of r10. Only the registers and clock gates carry their unit's name,
+layout of r12. Only the registers and clock gates carry their unit's name,
 so the coloured areas show where each region's registers stand.
+
+## What changes in release 1.2
+
+The flow alone changes; the RTL and synthesis are release 1.1's (doc/plan.rst,
+Spare cells and decoupling; runs/r11_spares.rst). A stage after scan
+stitching places 125 spare modules of eleven cells (a tie cell, two reset
+flops and a set flop of the scan kind, nand, nor, and, or, mux, inverter and
+buffer) so that every register has a complete module within 150 um; their
+inputs are tied, their outputs open, and they are on no scan chain. After
+routing, decap cells take every free site that one fits and fill cells the
+rest. The ECO splits a clock net over its slew target between its buffer
+and a copy beside it, where release 1.1 added a repeater stage. The spare
+check in CI holds the modules and the decap (`make floorplan_check`), and
+`make spares-fault` shows it failing on a layout without the modules of one
+clock region.
+
+| figure | release 1.1 (r10) | release 1.2 layout (r12) |
+|---|---|---|
+| spare modules, cells | none | 125, 1,375 (0.95% of 144,680 placed cells) |
+| decap cells | none | 192,954, 2.20 mm2 |
+| core_clk insertion, skew (slow corner) | 3.730 ns, 0.443 ns | 3.610 ns, 0.412 ns |
+| regional gate arrival, spread | 1.100 ns, 0.000 ns | 1.094 ns, 0.001 ns |
+| setup, hold (sign-off) | +0.670 ns, +0.084 ns | +0.575 ns, +0.097 ns |
+| power, full load (sign-off) | 212.63 mW | 213.96 mW |
+| idle standard-cell power | 11.8% | 12.2% |
+| utilization (cells, spares, taps and macros) | 58.42% | 58.72% |
 
 ## What changed from release 1.0
 
@@ -46,33 +80,34 @@ folds the copies into their originals after checking them
 
 ## Targets and results
 
-Figures come from run r10: `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 8a9cea8, which built the layout from scratch, ran the
-whole sign-off run `signoff run signoff/xpic.toml` and then the own checks;
-`signoff run signoff/xpic.toml --release` on the same layout then passed
-too, with the same recorded figures. The verdicts and report lines of both
-are in `runs/r10_release.rst`. Timing and
-power figures rest on the SRAMs' typical-only views and are estimates.
+Figures come from run r12: `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 320d395, whose flow equals commit c1ea70a's, built the
+layout from scratch and ran the whole sign-off run; the own checks then ran
+on the same layout with the check scripts of commit 97486f4, which count the
+spares apart (the layout's stages did not run again). The verdict lines are in
+`runs/r12_signoff.rst`, and release 1.1's in `runs/r10_release.rst`. Timing
+and power figures rest on the SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, both modes | >= 0 ns | +0.670 ns (estimate) | sign-off slack |
-| hold, fast corner | >= 0 ns | +0.084 ns (estimate) | sign-off slack |
-| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.100 ns, 0.000 ns | trunk report |
-| core_clk insertion | <= 4.0 ns | 3.730 ns | trunk report |
-| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.443 ns | trunk report |
-| receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.17 ns, 0.09 ns | trunk report |
+| setup, slow corner, both modes | >= 0 ns | +0.575 ns (estimate) | sign-off slack |
+| hold, fast corner | >= 0 ns | +0.097 ns (estimate) | sign-off slack |
+| regional gate arrival, spread | <= 1.6 ns, <= 0.25 ns | 1.094 ns, 0.001 ns | trunk report |
+| core_clk insertion | <= 4.0 ns | 3.610 ns | trunk report |
+| core_clk skew, flops and SRAM clock pins | <= 0.6 ns | 0.412 ns | trunk report |
+| receiver clock insertion, skew | <= 3.5 ns, <= 0.6 ns | 2.63 ns, 0.15 ns (rxh); 1.84 ns, 0.07 ns (rxv) | trunk report |
 | clock-pin slew, typical corner | <= 0.15 ns | passed | sign-off clocks |
 | throughput (bench burst) | >= 26.5 Mbaud | 26.56 Mbaud | bench run `sustained` |
 | router violations, DRC, LVS | 0 | 0, 0, passed | sign-off routing, drc and lvs |
-| slew | <= 0.5 ns | 0.308 ns worst pin (SRAM address) | sign-off electrical |
-| die area (outline goal) | 6,100,000 to 6,350,000 um2 | 6,317,700 um2 | sign-off |
+| slew | <= 0.5 ns | 0.298 ns worst pin (SRAM address) | sign-off electrical |
+| die area (outline goal) | 6,100,000 to 6,350,000 um2 | 6,317,714 um2 | sign-off |
 | cells (synthesis) | <= 170,000 | 101,638 at TAPS 6 | sign-off size |
-| idle standard-cell power | <= 15% of full load | 11.8% (16.3 of 137.7 mW) | idle-power check, typical corner |
-| static IR drop, sources on every met5 pin | <= 3% per rail | 0.044% VDD, 0.046% VSS | sign-off ir |
-| static IR drop, met5 fed at the edges only | <= 3% per rail | 0.59% per rail at full load, 2.42% at default activity | edge-fed IR check |
-| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.9% branches; 29 of 30, 19 of 20 (the design's own bench: 29 of 30, 18 of 20) | sign-off coverage and mutants |
-| core utilization | | 58.4% after placement | utilization check |
+| idle standard-cell power | <= 15% of full load | 12.2% (17.0 of 139.3 mW) | idle-power check, typical corner |
+| static IR drop, sources on every met5 pin | <= 3% per rail | 0.046% | sign-off ir |
+| static IR drop, met5 fed at the edges only | <= 3% per rail | 0.59% per rail at full load, 2.43% at default activity | edge-fed IR check |
+| coverage, mutants | 90%; 85% and 70% | 98.5% lines, 97.9% branches; 29 of 30, 19 of 20 (at release 1.1's release bars, the design's own bench alone: 29 of 30, 18 of 20) | sign-off coverage and mutants |
+| core utilization | | 58.72% after placement, spares included (58.42% without) | utilization check |
+| spare modules, decap | every register within 150 um of a complete module | 125 modules, all 10,284 registers; 192,954 decap cells | spare check |
 
 The first IR figure treats every met5 pin shape as an ideal source and
 shows little of the grid. The edge-fed figure feeds each met5 strap only at
@@ -87,16 +122,16 @@ not write it. None is committed.
 
 | file | view |
 |---|---|
-| `xpic.gds` | routed layout with fill cells, the cell and SRAM layouts merged |
+| `xpic.gds` | routed layout with spare, decap and fill cells, the cell and SRAM layouts merged |
 | `xpic.lef` | abstract: outline, pins, blockages on every layer, VDD and VSS pins on met5 |
 | `xpic_slow.lib`, `xpic_typ.lib`, `xpic_fast.lib` | timing models of the `func` mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written with that corner alone |
-| `xpic.v` | routed gate netlist, without fill and tap cells |
+| `xpic.v` | routed gate netlist with the spare cells, without fill, decap and tap cells |
 | `xpic.slow.spef`, `xpic.typ.spef`, `xpic.fast.spef` | parasitics at the same corners |
 | `xpic_func.sdc`, `xpic_shift.sdc` | the constraints of each mode as read for the routed block |
 | `xpic.def` | routed layout database |
 
 `make model-check` times each timing model in a chip top against the routed
-netlist with the same corner's parasitics. On the views of r10 every data
+netlist with the same corner's parasitics. On the views of r12 every data
 port's setup and hold slack agreed within 0.012 ns. The reset inputs were
 not compared, because the models give them up to 2.8 ns more slack than the
 netlist, and the chip must time them on the netlist.
@@ -108,28 +143,49 @@ drop, scan chains and what the timing models leave out.
 ## What is closed and open
 
 Closed: the specification, the interface and the review tables (doc/),
-with the clock insertion budget and its review; the RTL, frozen; the
-reference model, an eleven-run testbench and a clock gate testbench, all
-runs passing, with coverage and mutation checks in CI; constraints for both
-modes; synthesis, floorplan, power grid, scan insertion and stitching,
-placement, the clock distribution, routing, ECO stage, GDS and hand-off
-views, each view read back; the integration notes; the whole sign-off run
-of r10 and its run at the release bars, both SIGNOFF PASS; every own check
-of r10 (trunk report, utilization, four-state check on the RTL and both
-netlists, scan shift, idle power, edge-fed IR drop, view read-back, timing
-models against the netlist) and the equivalence of the routed netlist with
-the RTL. No pending row remains, so the project has no `signoff/pending`.
+with the clock insertion budget and the spare and decoupling section and
+their reviews; the RTL, frozen; the reference model, an eleven-run testbench
+and a clock gate testbench, all runs passing, with coverage and mutation
+checks in CI; constraints for both modes; synthesis, floorplan, power grid,
+scan insertion and stitching, placement, spare modules, the clock
+distribution, routing, decap and fill, ECO stage, GDS and hand-off views,
+each view read back; the integration notes; release 1.1 (run r10), signed
+off by the whole sign-off run and the run at the release bars. On the layout
+of release 1.2 (run r12): 28 of the 29 applicable sign-off checks, DRC and
+LVS with every decap cell among them; every own check (trunk report,
+utilization, four-state check on the RTL and both netlists, scan shift,
+idle power, edge-fed IR drop, view read-back, timing models against the
+netlist); the spare and decap check and its fault injection; and the
+project's equivalence run of the routed netlist against the RTL, which
+passed with the spare flops in the netlist (CI on a clean clone of 97486f4).
 
-Open, as sign-off reported in both runs of r10 (`runs/r10_release.rst`,
-Not checked): the inside of the SRAM macros, which are black boxes in LVS
-and DRC and have typical-only timing and power views, so timing, power and
-IR figures are estimates; metal density; about 3,200 of 31,480 compare
-points of the RTL against the routed netlist, which rest on 20,000 random
-cycles and not on a proof; glitch power; the shift mode in the crossing
-search. In the flow's extraction the latest core sink (3.73 ns, behind a
-repeater that the ECO added for slew) lies 0.03 ns past the 3.7 ns that the
-insertion budget allows there; the 4.0 ns target holds (trunk report of
-r10).
+Open:
+
+- Release 1.2 is not released. Sign-off's `rtl` check failed in run r12:
+  it paired 588 registers of two-dimensional arrays by neither name nor
+  simulation, and reported 2,140 next states through them as different. The
+  same check passed on release 1.1's layout when rerun on the same day, and
+  failed the same way, to the figure, on the r12 layout with the spare cells
+  removed and on an earlier trial layout without the ECO's driver copy. The
+  project's equivalence run proves the r12 netlist equal to the RTL, and
+  sign-off's `equiv` check proves it equal to the synthesized netlist, which
+  is release 1.1's. The row `xpic:rtl` in `signoff/pending` holds it as a
+  sign-off tool fault, with the project's equivalence run standing in. It
+  also fails alike with the decap cells removed, so what in the new layouts
+  it reacts to is not yet found (runs/r12_signoff.rst). The run at the
+  release bars and the release record wait for it.
+- Not checked by sign-off in any run (`runs/r10_release.rst`, Not checked):
+  the inside of the SRAM macros, which are black boxes in LVS and DRC and
+  have typical-only timing and power views, so timing, power and IR figures
+  are estimates; metal density; about 3,200 of 31,480 compare points of the
+  RTL against the routed netlist, which rest on 20,000 random cycles; glitch
+  power; the shift mode in the crossing search.
+- No fix has been tried with the spares on the routed database, and the
+  metal-only fix procedure with its frozen base-layer sign-off is specified
+  only (doc/design_review.rst, V1 and V2).
+- Decap stands beside a clock cell only where placement left a gap (3,899 of
+  7,610 cells of clock masters), since keeping sites free beside them cost
+  setup (runs/r11_spares.rst).
 
 Two mutants survive the bench (doc/verification.rst, coverage and
 mutants): the core's register-reset flag without a reset and the V
@@ -149,8 +205,9 @@ synthesis, layout, simulation and equivalence tools named in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants beside the flow to GDS, then the early constraint check, floorplan, utilization, scan shift, four-state and equivalence checks side by side; prints each step's log and `N passed, N failed` |
-| `make final` | synthesis to the routed, filled layout, GDS and hand-off views in `build/xpic/final/` |
+| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants beside the flow to GDS, then the early constraint check, floorplan, spare and decap checks with the spare fault injection, utilization, scan shift, four-state and equivalence checks side by side; prints each step's log and `N passed, N failed` |
+| `make final` | synthesis to the routed layout with spares, decap and fill, GDS and hand-off views in `build/xpic/final/` |
+| `make floorplan_check`, `spares-fault` | floorplan, scan and spare checks; the spare check on a copy without one clock region's modules, which must fail |
 | `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
 | `make coverage` | the sign-off coverage and mutation checks |
 | `make early` | constraints and taps on the placed design |
