@@ -79,6 +79,9 @@ scratch copy of the configuration:
      - FAIL, the same figures
    * - r12 with the 192,954 decap cells removed from the DEF
      - FAIL, the same figures
+   * - r12, with the unpaired array registers listed under ``[[retimed]]``
+     - FAIL, the same figures; the tap store's ``clk1``, which no listed
+       register reaches, must still be proved
 
 The project's equivalence run (``make equiv``, CI on a clean clone of
 97486f4) proved the routed netlist of the same flow equal to the RTL, with
