@@ -85,13 +85,10 @@ scratch copy of the configuration:
 
 The project's equivalence run (``make equiv``, CI on a clean clone of
 97486f4) proved the routed netlist of the same flow equal to the RTL, with
-the spare flops in the netlist::
-
-    equiv: 1375 spare cells in 125 modules, 375 of them flops, each loading only its module's tie nets and driving nothing
-    equiv: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
-    equiv: registers and latches, 10548 in the RTL and 10835 in the netlist, 375 of them spare flops
-    equiv: PASS
-
+the spare flops in the netlist.
+It counted 1,375 spare cells in 125 modules, 375 of them flops, each
+loading only its module's tie nets and driving nothing, and 10,548
+registers and latches in the RTL against 10,835 in the netlist, and passed;
 and sign-off's own ``equiv`` check proved the final netlist equal to the
 synthesized one, which is byte for byte release 1.1's.
 
@@ -101,12 +98,50 @@ passes on release 1.1's layout. In every failing netlist it also leaves the
 tap gate's second copy (``u_clock_ctrl.u_gate_tap.u_cell_clone2``) without a
 partner, the one register more on the netlist's side, although that copy
 has the same cell and the same pins as in release 1.1's netlist. What else
-of the new layouts it reacts to is not yet found. The rtl item stays
-open as ``xpic:rtl`` in signoff/pending, with a reason that starts with
-``tool:``, and the equivalence run stands in for it.
+of the new layouts it reacts to was not found in that session. The rtl
+item stayed open as ``xpic:rtl`` in signoff/pending, with a reason that
+started with ``tool:``, and the equivalence run stood in for it.
 
 Not run
 -------
 
 The run at the release bars (``signoff run signoff/xpic.toml --release``) was
-not started, since the rtl check fails. Release 1.2 has no release record.
+not started, since the rtl check failed.
+
+After the run: the cause
+------------------------
+
+Three reruns of the rtl check alone (``--only rtl``) on r12's layout, as
+built, each in a scratch copy of the configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rerun
+     - what it showed
+   * - as configured, the check's work folder copied every 10 s
+     - The check reads the RTL in up to three ways in turn (the script of
+       each stays in its folder): with Yosys's own reader, which stops on
+       the package's syntax; with the slang front end as written; and with
+       the slang front end after a coarse synthesis. On release 1.1's layout
+       it passed with the second. On r12 it left the second after 18
+       minutes without a list of points and reported the third, whose
+       renamed array registers are the 588 without a partner. FAIL as in
+       the run.
+   * - the buffer of the tap store's ``clk1`` moved from the tree of the tap
+       gate's second copy to the gate's own tree (a diagnostic DEF, not a
+       layout of the flow)
+     - The macros item passed and the copy had its partner, but the
+       registers item failed alike (588 registers without a partner): the
+       copy was not the cause. FAIL.
+   * - ``patience = 4`` (sign-off's setting that multiplies every tool's
+       time-out, meant for a large design)
+     - PASS, 7 of 7 items, 2,984 s; 3,180 of 31,479 compare points rest on
+       the 20,000 random cycles (release 1.1's layout: 3,199), every macro
+       input proved, the copy paired.
+
+So the check was not wrong: its proofs on the design as written need more
+than the default time at this size (about 140,000 placed cells), and
+release 1.1's layout had passed within it. The configuration now sets
+``patience = 4`` with that reason, and the row ``xpic:rtl`` is removed. The
+layout is unchanged; run r13 is the whole sign-off on it.

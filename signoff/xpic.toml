@@ -1,5 +1,11 @@
 include = "signoff/xpic.limits.toml"
 design = "design.json"
+# Time-outs four times the default. At this size (about 140,000 placed cells) the rtl check's
+# proofs on the design as written ran out of time on the layout with spares and decap (run
+# r12), and the check then fell back to a reading that renames the RTL's two-dimensional array
+# registers, which it could not pair; with four times the time it proves that reading and passes
+# (runs/r12_signoff.rst, After the run).
+patience = 4
 
 [files]
 synth = "build/xpic/synth/xpic.v"
