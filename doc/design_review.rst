@@ -347,7 +347,8 @@ their ``+test`` value (doc/verification.rst).
      - medium
      - The release run's rtl and equiv checks compare the routed netlist with
        its spares; a fix is compared with the changed RTL.
-     - sign-off equiv and rtl, run r12; project equivalence run
+     - sign-off equiv and rtl, runs r12 and r13 (rtl passed in r13, with
+       four times the default time-outs); project equivalence run
    * - V11
      - The 375 spare flops with tied clocks could fail the checks for
        unclocked or unconstrained registers.

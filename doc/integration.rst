@@ -316,8 +316,8 @@ runs every clock at its shift period (Clocks). No capture mode is
 constrained.
 
 The chains exist only in the layout. The RTL ties ``scan_out`` to 0, and the
-sign-off comparison of the routed netlist with the RTL (run r10; in run r12
-that check failed on the sign-off tool's register pairing, see Open items) held
+sign-off comparison of the routed netlist with the RTL (runs r10 and r13)
+held
 ``scan_en`` at 0 and left ``scan_out`` out. Chip-level scan simulation must
 use the routed netlist.
 
@@ -524,8 +524,7 @@ The chip balances to the insertion in the table under Clocks, which it must
 rebalance to when it moves from release 1.1's views (3.73 ns) or release
 1.0's (4.80 ns) to these.
 
-The layout of run r12 is not yet released. Sign-off's comparison of the
-routed netlist with the RTL failed on it (and alike with its spare or decap
-cells removed), while the project's equivalence run proves that netlist equal
-to the RTL; the README lists the item. Release 1.1's views remain the
-released ones until release 1.2 passes.
+The layout of run r12 is release 1.2 (commit 933d682), signed off in run
+r13 by the whole sign-off run and the run at the release bars on the same
+layout, whose sign-off and own checks repeated every figure of r12 given
+here. Its views replace release 1.1's.

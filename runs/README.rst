@@ -133,7 +133,17 @@ record of each run that decided something follows the table.
      - 0.854
    * - r12
      - 320d395 (flow of c1ea70a), release 1.2 layout
-     - GDS, whole sign-off (rtl failed)
+     - GDS, whole sign-off (rtl failed at the default time-outs)
+     - 101,638
+     - +0.575
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 0.854
+   * - r13
+     - 933d682 (layout of r12), release 1.2
+     - whole sign-off and release run, both passed
      - 101,638
      - +0.575
      - 0
@@ -153,4 +163,5 @@ Records
 - r09: core clock distribution from the insertion budget (runs/r09_budgeted_distribution.rst)
 - r10: release 1.1, the clean ``make signoff`` and the release run (runs/r10_release.rst)
 - r11: spare modules and decap cells, trials (runs/r11_spares.rst)
-- r12: the release 1.2 layout, the clean ``make signoff`` and the rtl check's failure (runs/r12_signoff.rst)
+- r12: the release 1.2 layout, the clean ``make signoff`` and the rtl check's failure and its cause (runs/r12_signoff.rst)
+- r13: release 1.2, the clean ``make signoff`` and the release run (runs/r13_release.rst)

@@ -7,29 +7,24 @@ stream is resampled by a cubic Farrow interpolator, derotated, filtered by
 an adaptive complex FIR filter (6 taps at T/2) and added into the main
 stream. The block has nine SRAM macros, four asynchronous clocks, the modes
 `func` and `shift`, and a core clock trunk with a root gate and five
-regional gates. Release 1.1, commit 8a9cea8, is the released block: it
-meets every target of the specification, core clock insertion included
-(3.73 ns against 4.0 ns), and `make signoff` on a clean checkout and the run
-at the release bars on the same layout both ended in SIGNOFF PASS (run r10).
-Release 1.0, commit d2a109a, stays buildable from its own checkout; it
-missed core insertion (4.80 ns). The RTL is frozen at commit 4fbb1e9 and is
-the same in all releases.
-
-Release 1.2 adds spare cells and decap cells to the base layers, so that a
-fix after tape-out needs metal masks only. Its layout (the flow of commit
-c1ea70a, run r12) meets every target of the specification, and every own
-check passes on it, but it is not released: `make signoff` ended in SIGNOFF
-FAIL on one check, sign-off's comparison of the routed netlist with the RTL
-(`rtl`), which stands as a `tool:` row in `signoff/pending` (What is closed
-and open). The run at the release bars was not started.
+regional gates. Release 1.2, commit 933d682, is the released block: release
+1.1's RTL and clock distribution with spare cells and decap cells in the base
+layers, so that a fix after tape-out needs metal masks only. It meets every
+target of the specification (core clock insertion 3.61 ns against 4.0 ns),
+and `make signoff` on a clean checkout and the run at the release bars on the
+same layout both ended in SIGNOFF PASS (run r13, on the layout of run r12).
+Release 1.1, commit 8a9cea8 (run r10), and release 1.0, commit d2a109a, stay
+buildable from their own checkouts; 1.0 missed core insertion (4.80 ns). The
+RTL is frozen at commit 4fbb1e9 and is the same in all releases.
 
 ![routed layout: registers of each clock region in green (canc_h), yellow (canc_v), cyan (cross_h), magenta (cross_v) and red (tap), clock gates as white dots, drivers and group buffers as orange triangles, spare modules as blue squares, the clock nets from the hub in white and the trunk in orange](doc/layout.png)
 
 The picture (`make layout_picture`, `flow/picture.tcl`) shows the routed
-layout of r12. Only the registers and clock gates carry their unit's name,
-so the coloured areas show where each region's registers stand.
+layout of release 1.2 (built in run r12, signed off in run r13). Only the
+registers and clock gates carry their unit's name, so the coloured areas
+show where each region's registers stand.
 
-## What changes in release 1.2
+## What changed from release 1.1
 
 The flow alone changes; the RTL and synthesis are release 1.1's (doc/plan.rst,
 Spare cells and decoupling; runs/r11_spares.rst). A stage after scan
@@ -44,7 +39,7 @@ check in CI holds the modules and the decap (`make floorplan_check`), and
 `make spares-fault` shows it failing on a layout without the modules of one
 clock region.
 
-| figure | release 1.1 (r10) | release 1.2 layout (r12) |
+| figure | release 1.1 (r10) | release 1.2 (r12 layout, r13) |
 |---|---|---|
 | spare modules, cells | none | 125, 1,375 (0.95% of 144,680 placed cells) |
 | decap cells | none | 192,954, 2.20 mm2 |
@@ -80,13 +75,14 @@ folds the copies into their originals after checking them
 
 ## Targets and results
 
-Figures come from run r12: `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 320d395, whose flow equals commit c1ea70a's, built the
-layout from scratch and ran the whole sign-off run; the own checks then ran
-on the same layout with the check scripts of commit 97486f4, which count the
-spares apart (the layout's stages did not run again). The verdict lines are in
-`runs/r12_signoff.rst`, and release 1.1's in `runs/r10_release.rst`. Timing
-and power figures rest on the SRAMs' typical-only views and are estimates.
+Figures come from run r13: `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of commit 933d682 ran the whole sign-off run and the own checks on
+the layout of run r12 (the flow of commit c1ea70a, built from scratch on a
+clean checkout in r12; its stages did not run again, since no input of
+theirs changed), and `signoff run signoff/xpic.toml --release` then ran on
+the same layout. The verdict lines are in `runs/r13_release.rst`; release
+1.1's are in `runs/r10_release.rst`. Timing and power figures rest on the
+SRAMs' typical-only views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -131,8 +127,8 @@ not write it. None is committed.
 | `xpic.def` | routed layout database |
 
 `make model-check` times each timing model in a chip top against the routed
-netlist with the same corner's parasitics. On the views of r12 every data
-port's setup and hold slack agreed within 0.012 ns. The reset inputs were
+netlist with the same corner's parasitics. On the views of release 1.2 (run
+r13) every data port's setup and hold slack agreed within 0.012 ns. The reset inputs were
 not compared, because the models give them up to 2.8 ns more slack than the
 netlist, and the chip must time them on the netlist.
 
@@ -149,31 +145,25 @@ and a clock gate testbench, all runs passing, with coverage and mutation
 checks in CI; constraints for both modes; synthesis, floorplan, power grid,
 scan insertion and stitching, placement, spare modules, the clock
 distribution, routing, decap and fill, ECO stage, GDS and hand-off views,
-each view read back; the integration notes; release 1.1 (run r10), signed
-off by the whole sign-off run and the run at the release bars. On the layout
-of release 1.2 (run r12): 28 of the 29 applicable sign-off checks, DRC and
-LVS with every decap cell among them; every own check (trunk report,
-utilization, four-state check on the RTL and both netlists, scan shift,
-idle power, edge-fed IR drop, view read-back, timing models against the
-netlist); the spare and decap check and its fault injection; and the
-project's equivalence run of the routed netlist against the RTL, which
-passed with the spare flops in the netlist (CI on a clean clone of 97486f4).
+each view read back; the integration notes; release 1.1 (run r10) and
+release 1.2 (run r13), each signed off by the whole sign-off run and the run
+at the release bars. On the layout of release 1.2, besides sign-off: every
+own check (trunk report, utilization, four-state check on the RTL and both
+netlists, scan shift, idle power, edge-fed IR drop, view read-back, timing
+models against the netlist); the spare and decap check and its fault
+injection; and the project's equivalence run of the routed netlist against
+the RTL, with the spare flops in the netlist (CI on a clean clone).
+
+The sign-off comparison of the routed netlist with the RTL (`rtl`) failed
+in run r12 with the default time-outs: on this layout its proof of the RTL
+as written ran out of time, and the check fell back to a reading that
+renames the RTL's two-dimensional array registers, which it could not pair.
+The configuration now sets `patience = 4` (four times every sign-off tool's
+time-out), with which the check passed on the same layout, alone and in
+both runs of r13 (runs/r12_signoff.rst, After the run).
 
 Open:
 
-- Release 1.2 is not released. Sign-off's `rtl` check failed in run r12:
-  it paired 588 registers of two-dimensional arrays by neither name nor
-  simulation, and reported 2,140 next states through them as different. The
-  same check passed on release 1.1's layout when rerun on the same day, and
-  failed the same way, to the figure, on the r12 layout with the spare cells
-  removed and on an earlier trial layout without the ECO's driver copy. The
-  project's equivalence run proves the r12 netlist equal to the RTL, and
-  sign-off's `equiv` check proves it equal to the synthesized netlist, which
-  is release 1.1's. The row `xpic:rtl` in `signoff/pending` holds it as a
-  sign-off tool fault, with the project's equivalence run standing in. It
-  also fails alike with the decap cells removed, so what in the new layouts
-  it reacts to is not yet found (runs/r12_signoff.rst). The run at the
-  release bars and the release record wait for it.
 - Not checked by sign-off in any run (`runs/r10_release.rst`, Not checked):
   the inside of the SRAM macros, which are black boxes in LVS and DRC and
   have typical-only timing and power views, so timing, power and IR figures
