@@ -1,0 +1,1 @@
+include = "signoff/xpic.limits.toml"
