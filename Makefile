@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: all ci function coverage early signoff own-checks
 

@@ -162,7 +162,8 @@ Reset values are those after ``reg_rst_n``. Fields not listed read 0.
    * - 0x0001
      - ``BUILD``
      - RO
-     - 7:0 ``TAPS``; 15:8 revision 1
+     - 7:0 ``TAPS``; 15:8 revision (2 from release 1.3, 1 in releases 1.0
+       to 1.2)
    * - 0x0002
      - ``CONTROL``
      - RW
@@ -294,9 +295,10 @@ Requests that meet
    * - ``COMMAND`` save while the direction is not in RUN
      - the save is done and stores the current coefficients
    * - save while the direction adapts (RUN, update not frozen)
-     - taps are copied one per cycle, so the stored set can hold taps from
-       two consecutive updates; a save from a frozen or bypassed direction
-       is exact
+     - from release 1.3, the update of that direction is held while its taps
+       are copied, so the stored set comes from one update (Saves while
+       adapting); in releases 1.0 to 1.2 the stored set can hold taps from
+       two consecutive updates
    * - core access during a core reset
      - answered at once with 0xFFFF_FFFF and ``CORE_ERROR``
    * - core access during a register reset
@@ -306,3 +308,43 @@ Requests that meet
        loop or reader uses the new value from its next update
    * - ``CONTROL.BYPASS_x`` cleared while a restart of x is running
      - no effect; set during a restart, the restart stops and x bypasses
+
+Saves while adapting
+--------------------
+
+From release 1.3 a save stores one set of coefficients even while its
+direction adapts. The tap store copies tap k of direction x in core cycle
+c + k, for k = 0 to ``TAPS`` - 1. An update of x whose commit falls in one of
+the cycles c to c + ``TAPS`` - 1 is skipped: no coefficient of x changes in
+that cycle, and the update's step is lost, not applied later. The stored set
+is therefore the coefficients of x as they stand in cycle c. The commit is in
+cycle 28 of the symbol's schedule, or 29 when a strobe fell on cycle 11 (block
+plan, Pipeline and loop budget). Updates of the other direction, reloads,
+register accesses and the output rate are not affected, and a save from a
+frozen or bypassed direction stores the same set as before.
+
+Cycle c follows from the cycle in which the save reaches the tap store:
+
+.. list-table::
+   :header-rows: 1
+
+   * - save
+     - first copy cycle c
+   * - automatic save of x
+     - cycle 3 of the symbol whose strobe starts it
+   * - ``COMMAND`` save
+     - 3 cycles after the cycle in which the core takes the write
+   * - behind a reload or save that is being served
+     - 2 cycles after the last cycle of that job, in which it reads or copies
+       its last tap
+   * - behind a register access to the tap store
+     - 2 cycles after the cycle in which the tap store serves the access
+
+The core takes a write in the cycle that starts at the third rising edge of
+``core_clk`` after the rising edge of ``reg_clk`` at which the port forwards
+it. With the port idle, that is the second ``reg_clk`` edge at which
+``reg_req`` is seen high. Saves of both directions asked for together are
+served H first, so V's copy starts 2 cycles after H's last copy cycle. A save
+whose copy cycles hold no commit of its direction stores the same set as in
+release 1.2.
+
