@@ -33,11 +33,16 @@ if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1) || grep -q -E '^ERROR|BENCH FAIL
 endef
 
 # spare modules, decap and fill on the routed block, for the floorplan and scan target
-SPARES_CHECK = ( mkdir -p $(CHECK_DIR); $(CHECK_ENV) $(CHECK_PNR) checks/spares_check.tcl > $(CHECK_DIR)/spares_check.log 2>&1; \
+SPARES_CHECK = ( mkdir -p $(CHECK_DIR); $(CHECK_ENV) SPARES_USED=$(SPARES_USED) $(CHECK_PNR) checks/spares_check.tcl > $(CHECK_DIR)/spares_check.log 2>&1; \
   status=$$?; grep -v -E $(LOG_NOISE) $(CHECK_DIR)/spares_check.log; exit $$status )
 SPARES_FAULT_REGION ?= canc_h
+SPARES_USED ?=
 
-.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check model-check ir-edges spares-fault
+.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check model-check ir-edges spares-fault spares-check
+
+# spare modules and decap alone, with the spares that a fix uses listed in SPARES_USED
+spares-check: $(FLOW_DIR)/11_eco.odb
+	@$(SPARES_CHECK)
 
 # The spare check on a copy of the routed block without the modules of one clock region
 # passes only when it fails and names the region.

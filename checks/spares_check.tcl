@@ -261,6 +261,43 @@ proc free_sites {x0 x1 y keepouts site_width} {
   return $sites
 }
 
+# A used spare takes a signal on at least one input, keeps every other input on its tie net
+# at the planned level, and drives a load.
+proc used_faults {inst low high high_pins} {
+  set faults {}
+  set taken 0
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set planned [expr {$pin in $high_pins ? $high : $low}]
+      if {$net eq "NULL"} {
+        lappend faults "[$inst getName]/$pin open"
+      } elseif {$net ne $planned} {
+        if {$net eq $low || $net eq $high} {
+          lappend faults "[$inst getName]/$pin on [$net getName] at the other level"
+        } else {
+          incr taken
+        }
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+      incr drives
+    }
+  }
+  if {$taken == 0} {
+    lappend faults "[$inst getName] takes no signal"
+  }
+  if {$drives == 0} {
+    lappend faults "[$inst getName] drives nothing"
+  }
+  return $faults
+}
+
 if {[catch {
   source [file join [file dirname [info script]] .. flow settings.tcl]
   source [file join [file dirname [info script]] layout_inputs.tcl]
@@ -278,6 +315,22 @@ if {[catch {
   }
   puts "database: $database"
   set roles [dict keys $spare_cells]
+
+  # After a metal-only fix, the spare cells that it uses are listed, one name a line.
+  set used {}
+  if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set list [open $::env(SPARES_USED) r]
+    set used [lsearch -all -inline -not -exact [split [read $list] \n] ""]
+    close $list
+    if {[llength $used] == 0} {
+      error "no spare cells in $::env(SPARES_USED)"
+    }
+    foreach name $used {
+      if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+        error "$name in $::env(SPARES_USED) is no spare cell of $database"
+      }
+    }
+  }
   set regions {canc_h canc_v cross_h cross_v tap ungated reg rx_h rx_v}
   # clock gates, clock buffers and clock delay cells, each with a decap cell this many sites away
   set clock_cell_patterns {sky130_fd_sc_hd__*dlclkp_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkdlybuf4s*}
@@ -403,6 +456,7 @@ if {[catch {
 
   # ties, open outputs and dont_touch
   set bad_inputs {}
+  set used_report {}
   set driving {}
   set bad_ties {}
   set touch {}
@@ -437,7 +491,9 @@ if {[catch {
       set name [$inst getName]
       set flop [expr {[$inst findITerm CLK] ne "NULL"}]
       incr flops $flop
-      if {$role ne "tie"} {
+      if {$name in $used} {
+        lappend used_report [used_faults $inst $low $high $spare_high_pins]
+      } elseif {$role ne "tie"} {
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
           if {[$mterm getSigType] in {POWER GROUND}} {
@@ -464,6 +520,12 @@ if {[catch {
       if {[$inst isDoNotTouch] == $flop} {
         lappend touch "$name dont_touch [$inst isDoNotTouch]"
       }
+    }
+  }
+  if {[llength $used] > 0} {
+    set used_faults [concat {*}$used_report]
+    if {[fault_list "used spare cells that take no signal or drive nothing" $used_faults] == 0} {
+      pass "[llength $used] spare cells used by the fix, each taking a signal and driving a load, other inputs tied: [join $used {, }]"
     }
   }
   set tie_faults [fault_list "faults on the tie nets" $bad_ties]
@@ -502,6 +564,19 @@ if {[catch {
   lassign [reach_and_regions $registers $modules $spare_reach] lacking module_regions
   if {[fault_list "registers without a complete module within $spare_reach um" $lacking [llength $registers]] == 0} {
     pass "[llength $registers] registers, each with a complete module within $spare_reach um"
+  }
+
+  # the reach that the unused modules leave for a further fix, reported and not held
+  if {[llength $used] > 0} {
+    set unused_modules {}
+    foreach index $complete module $modules {
+      if {[lsearch -glob $used spare_${index}_*] < 0} {
+        lappend unused_modules $module
+      }
+    }
+    set left_out [lindex [reach_and_regions $registers $unused_modules $spare_reach] 0]
+    puts "after the fix: [expr {[llength $modules] - [llength $unused_modules]}] modules in use,\
+      [llength $left_out] of [llength $registers] registers without a whole unused module within $spare_reach um"
   }
   set region_counts [dict create]
   set region_registers [dict create]
