@@ -14,7 +14,13 @@ regional gates and of the fine gate copies at both corners (5.3 and 6.2 ns of
 setup slack, 1.0 and 0.32 ns of hold slack), skew at the fast corner
 (0.17 ns), scan shift within ``core_clk``, the added cells (about 2,600, two
 points of utilization), the SRAMs' half-cycle reads and the gating hierarchy,
-and found them passing. Each row gives
+and found them passing. W1 to W9 came from a review of the release 1.3
+changes alone (the interface document's saves while adapting and ``BUILD``,
+and the plan's Release 1.3 fix), which worked saves that meet an update, a
+reload, the other direction's save, each direction state, automatic saves,
+resets in mid-save, the other direction adapting, the new paths' timing and
+the ``BUILD`` select, and found the hold's cycles, the other direction, the
+states, the ``BUILD`` select and the plan's counts sound. Each row gives
 the failing case, the fix now in the specification or the reason for none,
 and what covers it. Bench runs are named by
 their ``+test`` value (doc/verification.rst).
@@ -439,3 +445,73 @@ their ``+test`` value (doc/verification.rst).
      - None: the region rule is a guard for a floorplan where a small domain
        lies outside the lattice's reach; it costs nothing when unused.
      - spare check (modules per region)
+   * - W1
+     - The checks listed for the fix were all structural: a patch whose hold
+       came a cycle late, held both directions or put the revision in the
+       wrong bits would pass equivalence, scan, spare and frozen checks.
+     - high
+     - The bench checks each stored set exactly against the model, with the
+       other direction adapting, and reads ``BUILD``; it runs on the patched
+       RTL and on both netlists, and was seen failing on release 1.2's RTL.
+       Timing simulation with delays is not run: static timing covers the
+       paths.
+     - ``saves``, ``registers``, sign-off bench, gatesim and mutants
+       (release 1.3 configuration)
+   * - W2
+     - A core reset in mid-copy leaves a set with some taps new and some
+       old, which the interface did not state.
+     - medium
+     - The interface document states the outcome: the save must be asked for
+       again. The behaviour is release 1.2's.
+     - not tested by a bench run
+   * - W3
+     - A register reset while a tap store write waits behind a save: the
+       documents did not say whether the write is still made.
+     - medium
+     - The interface document states that an access passed to the tap store
+       is carried out there. The behaviour is release 1.2's.
+     - not tested by a bench run
+   * - W4
+     - The ``COMMAND`` save's first copy cycle moves by one when the
+       ``reg_clk`` and ``core_clk`` edges nearly meet, so "the third edge"
+       was not exact.
+     - medium
+     - The interface document says third or fourth edge; the bench accepts
+       the candidate cycles and resolves them by what follows.
+     - ``saves``
+   * - W5
+     - The order of requests that reach the tap store together was not
+       given, and "saves of both directions" did not say in the same cycle.
+     - medium
+     - The interface document gives the order (reloads, saves with H first,
+       accesses; a started job finishes first) and rewords the row.
+     - ``saves``, ``registers``
+   * - W6
+     - Lost updates were not bounded: at ``SAVE_EXP`` 1 a direction that
+       saves at full rate loses every update.
+     - medium
+     - The interface document gives the loss per save and the share for
+       automatic saves, and asks for ``SAVE_EXP`` of 6 or more. The register
+       still takes every value, since a metal-only fix cannot change it.
+     - ``saves`` (loss per save)
+   * - W7
+     - The note on releases 1.0 to 1.2 said two consecutive updates, where a
+       six-cycle copy at full rate can meet two commits and so three sets.
+     - low
+     - Reworded to up to three.
+     - interface document
+   * - W8
+     - The plan said the hold reaches the latches in the cycle after
+       ``job_save_q`` changes, which reads as a late hold.
+     - low
+     - The plan says the term is combinational and acts in the copy cycles,
+       and the interface document defines the commit cycle.
+     - plan, Release 1.3 fix
+   * - W9
+     - The spare check's reach could only rise after the fix and had no
+       expected value.
+     - low
+     - The reach rule counts modules by their placed cells and is unchanged;
+       the count of registers without a wholly unused module is reported as
+       a figure.
+     - spare check, run r14

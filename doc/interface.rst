@@ -290,7 +290,7 @@ Requests that meet
      - the save is served first, so the register's value stays
    * - reload and save of the same direction
      - the reload is served first; the save then stores the reloaded taps
-   * - saves of both directions
+   * - saves of both directions asked in the same cycle
      - H first, then V
    * - ``COMMAND`` save while the direction is not in RUN
      - the save is done and stores the current coefficients
@@ -298,11 +298,17 @@ Requests that meet
      - from release 1.3, the update of that direction is held while its taps
        are copied, so the stored set comes from one update (Saves while
        adapting); in releases 1.0 to 1.2 the stored set can hold taps from
-       two consecutive updates
+       up to three consecutive updates (at ``TAPS`` 6 and full rate)
    * - core access during a core reset
      - answered at once with 0xFFFF_FFFF and ``CORE_ERROR``
    * - core access during a register reset
-     - the transfer is dropped; the port is in reset and answers nothing
+     - the transfer is dropped; the port is in reset and answers nothing. A
+       tap store access that the core has passed to the tap store is still
+       carried out there
+   * - core reset during a save's copy
+     - the save stops; the stored set holds the taps copied before the
+       reset and the previous contents for the rest, so the save must be
+       asked for again
    * - write to a configuration register while the core uses it
      - the core takes all fields at once, in one cycle before ``reg_ack``; a
        loop or reader uses the new value from its next update
@@ -317,9 +323,10 @@ direction adapts. The tap store copies tap k of direction x in core cycle
 c + k, for k = 0 to ``TAPS`` - 1. An update of x whose commit falls in one of
 the cycles c to c + ``TAPS`` - 1 is skipped: no coefficient of x changes in
 that cycle, and the update's step is lost, not applied later. The stored set
-is therefore the coefficients of x as they stand in cycle c. The commit is in
-cycle 28 of the symbol's schedule, or 29 when a strobe fell on cycle 11 (block
-plan, Pipeline and loop budget). Updates of the other direction, reloads,
+is therefore the coefficients of x as they stand in cycle c. The commit cycle
+is the cycle in which the accumulators are enabled, and their new values
+appear after its closing edge. It is cycle 28 of the symbol's schedule, or
+29 when a strobe fell on cycle 11 (block plan, Pipeline and loop budget). Updates of the other direction, reloads,
 register accesses and the output rate are not affected, and a save from a
 frozen or bypassed direction stores the same set as before.
 
@@ -342,9 +349,22 @@ Cycle c follows from the cycle in which the save reaches the tap store:
 
 The core takes a write in the cycle that starts at the third rising edge of
 ``core_clk`` after the rising edge of ``reg_clk`` at which the port forwards
-it. With the port idle, that is the second ``reg_clk`` edge at which
-``reg_req`` is seen high. Saves of both directions asked for together are
+it, or at the fourth when the two edges come closer than the first
+synchronizer stage's setup and clock-to-output time. With the port idle, the
+forwarding edge is the second ``reg_clk`` edge at which ``reg_req`` is seen
+high. Requests that wait in the same cycle are served in the order reloads,
+saves (H before V) and register accesses, and a job that has started
+finishes first. Saves of both directions asked for together are
 served H first, so V's copy starts 2 cycles after H's last copy cycle. A save
 whose copy cycles hold no commit of its direction stores the same set as in
 release 1.2.
+
+Each save while its direction adapts loses the updates whose commits fall in
+its copy cycles. With strobes every four cycles that is one or two updates at
+``TAPS`` 6. An automatic save loses two, because its copy covers cycles 3 to 8
+after its strobe, which hold the commits of the symbols strobed 24 and 20
+cycles earlier. Automatic saves every 2^``SAVE_EXP`` strobes therefore lose
+at most 2 in 2^``SAVE_EXP`` updates, 0.05% at the reset value of 12.
+``SAVE_EXP`` should be 6 or more (at most 3% lost). At 1, a direction that
+saves at full rate loses every update.
 

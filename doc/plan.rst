@@ -1195,6 +1195,135 @@ earlier one that of the paths out of it, so hold is checked at the fast
 corner and a ``buf`` in the data path mends a miss. Its RESET_B takes the
 core reset, and for scan it joins one of chains 0 to 4.
 
+Release 1.3 fix
+---------------
+
+Release 1.3 makes a save exact and reads revision 2 in ``BUILD`` (interface
+document, Saves while adapting and Register map). It is made as a metal-only
+fix on the routed database of release 1.2: the frozen RTL, constraints and
+flow scripts rebuild that database unchanged, the RTL change is a patch that
+the build applies to a copy, and a script joins spare cells to the routed
+design and routes only the nets whose pins change. The base layers, the fill
+and decap, the pins, the outline and the clock tree stay as release 1.2 has
+them.
+
+Logic change
+~~~~~~~~~~~~
+
+The tap store gives each direction a hold signal, ``job_save_q`` with
+``job_direction_q`` 0 for H and 1 for V, which is high in exactly the
+``TAPS`` cycles in which a save copies that direction's taps. Each
+``tap_update`` drops its commit while its hold is high, so the accumulators
+keep their values and the update's step is lost. A reload and a save never
+run together, so the reload term of the accumulator gates' enable is
+unchanged. ``REVISION`` becomes 2.
+
+In the routed netlist both changes sit between existing registers:
+
+* Commit. The commit of each direction is the output of one ``a21o`` cell
+  that reads ``update_at[28]``, ``update_at[29]`` and the inverted filter
+  read strobe (H: ``_097023_`` driving ``_001245_``; V: ``_097011_`` driving
+  ``_001233_``). Its loads, the inverters and buffers ahead of the 18
+  accumulator gate cells of the direction (``g_tap[0..5].u_gate_accumulator``
+  with ``u_cell``, ``u_cell_clone1`` and ``u_cell_clone2``), move to the
+  output of a spare ``and`` whose inputs are the old commit net and the hold
+  term. The hold term is low while a save of its direction copies: an ``or``
+  of the inverted ``job_save_q`` (net ``net54487``, from an ``inv_8``) and of
+  ``job_direction_q`` for H or its inverse (``net4112``) for V.
+* ``BUILD``. ``reg_rdata[8]`` and ``reg_rdata[9]`` load in the decode cycle of
+  a read, and for address 0x0001 their old data inputs (``_054160_`` and
+  ``net26300``) are 1 and 0. The select of that load is ``state_q[0]`` and not
+  ``state_q[1]`` (the decode state) with the address 0x0001. Release 1.2's
+  netlist has no net for the address alone. A simulation of the cone of
+  ``reg_rdata[8]`` found ``_030073_`` (a ``nor2b_1``, copied by the buffer
+  that drives ``net10054``) high for addresses 0 and 1 alone, so the select is
+  that net with ``core_address[0]``. A ``mux`` clears bit 8 under the select
+  and an ``or`` sets bit 9.
+
+Spare cells and wires
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cell is the free spare of its role nearest to the place that it serves,
+and a net longer than 350 um gets spare buffers as repeaters, each the free
+one within 350 um of the last driver that lies nearest to the net's end. A
+source whose nearest copy is driven from more than 150 um away gets a spare
+buffer beside that driver first. The distances are Manhattan, between cell
+centres, on the layout of run r14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells (distance)
+   * - V hold term and its driver
+     - ``spare_52_or`` (62 um from ``job_save_q``), ``spare_52_buf``
+   * - H hold term and its driver
+     - ``spare_63_or`` (166 um from ``job_save_q``), ``spare_63_buf``
+   * - H hold net repeaters
+     - ``spare_64_buf``, ``spare_77_buf`` (240 um and 252 um apart)
+   * - V hold net repeater
+     - ``spare_46_buf`` (241 um from the driver)
+   * - H commit
+     - ``spare_85_and`` (100 um from the commit cell)
+   * - V commit
+     - ``spare_40_and`` (76 um from the commit cell)
+   * - ``BUILD`` select and data
+     - ``spare_62_nand``, ``nor``, ``and``, ``inv``, ``mux`` and ``or`` (45 um
+       to 75 um from the middle of ``reg_rdata[8]`` and ``reg_rdata[9]``)
+   * - ``core_address[0]`` driver and repeater
+     - ``spare_98_buf`` (77 um from the register), ``spare_75_buf``
+
+The fix uses 17 of the 1,375 spare cells, in 10 modules, and no spare flop.
+It routes 38 nets: 17 new nets, 11 signal nets that gain or lose loads, and
+the tie nets of the 10 modules, whose used inputs leave them. No other net
+changes. The new nets are 1.7 um to 262 um long, 2,084 um in all, and the
+changed nets gain 848 um. The hold nets run 732 um (H) and 475 um (V) from
+their drivers, and ``core_address[0]`` reaches the ``BUILD`` select over
+509 um of new wire.
+The changed masks are li1 (via landings on the cell pins), mcon, met1 to
+met4 and via to via3. met5, via4 and every base layer are unchanged.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold term is combinational from ``job_save_q`` and ``job_direction_q``,
+so it is low in the copy cycles themselves, and it must reach the accumulator
+gates' enable latches within the cycle. Both ends are clocked by the tap
+region's clock. In the flow's
+extraction of run r14 the worst setup slack through the new terms at the
+slow corner is +2.45 ns (H, from ``job_direction_q``) and +3.03 ns (V), and
+the worst hold slack at the fast corner +0.88 ns (H) and +0.81 ns (V), on
+the paths from ``update_at[29]`` through the new ``and``. The ``BUILD``
+paths are on the 25 MHz register clock, with +28.9 ns of setup and +0.46 ns
+of hold. No pin on the changed nets has a slew over 0.47 ns. Sign-off's
+figures replace these in the release record.
+
+What the checks expect
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Equivalence compares the fix's netlist with the patched RTL resynthesized:
+  every register keeps its name and its next-state function is the patched
+  one, and the accumulator gates' enables are proved as enables. The rtl
+  check compares it with the patched RTL.
+* The testbench, with the exact save check and the ``saves`` run, runs on
+  the patched RTL and, in sign-off's gate-level check, on the resynthesized
+  netlist and on the fix's netlist. It fails on release 1.2's RTL
+  (verification document). A wrong hold, such as one a cycle late or one that
+  holds both directions, or a wrong ``BUILD``, fails it, and equivalence then
+  holds the fix's netlist to the RTL that passed.
+* Scan: no spare flop is used and no chain changes, so the scan check and the
+  shift test expect release 1.2's eight chains.
+* The spare check reports the 17 used cells as used, each taking a signal and
+  driving a load with its other inputs tied, and every other spare input
+  still tied and output open. Its reach rule counts modules by their cells,
+  which are all still placed, so every register keeps a complete module
+  within 150 um. It also reports how many registers are left without a
+  module that is wholly unused within 150 um, as a figure for a later fix
+  (1,269 of 10,284 on the layout of run r14).
+* The frozen check holds the base layers, pins, pin order, outline and clock
+  tree to release 1.2's DEF, and the goals allow no cell added, removed,
+  moved or resized, and at most the 38 nets above.
+
 Sizing
 ------
 
