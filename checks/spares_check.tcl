@@ -532,7 +532,7 @@ if {[catch {
   set input_faults [fault_list "spare inputs off their own tie net or level" $bad_inputs]
   set output_faults [fault_list "spare outputs that drive a load" $driving]
   if {$tie_faults + $input_faults + $output_faults == 0} {
-    pass "every spare input on its own module's tie net at the planned level, every output open"
+    pass "every [expr {[llength $used] > 0 ? "unused " : ""}]spare input on its own module's tie net at the planned level, every output open"
   }
   if {[fault_list "spare cells with the wrong dont_touch, which gates and ties have and flops have not" $touch] == 0} {
     pass "gates and ties dont_touch, flops not"

@@ -29,7 +29,7 @@ ECO_FLOW_DIR = $(ECO_DIR)/xpic
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_FLOW_DIR)/11_eco.odb
 ECO_SIGNOFF_OUT ?= build/signoff/xpic_eco
 
-.PHONY: eco eco-synth eco-own-checks eco-spares
+.PHONY: eco eco-synth eco-own-checks eco-spares eco-picture
 
 eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) DESIGN_JSON=$(ECO_DESIGN) synth
@@ -55,5 +55,11 @@ eco-spares: eco
 
 # the own checks on the layout of the fix; utilization is release 1.2's, since no cell changes
 eco-own-checks: eco
-	$(ECO_MAKE) -k trunk-report views-check model-check xcheck scan-shift idle-power ir-edges
-	$(MAKE) --no-print-directory eco-spares
+	$(ECO_MAKE) -k SPARES_USED=$(ECO_FLOW_DIR)/reports/fix_spares.rpt \
+	  trunk-report views-check model-check xcheck scan-shift idle-power ir-edges spares-check
+
+# the routed layout of the fix, with its nets in yellow
+eco-picture: eco
+	FLOW_DIR=$(ECO_FLOW_DIR) PICTURE_DEF=$(ECO_FLOW_DIR)/final/xpic.def PICTURE_FILE=$(ECO_FLOW_DIR)/layout.png \
+	  PICTURE_FIX_NETS=$(ECO_FLOW_DIR)/reports/fix_nets.rpt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(ECO_FLOW_DIR)/logs/layout_picture.log 2>&1

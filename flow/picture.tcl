@@ -94,6 +94,28 @@ gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Layers/*" color white
 
+# the nets that a metal-only fix routes and the cells that they join, where the picture shows one
+set fix_label ""
+if {[info exists ::env(PICTURE_FIX_NETS)]} {
+  set list [open $::env(PICTURE_FIX_NETS) r]
+  foreach name [split [read $list] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    gui::highlight_net $name 8
+    foreach iterm [$net getITerms] {
+      if {[string match eco_* $name] && [$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -color white -size 12 "\u2605"
+      }
+    }
+  }
+  close $list
+  set fix_label "\u2605 fix"
+}
+
 # legend and pin
 set legend_y 700.0
 foreach {group color label patterns} $regions {
@@ -105,6 +127,9 @@ add_label -position [list 2800.0 [expr {$legend_y - 70.0}]] -anchor "left center
   "\u25b2 buffer"
 add_label -position [list 2800.0 [expr {$legend_y - 140.0}]] -anchor "left center" -color blue -size 9 \
   "\u25a0 spare"
+if {$fix_label ne ""} {
+  add_label -position [list 2800.0 [expr {$legend_y - 210.0}]] -anchor "left center" -color white -size 9 $fix_label
+}
 add_label -position [list [lindex $trunk_pin 0] 60.0] -anchor "left center" -color orange -size 9 \
   "  core_clk trunk"
 
