@@ -338,7 +338,10 @@ Cycle c follows from the cycle in which the save reaches the tap store:
    * - save
      - first copy cycle c
    * - automatic save of x
-     - cycle 3 of the symbol whose strobe starts it
+     - cycle 3 of the symbol whose strobe starts it, which is the strobe
+       J + k * 2^``SAVE_EXP`` of x (k = 1, 2, ...) counted in RUN from the
+       last join J (``JOIN_SYMBOL_x``), where P is at most half of
+       ``FADE_THRESHOLD``
    * - ``COMMAND`` save
      - 3 cycles after the cycle in which the core takes the write
    * - behind a reload or save that is being served
