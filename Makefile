@@ -26,11 +26,16 @@ early: $(FLOW_DIR)/placed.def
 
 # the whole sign-off and the project's own checks, on release 1.2's routed design and then on
 # the metal-only fix of release 1.3 (SIGNOFF_FLAGS=--record writes both runs' figures to
-# runs/signoff.csv); the two runs go one after the other, since each needs most of the memory
+# runs/signoff.csv). The two sign-off runs go one after the other, since each needs most of the
+# memory at its DRC, and release 1.2's own checks run beside the second.
+OWN_CHECKS_LOG = build/signoff/own_checks.log
+
 signoff: final eco
 	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) -k own-checks; own=$$?; \
+	  mkdir -p $(dir $(OWN_CHECKS_LOG)); \
+	  ( $(MAKE) -k own-checks > $(OWN_CHECKS_LOG) 2>&1; echo $$? > $(OWN_CHECKS_LOG).status ) & \
 	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); eco_status=$$?; \
+	  wait; cat $(OWN_CHECKS_LOG); own=$$(cat $(OWN_CHECKS_LOG).status 2>/dev/null || echo 1); \
 	  $(MAKE) -k eco-own-checks; eco_own=$$?; \
 	  echo "sign-off: release 1.2 $$status, own checks $$own; release 1.3 $$eco_status, own checks $$eco_own"; \
 	  test $$status -eq 0 && test $$own -eq 0 && test $$eco_status -eq 0 && test $$eco_own -eq 0

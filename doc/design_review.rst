@@ -476,16 +476,18 @@ their ``+test`` value (doc/verification.rst).
        ``reg_clk`` and ``core_clk`` edges nearly meet, so "the third edge"
        was not exact.
      - medium
-     - The interface document says third or fourth edge; the bench accepts
-       the candidate cycles and resolves them by what follows.
-     - ``saves``
+     - The interface document says third or fourth edge. The bench computes
+       the take from the clock edges, which is exact in the RTL and in
+       netlists without delays; no timing simulation with delays is run.
+     - ``saves`` (RTL and netlists without delays)
    * - W5
      - The order of requests that reach the tap store together was not
        given, and "saves of both directions" did not say in the same cycle.
      - medium
      - The interface document gives the order (reloads, saves with H first,
        accesses; a started job finishes first) and rewords the row.
-     - ``saves``, ``registers``
+     - ``saves`` (both directions together), ``registers``; saves queued
+       behind a reload or an access are not placed by the bench
    * - W6
      - Lost updates were not bounded: at ``SAVE_EXP`` 1 a direction that
        saves at full rate loses every update.

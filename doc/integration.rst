@@ -416,6 +416,33 @@ cells. The Liberty leakage of the decap cells is 0.63 uW at the typical
 corner and that of the spares 8.6 nW. Decap, fill and taps are left out of
 the hand-off netlist and are in the DEF and GDS.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with a fix in metal only. Its base layers equal
+release 1.2's, and only li1 (via landings on cell pins), mcon, met1 to met4
+and via to via3 change. It changes the function in two places (Etesian-XPIC
+interface, Register map and Saves while adapting):
+
+* ``BUILD`` reads 0x0206 (revision 2 in bits 15:8) where releases 1.0 to 1.2
+  read 0x0106. Software tells the releases apart by this field.
+* A save of a direction that adapts stores one set of coefficients: the
+  update of that direction is skipped in the cycles in which its taps are
+  copied. Each such save loses one or two updates at full rate, so
+  ``TAP_SET.SAVE_EXP`` should be 6 or more while automatic saves are on.
+
+The fix uses 17 spare cells of 10 modules and no spare flop, and routes 38
+nets (block plan, Release 1.3 fix). The used cells are ``spare_40_and``,
+``spare_46_buf``, ``spare_52_buf``, ``spare_52_or``, ``spare_62_and``,
+``spare_62_inv``, ``spare_62_mux``, ``spare_62_nand``, ``spare_62_nor``,
+``spare_62_or``, ``spare_63_buf``, ``spare_63_or``, ``spare_64_buf``,
+``spare_75_buf``, ``spare_77_buf``, ``spare_85_and`` and ``spare_98_buf``.
+Pins, the outline, the abstract, the clock tree and the scan chains are
+unchanged. In the timing models of run r14 every port arc lies within 6 ps of
+release 1.2's at the slow corner, and the minimum period of ``reg_clk`` rises
+from 10.45 ns to 11.15 ns, on the fix's new path from ``core_address[0]`` to
+``reg_rdata[8]``, against the 40 ns period.
+
 Hand-off views
 --------------
 

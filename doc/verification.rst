@@ -228,3 +228,86 @@ With one ``decap_4`` swapped for a ``fill_4``, it printed these two lines:
 
    FAULT: sky130_fd_sc_hd__fill_4 is not among the planned fill and decap cells (1 placed)
    FAULT: runs of fill cells 3 sites or wider (2): FILLER_0_55 at (35.42, 10.88), FILLER_0_59 at (37.26, 10.88)
+
+Release 1.3
+-----------
+
+The release 1.3 bench is the bench above with a patch (``eco/tb.patch``)
+that the build applies to a copy, beside the patch of the RTL. The model
+gives each update its exact commit cycle and drops every update of the saved
+direction whose commit falls in a copy cycle of that direction's save, so
+every output word of both directions checks that a lost step is never
+applied later and that the other direction is not held. The save check
+compares the stored set as a whole with the model's set in force in the
+save's first copy cycle c. On a mismatch it names a torn set tap by tap or a
+whole set of a later update. ``BUILD`` must read 0x0206 in every run.
+
+The bench places each copy from the ports as the interface document states
+(Saves while adapting). For a ``COMMAND`` save it takes the second
+``reg_clk`` edge with ``reg_req`` high, three core cycles to the take and
+three more to c; for an automatic save it predicts the starting strobe from
+the join, ``SAVE_EXP``, the state and P. A twelfth run, ``saves``, joins both
+directions at full rate so that every copy meets one or two commits. It saves
+each direction eight times by ``COMMAND`` alone, twice together with the
+other direction and four times automatically at ``SAVE_EXP`` 7, and reads
+every stored set back over the register port. It fails unless some copy met
+a commit in each of the cycles c - 1, c, c + ``TAPS`` - 1 and c + ``TAPS``,
+and some met the other direction's commits. The ``registers`` and ``fade``
+runs use the exact check too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, RTL
+     - result
+   * - all twelve, patched RTL
+     - pass (sign-off bench check, 18 of 18 items, 18.3 s of simulation,
+       commit e8efd34); ``saves`` reports 17 updates of H and 18 of V lost,
+       commits in c - 1 (3), c (4), c + 5 (11), c + 6 (2), and 35 commits of
+       the other direction inside copies
+   * - ``saves``, release 1.2's RTL with the bench patch alone
+     - fails: ``BUILD reads 00000106, expected 00000206`` and ``H save from
+       cycle 2208 stored a torn set, taps 0 as in cycle 2208, taps 1 2 3 4
+       after the update committed in cycle 2208, taps 5 after the update
+       committed in cycle 2212``
+   * - ``registers``, the same
+     - fails: ``BUILD revision 1, expected 2`` and ``H save from cycle 11245
+       stored a torn set, taps 0 1 2 3 as in cycle 11245, taps 4 5 after the
+       update committed in cycle 11248``
+
+While the patch was written, wrong models in a scratch copy were each seen to
+fail ``saves``: a lost step applied later, the other direction held as well,
+a queued V save taken as not queued, a save judged before the model reached
+it, no ``COMMAND`` saves and no automatic saves.
+
+Weaknesses of the release 1.3 bench:
+
+- The starting strobe of an automatic save is predicted from the join, as
+  the interface document now states; runs keep P far below half the
+  threshold, so that boundary is not checked.
+- The ``COMMAND`` copy cycle is computed from the clock edges, which holds
+  for the RTL and for netlists without delays. A netlist with clock
+  insertion delays could move the take by a cycle, and no timing simulation
+  with delays is run.
+- Saves queued behind a reload or a register access are flagged and not
+  placed, so no run makes one. A commit in cycle 29 is modelled but never
+  falls in a copy window in the runs.
+
+The CI builds the patched copy and runs ``signoff run
+signoff/xpic_eco.toml --only lock,design,bench`` on it (``make
+eco-function``), and it runs the fix's stage itself (``make eco``): the
+metal-only fix on the base database that the CI has just built, with its
+views, and the spare check with the fix's list of used spares. The whole
+sign-off of the fix and its own checks run outside the CI, in ``make
+signoff``.
+
+The spare check takes the fix's list of used spare cells (``SPARES_USED``).
+A listed cell must take a signal on at least one input, keep its other
+inputs on its tie net at the planned level and drive a load, and every
+unlisted spare keeps the rules of the table above. The check also reports
+how many registers have no wholly unused module within 150 um. On the fix's
+layout of run r14 it passed with the 17 cells listed, failed without the
+list (26 spare inputs off their tie nets and 17 outputs driving loads), and
+failed with a list naming ``spare_1_nand``, which the fix does not use
+(``spare_1_nand takes no signal, spare_1_nand drives nothing``).
+

@@ -151,6 +151,16 @@ record of each run that decided something follows the table.
      - 0
      - 0
      - 0.854
+   * - r14
+     - 60655ca, release 1.3 fix
+     - metal-only fix on r12's layout, sign-off without DRC, own checks
+     - 101,638 (fix: 17 spare cells joined)
+     - +0.575
+     - 0
+     - +0.098
+     - 0
+     - 0 (router)
+     - 0.854
 
 Records
 -------
@@ -165,3 +175,4 @@ Records
 - r11: spare modules and decap cells, trials (runs/r11_spares.rst)
 - r12: the release 1.2 layout, the clean ``make signoff`` and the rtl check's failure and its cause (runs/r12_signoff.rst)
 - r13: release 1.2, the clean ``make signoff`` and the release run (runs/r13_release.rst)
+- r14: the release 1.3 metal-only fix, its first versions and its sign-off runs (runs/r14_metal_fix.rst)

@@ -17,12 +17,58 @@ Release 1.1, commit 8a9cea8 (run r10), and release 1.0, commit d2a109a, stay
 buildable from their own checkouts; 1.0 missed core insertion (4.80 ns). The
 RTL is frozen at commit 4fbb1e9 and is the same in all releases.
 
+Release 1.3 is in work and not yet released: a fix in metal only on release
+1.2's layout that makes a save exact and reads revision 2 in `BUILD`. Its
+layout is built (run r14, commit 60655ca). In the sign-off runs of its own
+configuration every check that finished passed, DRC aside, which has not
+yet finished on this layout, and every own check passed. The clean `make
+signoff` of both configurations and the run at the release bars have not
+run yet.
+
 ![routed layout: registers of each clock region in green (canc_h), yellow (canc_v), cyan (cross_h), magenta (cross_v) and red (tap), clock gates as white dots, drivers and group buffers as orange triangles, spare modules as blue squares, the clock nets from the hub in white and the trunk in orange](doc/layout.png)
 
 The picture (`make layout_picture`, `flow/picture.tcl`) shows the routed
 layout of release 1.2 (built in run r12, signed off in run r13). Only the
 registers and clock gates carry their unit's name, so the coloured areas
 show where each region's registers stand.
+
+## Release 1.3, in work
+
+The specification changes in two places (doc/interface.rst, Register map and
+Saves while adapting). While a save of direction x copies its taps, the
+update of x is skipped, so the stored set comes from one update, and
+`BUILD` reads 0x0206. The frozen RTL, constraints and flow scripts still
+build release 1.2's database. The RTL and testbench changes are patches in
+`eco/` that `make eco` applies to a copy under `build/eco/`, resynthesizes
+for the equivalence check, and the metal-only fix (`flow/metal_fix.tcl`)
+joins spare cells found by their names to release 1.2's routed database
+(doc/plan.rst, Release 1.3 fix; runs/r14_metal_fix.rst). Its sign-off
+configuration `signoff/xpic_eco.toml` holds the same locked limits, keeps
+release 1.2's base layers, pins, pin order, outline and clock tree frozen,
+and sets its own goals: no cell added, removed, moved or resized, and at
+most 38 nets routed again.
+
+The fix uses 17 of the 1,375 spare cells (10 modules, no flop) and routes
+38 nets: 17 new, 11 signal nets with new loads and 10 tie nets. The masks
+of li1 (via landings), mcon, met1 to met4 and via to via3 change; met5,
+via4 and the base layers do not. `make eco-picture` draws the layout with
+the fix's cells as white stars.
+
+| figure | release 1.2 (r13) | release 1.3 fix (r14) |
+|---|---|---|
+| setup, hold (sign-off slack check) | +0.575 ns, +0.097 ns | +0.575 ns, +0.098 ns |
+| new commit terms, setup at slow and hold at fast corner (flow's extraction) | | +2.45 ns (H), +3.03 ns (V); +0.88 ns, +0.81 ns |
+| core_clk insertion, skew (trunk report) | 3.610 ns, 0.412 ns | 3.610 ns, 0.411 ns |
+| regional gate arrival, spread | 1.094 ns, 0.001 ns | 1.094 ns, 0.001 ns |
+| idle standard-cell power | 12.2% | 12.2% |
+| edge-fed IR drop, full load and default activity | 0.59%, 2.43% | 0.59%, 2.42% |
+| timing models against the netlist | within 0.012 ns | within 0.012 ns |
+| `reg_clk` minimum period in the slow model | 10.45 ns | 11.15 ns (period 40 ns) |
+| spare cells used, nets routed again | none | 17, 38 |
+
+The slack figures come from sign-off's slack check on the fix's layout in
+run r14; the rest from the fix's script and the own checks of run r14.
+Timing and power rest on the SRAMs' typical-only views and are estimates.
 
 ## What changed from release 1.1
 
@@ -162,17 +208,35 @@ The configuration now sets `patience = 4` (four times every sign-off tool's
 time-out), with which the check passed on the same layout, alone and in
 both runs of r13 (runs/r12_signoff.rst, After the run).
 
+Release 1.3 (run r14): the changed interface and plan sections and their
+review (doc/design_review.rst, W1 to W9), the RTL and bench patches, with
+the bench seen failing on release 1.2's RTL (doc/verification.rst, Release
+1.3), the metal-only fix and its views, the whole sign-off run of
+`signoff/xpic_eco.toml` on the fix's layout, without DRC (run r14), and every
+own check on that layout: trunk report, view read-back, timing models
+against the netlist, four-state check, scan shift, idle power, edge-fed IR
+drop and the spare check with the 17 used spares.
+
 Open:
 
+- Release 1.3 is not released: sign-off's DRC has not finished on the
+  fix's layout, and the clean `make signoff SIGNOFF_FLAGS=--record`, which
+  runs both configurations and the own checks on both layouts, and
+  `signoff run signoff/xpic_eco.toml --release` have not run. The README's
+  release 1.3 figures come from run r14.
+- Release 1.3 bench weaknesses (doc/verification.rst, Release 1.3): no run
+  places a save behind a reload or a register access, a commit delayed to
+  cycle 29 never falls in a copy window, the `COMMAND` copy cycle is exact
+  only without clock delays (no timing simulation is run), and the automatic
+  save's P condition is not checked at its boundary. A core reset or a
+  register reset in mid-save has a stated outcome that no run tests
+  (doc/design_review.rst, W2 and W3).
 - Not checked by sign-off in any run (`runs/r10_release.rst`, Not checked):
   the inside of the SRAM macros, which are black boxes in LVS and DRC and
   have typical-only timing and power views, so timing, power and IR figures
   are estimates; metal density; about 3,200 of 31,480 compare points of the
   RTL against the routed netlist, which rest on 20,000 random cycles; glitch
   power; the shift mode in the crossing search.
-- No fix has been tried with the spares on the routed database, and the
-  metal-only fix procedure with its frozen base-layer sign-off is specified
-  only (doc/design_review.rst, V1 and V2).
 - Decap stands beside a clock cell only where placement left a gap (3,899 of
   7,610 cells of clock masters), since keeping sites free beside them cost
   setup (runs/r11_spares.rst).
@@ -195,16 +259,19 @@ synthesis, layout, simulation and equivalence tools named in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants beside the flow to GDS, then the early constraint check, floorplan, spare and decap checks with the spare fault injection, utilization, scan shift, four-state and equivalence checks side by side; prints each step's log and `N passed, N failed` |
+| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants, and the release 1.3 bench on the patched copy, beside the flow to GDS and the release 1.3 fix with its views; then the early constraint check, floorplan, spare and decap checks with the spare fault injection, the spare check of the fix, utilization, scan shift, four-state and equivalence checks side by side; prints each step's log and `N passed, N failed` |
 | `make final` | synthesis to the routed layout with spares, decap and fill, GDS and hand-off views in `build/xpic/final/` |
 | `make floorplan_check`, `spares-fault` | floorplan, scan and spare checks; the spare check on a copy without one clock region's modules, which must fail |
-| `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make signoff` | the whole sign-off run and the project's own checks on release 1.2's layout, then on the release 1.3 fix (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
+| `make eco` | the release 1.3 fix: patched RTL and bench in `build/eco/src/`, resynthesis, the metal-only fix on release 1.2's routed database, GDS and views in `build/eco/xpic/final/` |
+| `make eco-function`, `eco-own-checks`, `eco-spares`, `eco-picture` | the patched bench with the lock; the own checks on the fix's layout; the spare check with the used spares; the layout picture with the fix marked |
 | `make coverage` | the sign-off coverage and mutation checks |
 | `make early` | constraints and taps on the placed design |
 | `make trunk-report`, `views-check`, `model-check`, `idle-power`, `ir-edges`, `utilization`, `xcheck`, `scan-shift` | the own checks |
 
 Layout: `rtl/` (RTL), `tb/` (model and bench), `constraints/` (SDC by clock
 and interface), `flow/` (layout stages), `checks/` (own checks), `tools/`
-(tool set-up), `signoff/` (configuration, locked limits, open items),
+(tool set-up), `eco/` (release 1.3 patches and their build), `signoff/`
+(configurations, locked limits, open items),
 `doc/` (plan, interface, review, verification, integration notes), `runs/`
 (run table and records).
