@@ -293,7 +293,8 @@ Weaknesses of the release 1.3 bench:
   placed, so no run makes one. A commit in cycle 29 is modelled but never
   falls in a copy window in the runs.
 
-The CI builds the patched copy and runs ``signoff run
+On a clean clone of commit fc71578 the CI passed all 13 steps, the three
+release 1.3 steps among them (run r14). The CI builds the patched copy and runs ``signoff run
 signoff/xpic_eco.toml --only lock,design,bench`` on it (``make
 eco-function``), and it runs the fix's stage itself (``make eco``): the
 metal-only fix on the base database that the CI has just built, with its

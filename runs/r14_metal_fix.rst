@@ -97,3 +97,8 @@ the eight chains, idle power 12.20% of full load, edge-fed IR drop 0.589% and
 0.590% at full load and 2.422% and 2.413% at default activity, and the spare
 check with the 17 used cells (1,269 of 10,284 registers without a wholly
 unused module within 150 um).
+
+CI (``bash .ci/run``) on a clean clone of commit fc71578 passed 13 steps of
+13 in 25 minutes, beside the third sign-off run. Its build from scratch gave
+release 1.2's DEF and the fix's DEF unchanged, net for net and cell for cell
+(``eco/route_changes.py`` between its DEF files and r14's found no change).
