@@ -153,7 +153,7 @@ record of each run that decided something follows the table.
      - 0.854
    * - r14
      - 60655ca, release 1.3 fix
-     - metal-only fix on r12's layout, sign-off without DRC, own checks
+     - metal-only fix on r12's layout, whole sign-off of the fix passed, own checks passed
      - 101,638 (fix: 17 spare cells joined)
      - +0.575
      - 0

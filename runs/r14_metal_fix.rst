@@ -85,9 +85,33 @@ coverage, mutants, gatesim (24 of 24), power, ir, frozen, equiv and lvs.
 While its DRC ran, a dry run of ``make signoff`` (``make -n``, which still
 runs recipe lines that call make) started a second whole sign-off run, and
 the machine's memory did not hold both DRC runs: the first run was killed
-(exit 137) after 110 minutes and wrote no report. A third whole run was
-started on the same layout; DRC is the only check that has not yet finished
-on the fix's layout.
+(exit 137) after 110 minutes and wrote no report. A third whole run
+(``signoff run signoff/xpic_eco.toml --record``, commit 60655ca) then ran
+alone on the same layout, the CI beside it for its first 25 minutes, and
+ended in SIGNOFF PASS after about 90 minutes::
+
+    PASS  bench        18 of 18 items passed, 674 s
+    PASS  coverage     3 of 3 items passed, 884 s
+    PASS  slack        45 of 45 items passed, 1025 s
+    PASS  frozen       5 of 5 items passed, 1146 s
+    PASS  mutants      2 of 2 items passed, 1238 s
+    PASS  equiv        6 of 6 items passed, 1308 s
+    PASS  gatesim      24 of 24 items passed, 2127 s
+    PASS  lvs          11 of 11 items passed, 2910 s
+    PASS  rtl          7 of 7 items passed, 4379 s
+    PASS  drc          3 of 3 items passed, 5340 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: bench_mbaud=26.56 synth_cells=1.0018e+05 ... wire_length_um=4.7329e+06 power_mw=213.97 period_ns=9.411 setup_slack_ns=0.57475 hold_slack_ns=0.097633 ...
+    SIGNOFF PASS xpic_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The goals held no cell added, removed, moved or resized, and at most 38
+nets routed again. The run wrote the configuration's figures to
+``runs/signoff.csv`` (rows ``xpic_eco``). Against release 1.2's run r13 the
+setup and hold slack are unchanged to 1 ps, power rises by 0.01 mW and wire
+length by 2,930 um (2,084 um of new nets and 848 um added to changed ones).
+The resynthesized patched RTL has 100,175 cells against 101,638 for the
+frozen RTL; it serves only as the reference of the equivalence check, since
+the layout keeps release 1.2's cells.
 
 The own checks on the fix's layout (``make eco-own-checks``) all passed:
 trunk report (insertion 3.610 ns, skew 0.411 ns, gate arrival 1.094 ns,

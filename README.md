@@ -19,11 +19,11 @@ RTL is frozen at commit 4fbb1e9 and is the same in all releases.
 
 Release 1.3 is in work and not yet released: a fix in metal only on release
 1.2's layout that makes a save exact and reads revision 2 in `BUILD`. Its
-layout is built (run r14, commit 60655ca). In the sign-off runs of its own
-configuration every check that finished passed, DRC aside, which has not
-yet finished on this layout, and every own check passed. The clean `make
+layout is built, the whole sign-off run of its own configuration ended in
+SIGNOFF PASS with 30 checks passed, frozen, equiv, rtl and goals among them,
+and every own check passed (run r14, commit 60655ca). The clean `make
 signoff` of both configurations and the run at the release bars have not
-run yet.
+run yet, so release 1.2 stays the released block.
 
 ![routed layout: registers of each clock region in green (canc_h), yellow (canc_v), cyan (cross_h), magenta (cross_v) and red (tap), clock gates as white dots, drivers and group buffers as orange triangles, spare modules as blue squares, the clock nets from the hub in white and the trunk in orange](doc/layout.png)
 
@@ -56,7 +56,9 @@ the fix's cells as white stars.
 
 | figure | release 1.2 (r13) | release 1.3 fix (r14) |
 |---|---|---|
-| setup, hold (sign-off slack check) | +0.575 ns, +0.097 ns | +0.575 ns, +0.098 ns |
+| setup, hold (sign-off) | +0.575 ns, +0.097 ns | +0.575 ns, +0.098 ns |
+| power, full load (sign-off) | 213.96 mW | 213.97 mW |
+| wire length (sign-off) | 4,730,010 um | 4,732,940 um |
 | new commit terms, setup at slow and hold at fast corner (flow's extraction) | | +2.45 ns (H), +3.03 ns (V); +0.88 ns, +0.81 ns |
 | core_clk insertion, skew (trunk report) | 3.610 ns, 0.412 ns | 3.610 ns, 0.411 ns |
 | regional gate arrival, spread | 1.094 ns, 0.001 ns | 1.094 ns, 0.001 ns |
@@ -66,8 +68,9 @@ the fix's cells as white stars.
 | `reg_clk` minimum period in the slow model | 10.45 ns | 11.15 ns (period 40 ns) |
 | spare cells used, nets routed again | none | 17, 38 |
 
-The slack figures come from sign-off's slack check on the fix's layout in
-run r14; the rest from the fix's script and the own checks of run r14.
+The sign-off figures come from the whole sign-off run of the fix's
+configuration in run r14, the rest from the fix's script and the own checks
+of run r14.
 Timing and power rest on the SRAMs' typical-only views and are estimates.
 
 ## What changed from release 1.1
@@ -212,17 +215,18 @@ Release 1.3 (run r14): the changed interface and plan sections and their
 review (doc/design_review.rst, W1 to W9), the RTL and bench patches, with
 the bench seen failing on release 1.2's RTL (doc/verification.rst, Release
 1.3), the metal-only fix and its views, the whole sign-off run of
-`signoff/xpic_eco.toml` on the fix's layout, without DRC (run r14), and every
+`signoff/xpic_eco.toml` on the fix's layout, which ended in SIGNOFF PASS
+with 30 checks passed (run r14), and every
 own check on that layout: trunk report, view read-back, timing models
 against the netlist, four-state check, scan shift, idle power, edge-fed IR
 drop and the spare check with the 17 used spares.
 
 Open:
 
-- Release 1.3 is not released: sign-off's DRC has not finished on the
-  fix's layout, and the clean `make signoff SIGNOFF_FLAGS=--record`, which
-  runs both configurations and the own checks on both layouts, and
-  `signoff run signoff/xpic_eco.toml --release` have not run. The README's
+- Release 1.3 is not released: the clean `make signoff
+  SIGNOFF_FLAGS=--record`, which runs both configurations and the own checks
+  on both layouts, and `signoff run signoff/xpic_eco.toml --release` have not
+  run, and the hand-off views of the fix have no release record yet. The README's
   release 1.3 figures come from run r14.
 - Release 1.3 bench weaknesses (doc/verification.rst, Release 1.3): no run
   places a save behind a reload or a register access, a commit delayed to
