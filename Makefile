@@ -6,7 +6,6 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
-include eco/eco.mk
 
 .PHONY: all ci function coverage early signoff own-checks
 
@@ -24,21 +23,13 @@ coverage:
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
-# the whole sign-off and the project's own checks, on release 1.2's routed design and then on
-# the metal-only fix of release 1.3 (SIGNOFF_FLAGS=--record writes both runs' figures to
-# runs/signoff.csv). The two sign-off runs go one after the other, since each needs most of the
-# memory at its DRC, and release 1.2's own checks run beside the second.
-OWN_CHECKS_LOG = build/signoff/own_checks.log
-
-signoff: final eco
+# the whole sign-off run and the project's own checks on the routed design (SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv, --release applies the release bars)
+signoff: final
 	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	  mkdir -p $(dir $(OWN_CHECKS_LOG)); \
-	  ( $(MAKE) -k own-checks > $(OWN_CHECKS_LOG) 2>&1; echo $$? > $(OWN_CHECKS_LOG).status ) & \
-	  signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS); eco_status=$$?; \
-	  wait; cat $(OWN_CHECKS_LOG); own=$$(cat $(OWN_CHECKS_LOG).status 2>/dev/null || echo 1); \
-	  $(MAKE) -k eco-own-checks; eco_own=$$?; \
-	  echo "sign-off: release 1.2 $$status, own checks $$own; release 1.3 $$eco_status, own checks $$eco_own"; \
-	  test $$status -eq 0 && test $$own -eq 0 && test $$eco_status -eq 0 && test $$eco_own -eq 0
+	  $(MAKE) -k own-checks; own=$$?; \
+	  echo "sign-off: signoff run $$status, own checks $$own"; \
+	  test $$status -eq 0 && test $$own -eq 0
 
 own-checks: trunk-report views-check model-check utilization xcheck scan-shift idle-power ir-edges
 
@@ -47,10 +38,10 @@ own-checks: trunk-report views-check model-check utilization xcheck scan-shift i
 # netlist check rebuilds the layout netlist, so the steps that read it share one lane. When
 # the flow fails, the layout checks run one by one, since each would try to build it again.
 CI_LOG_DIR = build/ci
-CI_FIRST_LANES = "function coverage" "eco-function" "final eco"
-CI_LAYOUT_STEPS = early floorplan_check spares-fault utilization scan-shift xcheck eco-spares equiv
-CI_LAYOUT_LANES = "early" "floorplan_check spares-fault utilization scan-shift xcheck eco-spares" "equiv"
-CI_STEPS = function coverage eco-function final eco $(CI_LAYOUT_STEPS)
+CI_FIRST_LANES = "function coverage" "final"
+CI_LAYOUT_STEPS = early floorplan_check spares-fault utilization scan-shift xcheck equiv
+CI_LAYOUT_LANES = "early" "floorplan_check spares-fault utilization scan-shift xcheck" "equiv"
+CI_STEPS = function coverage final $(CI_LAYOUT_STEPS)
 
 define ci_lanes
 for lane in $(1); do \
@@ -67,7 +58,7 @@ endef
 ci:
 	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
 	$(call ci_lanes,$(CI_FIRST_LANES)); \
-	if [ "$$(cat $(CI_LOG_DIR)/final.status)" = 0 ] && [ "$$(cat $(CI_LOG_DIR)/eco.status)" = 0 ]; then \
+	if [ "$$(cat $(CI_LOG_DIR)/final.status)" = 0 ]; then \
 	  $(call ci_lanes,$(CI_LAYOUT_LANES)); \
 	else \
 	  $(call ci_lanes,"$(CI_LAYOUT_STEPS)"); \

@@ -85,7 +85,8 @@
       "+test=faults",
       "+test=bypass",
       "+test=skew",
-      "+test=lowrate"
+      "+test=lowrate",
+      "+test=saves"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,6 +18,7 @@ module tap_store #(
   output logic [31:0]        reload_data,
   output logic [1:0]         reload_done,
   output logic [1:0]         save_done,
+  output logic [1:0]         save_copy,
 
   input  logic               access_request,
   input  logic               access_write,
@@ -74,6 +75,10 @@ module tap_store #(
 
   assign job_active = job_reload_q || job_save_q || job_access_q;
   assign job_last = job_access_q || job_tap_q == LAST_TAP;
+
+  // copy cycles of a save, which hold the update of its direction
+  assign save_copy[0] = job_save_q && !job_direction_q;
+  assign save_copy[1] = job_save_q && job_direction_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

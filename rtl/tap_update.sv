@@ -7,6 +7,7 @@ module tap_update #(
   input  logic [23:0]            scaled_error,
   input  logic                   error_valid,
   input  logic                   symbol_update,
+  input  logic                   hold,
   // the two oldest positions are never read, as the capture sees at most one later pair
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [(TAPS+2)*32-1:0] line,
@@ -40,8 +41,9 @@ module tap_update #(
     end
   end
 
-  // the commit waits a cycle when a filter reads its real part in cycle 28
-  assign commit = (update_at[28] & !filter_read_real) | update_at[29];
+  // The commit waits a cycle when a filter reads its real part in cycle 28. A commit in a
+  // cycle of a save's copy is dropped, so that the saved set comes from one update.
+  assign commit = ((update_at[28] & !filter_read_real) | update_at[29]) & !hold;
 
   // samples are taken in cycle 24, seven cycles after the symbol's own pair entered.
   // a pair that entered from cycle 21 on has moved them by two positions, and strobes

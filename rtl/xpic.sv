@@ -431,6 +431,7 @@ module xpic
   logic        reload_write_v;
   logic [3:0]  reload_tap;
   logic [31:0] reload_data;
+  logic [1:0]  save_copy;
 
   tap_update u_tap_update_h (
     .clk              (gclk_tap),
@@ -439,6 +440,7 @@ module xpic
     .scaled_error     (scaled_error_h),
     .error_valid      (error_valid_h),
     .symbol_update    (symbol_update_25_h),
+    .hold             (save_copy[0]),
     .line             (line_h),
     .pair_entered     (pair_entered_h),
     .filter_read_real (filter_read_real_h),
@@ -455,6 +457,7 @@ module xpic
     .scaled_error     (scaled_error_v),
     .error_valid      (error_valid_v),
     .symbol_update    (symbol_update_25_v),
+    .hold             (save_copy[1]),
     .line             (line_v),
     .pair_entered     (pair_entered_v),
     .filter_read_real (filter_read_real_v),
@@ -496,6 +499,7 @@ module xpic
     .reload_data       (reload_data),
     .reload_done       (reload_done),
     .save_done         (),
+    .save_copy         (save_copy),
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),

@@ -76,7 +76,7 @@ package xpic_pkg;
 
   // register map
   localparam logic [31:0] ID_VALUE = 32'h5850_4943;
-  localparam logic [7:0]  REVISION = 8'd1;
+  localparam logic [7:0]  REVISION = 8'd2;
 
   localparam logic [15:0] ADDRESS_ID             = 16'h0000;
   localparam logic [15:0] ADDRESS_BUILD          = 16'h0001;

@@ -9,6 +9,13 @@ package xpic_model;
   localparam int SEE_STEPS = 27;
   localparam int RATE_SAMPLE = 25;
 
+  // coefficient commit, in core cycles after the strobe, one later when a strobe falls on STRADDLE
+  localparam int COMMIT = 28;
+  localparam int STRADDLE = 11;
+
+  // an automatic save copies its first tap in this cycle of its symbol
+  localparam int AUTO_SAVE_START = 3;
+
   // a written word reaches the core fill between these delays, in core cycles
   localparam int LAG_MIN = 3;
   localparam int LAG_MAX = 14;
@@ -330,12 +337,34 @@ package xpic_model;
     bit b_loops_known;
     int clamped;
 
+    // saves of this direction by first copy cycle, and the updates they cost
+    longint save_first[$];
+    bit save_queued[$];
+    bit save_automatic[$];
+    int save_taps;
+    longint committed_through;
+    int skipped[$];
+    coeffs_t skipped_held[$];
+    coeffs_t skipped_step[$];
+    int skipped_total;
+    int skipped_visible;
+
+    // AUTO_SAVE_x and SAVE_EXP, each taken by the core in some cycle of its window
+    longint auto_from[$];
+    longint auto_to[$];
+    bit auto_on[$];
+    int auto_exponent[$];
+
     function new(string name, stream_log cross_stream);
       this.name = name;
       this.cross_stream = cross_stream;
       foreach (sine[k]) sine[k] = sine_entry(k);
       errors = 0;
       clamped = 0;
+      save_taps = 0;
+      committed_through = -1;
+      skipped_total = 0;
+      skipped_visible = 0;
       begin_session();
     endfunction
 
@@ -380,6 +409,9 @@ package xpic_model;
       lost_to.delete();
       lost_reason.delete();
       b_loops_known = 1;
+      skipped.delete();
+      skipped_held.delete();
+      skipped_step.delete();
     endfunction
 
     // events of the session, given ahead of the symbols they name
@@ -551,6 +583,7 @@ package xpic_model;
       state.push_back(next);
       restart_of.push_back(a_restart);
       a_state = next;
+      if (next == ST_RUN && automatic_save_due(m)) add_save(strobe[m] + AUTO_SAVE_START, 0, 1);
 
       if (next == ST_BYPASS || is_lost(m)) begin
         pair0.push_back(zero);
@@ -619,7 +652,7 @@ package xpic_model;
     function bit ready(int n, bit final_part);
       if (n >= strobe.size()) return 0;
       if (final_part) return 1;
-      return strobe[strobe.size() - 1] > strobe[n] + RATE_SAMPLE;
+      return strobe[strobe.size() - 1] > strobe[n] + COMMIT + 1 - AUTO_SAVE_START;
     endfunction
 
     function void run_ahead(longint cycle);
@@ -760,10 +793,15 @@ package xpic_model;
       longint error_magnitude;
       int rate;
       bit rate_known;
+      bit update;
+      longint next_i[MAX_TAPS];
+      longint next_q[MAX_TAPS];
+      longint commit_at;
 
       front(n);
       if (b_next != n) fail($sformatf("symbol %0d committed out of order", n));
       b_next = n + 1;
+      commit_at = commit_cycle(n);
 
       if (!processed(n) || is_lost(n)) begin
         coeffs_after.push_back(reload_coeffs);
@@ -771,6 +809,7 @@ package xpic_model;
         freq_after.push_back(0);
         power_after.push_back(0);
         loops_known.push_back(0);
+        if (commit_at > committed_through) committed_through = commit_at;
         return;
       end
 
@@ -785,19 +824,19 @@ package xpic_model;
       used = coefficients_seen(n);
 
       // tap update
-      if (state[n] == ST_RUN && !cfg.freeze) begin
+      update = state[n] == ST_RUN && !cfg.freeze;
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        next_i[k] = acc_i[k];
+        next_q[k] = acc_q[k];
+      end
+      if (update) begin
         for (int k = 0; k < cfg.taps; k++) begin
           gradient_r = longint'(scaled.i) * line[k].i + longint'(scaled.q) * line[k].q;
           gradient_i = longint'(scaled.q) * line[k].i - longint'(scaled.i) * line[k].q;
-          acc_i[k] = sat(acc_i[k] + (gradient_r >>> 8), 24);
-          acc_q[k] = sat(acc_q[k] + (gradient_i >>> 8), 24);
+          next_i[k] = sat(acc_i[k] + (gradient_r >>> 8), 24);
+          next_q[k] = sat(acc_q[k] + (gradient_i >>> 8), 24);
         end
       end
-      for (int k = 0; k < MAX_TAPS; k++) begin
-        after.i[k] = (k < cfg.taps) ? int'(acc_i[k] >>> 8) : 0;
-        after.q[k] = (k < cfg.taps) ? int'(acc_q[k] >>> 8) : 0;
-      end
-      coeffs_after.push_back(after);
 
       // timing loop
       timing_error = 0;
@@ -828,6 +867,183 @@ package xpic_model;
       if (error_magnitude > 65535) error_magnitude = 65535;
       power = int'(longint'(power) + ((error_magnitude - longint'(power)) >>> 4));
       power_after.push_back(power);
+
+      // the update is lost when a save copies in its commit cycle, so the strobes that can start a save are stepped first
+      if (update) begin
+        run_ahead(commit_at - AUTO_SAVE_START);
+        if (save_holds(commit_at)) begin
+          coeffs_t held;
+          coeffs_t step;
+          for (int k = 0; k < MAX_TAPS; k++) begin
+            after.i[k] = (k < cfg.taps) ? int'(next_i[k] >>> 8) : 0;
+            after.q[k] = (k < cfg.taps) ? int'(next_q[k] >>> 8) : 0;
+            held.i[k] = int'(acc_i[k]);
+            held.q[k] = int'(acc_q[k]);
+            step.i[k] = int'(next_i[k] - acc_i[k]);
+            step.q[k] = int'(next_q[k] - acc_q[k]);
+          end
+          skipped.push_back(n);
+          skipped_held.push_back(held);
+          skipped_step.push_back(step);
+          skipped_total++;
+          if (!same_taps(after, coefficients_now())) skipped_visible++;
+        end else begin
+          for (int k = 0; k < MAX_TAPS; k++) begin
+            acc_i[k] = next_i[k];
+            acc_q[k] = next_q[k];
+          end
+        end
+      end
+      coeffs_after.push_back(coefficients_now());
+      if (commit_at > committed_through) committed_through = commit_at;
+    endfunction
+
+    function coeffs_t coefficients_now();
+      coeffs_t now;
+      for (int k = 0; k < MAX_TAPS; k++) begin
+        now.i[k] = (k < cfg.taps) ? int'(acc_i[k] >>> 8) : 0;
+        now.q[k] = (k < cfg.taps) ? int'(acc_q[k] >>> 8) : 0;
+      end
+      return now;
+    endfunction
+
+    function bit same_taps(coeffs_t a, coeffs_t b);
+      for (int k = 0; k < MAX_TAPS; k++) if (a.i[k] != b.i[k] || a.q[k] != b.q[k]) return 0;
+      return 1;
+    endfunction
+
+    // saves
+
+    function longint commit_cycle(int j);
+      for (int m = j + 1; m < strobe.size() && strobe[m] <= strobe[j] + STRADDLE; m++)
+        if (strobe[m] == strobe[j] + STRADDLE) return strobe[j] + COMMIT + 1;
+      return strobe[j] + COMMIT;
+    endfunction
+
+    function void add_save(longint first, bit queued, bit by_strobe);
+      if (first <= committed_through)
+        fail($sformatf("save from cycle %0d given after the model committed cycle %0d", first, committed_through));
+      save_first.push_back(first);
+      save_queued.push_back(queued);
+      save_automatic.push_back(by_strobe);
+    endfunction
+
+    function bit save_holds(longint commit_at);
+      foreach (save_first[k]) if (commit_at >= save_first[k] && commit_at < save_first[k] + save_taps) return 1;
+      return 0;
+    endfunction
+
+    function void set_automatic_save(longint from, longint to, bit on, int exponent);
+      bit last_on;
+      int last_exponent;
+      last_on = (auto_on.size() > 0) ? auto_on[auto_on.size() - 1] : 0;
+      last_exponent = (auto_exponent.size() > 0) ? auto_exponent[auto_exponent.size() - 1] : 12;
+      if (on == last_on && (!on || exponent == last_exponent)) return;
+      auto_from.push_back(from);
+      auto_to.push_back(to);
+      auto_on.push_back(on);
+      auto_exponent.push_back(exponent);
+    endfunction
+
+    // strobes in RUN are counted from the join, and every 2^SAVE_EXP-th one starts a save
+    function bit automatic_due(int m, bit on, int exponent);
+      return on && m > a_join && (m - a_join) % (1 << exponent) == 0;
+    endfunction
+
+    // the strobe of symbol m starts an automatic save, if P seen at it is at most half the threshold
+    function bit automatic_save_due(int m);
+      bit on;
+      int exponent;
+      int seen;
+      on = 0;
+      exponent = 12;
+      foreach (auto_from[k]) begin
+        if (strobe[m] > auto_to[k]) begin
+          on = auto_on[k];
+          exponent = auto_exponent[k];
+        end else if (strobe[m] >= auto_from[k]) begin
+          if (automatic_due(m, on, exponent) != automatic_due(m, auto_on[k], auto_exponent[k]))
+            fail($sformatf("symbol %0d is due for an automatic save while the core takes its setting (cycles %0d to %0d)",
+                           m, auto_from[k], auto_to[k]));
+          break;
+        end
+      end
+      if (on && m == a_join) fail($sformatf("symbol %0d joins with automatic saves on, so its save cannot be placed", m));
+      if (!automatic_due(m, on, exponent)) return 0;
+      seen = seen_by(strobe[m], a_restart, m, SEE_POWER);
+      return 2 * ((seen >= 0) ? power_after[seen] : 0) <= threshold_at(m);
+    endfunction
+
+    // latest save that starts before a cycle
+    function int save_before(longint cycle);
+      int latest;
+      latest = -1;
+      foreach (save_first[k]) if (save_first[k] < cycle && (latest < 0 || save_first[k] > save_first[latest])) latest = k;
+      return latest;
+    endfunction
+
+    // coefficients as they stand in a core cycle, from the updates committed before it
+    function coeffs_t coefficients_in(longint first, output bit known, output string reason);
+      int j;
+      int r;
+      known = 1;
+      reason = "";
+      if (b_next >= strobe.size() || strobe[b_next] + COMMIT < first) begin
+        known = 0;
+        reason = $sformatf("the model has not passed cycle %0d", first);
+        return reload_coeffs;
+      end
+      for (j = b_next - 1; j >= 0; j--) if (processed(j) && commit_cycle(j) < first) break;
+      if (j < 0 || is_lost(j)) begin
+        known = 0;
+        reason = "no known update comes before it";
+        return reload_coeffs;
+      end
+      r = -1;
+      foreach (restart_symbol[k]) if (restart_symbol[k] > j && (r < 0 || restart_symbol[k] < r)) r = restart_symbol[k];
+      if (r >= 0) begin
+        if (r < strobe.size() && strobe[r] <= first) return restart_coeffs[find(restart_symbol, r)];
+        known = 0;
+        reason = $sformatf("the reload ahead of the restart at symbol %0d may come before it", r);
+      end
+      return coeffs_after[j];
+    endfunction
+
+    // The sets that the copy cycles of a save would see had its updates gone through, the first being the set in
+    // force in its first cycle, for naming the taps of a torn set.
+    function void sets_through(longint first, coeffs_t start, output coeffs_t sets[$], output longint commits[$]);
+      longint acc[2][MAX_TAPS];
+      bit begun;
+      int k;
+      sets.delete();
+      commits.delete();
+      sets.push_back(start);
+      commits.push_back(first);
+      begun = 0;
+      for (int j = 0; j < b_next; j++) begin
+        if (state[j] != ST_RUN || commit_cycle(j) < first || commit_cycle(j) >= first + save_taps) continue;
+        k = find(skipped, j);
+        if (k < 0) begin
+          sets.push_back(coeffs_after[j]);
+          commits.push_back(commit_cycle(j));
+          continue;
+        end
+        if (!begun) begin
+          for (int t = 0; t < MAX_TAPS; t++) begin
+            acc[0][t] = skipped_held[k].i[t];
+            acc[1][t] = skipped_held[k].q[t];
+          end
+          begun = 1;
+        end
+        for (int t = 0; t < MAX_TAPS; t++) begin
+          acc[0][t] = sat(acc[0][t] + skipped_step[k].i[t], 24);
+          acc[1][t] = sat(acc[1][t] + skipped_step[k].q[t], 24);
+          start.i[t] = (t < cfg.taps) ? int'(acc[0][t] >>> 8) : 0;
+          start.q[t] = (t < cfg.taps) ? int'(acc[1][t] >>> 8) : 0;
+        end
+        sets.push_back(start);
+        commits.push_back(commit_cycle(j));
+      end
     endfunction
 
     // bypass entries that the model found itself must be the ones the registers report
