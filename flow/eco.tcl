@@ -36,6 +36,28 @@ dict for {name slew} $slow_clock_nets {
   puts [format "eco: clock net %s at %.3f ns" $name $slew]
 }
 
+# data and reset inputs that reach logic directly
+# Timing repair during placement can take the port's buffer into a rebuffered tree and leave
+# logic on the port net, so each such port gets a buffer ahead of all its loads again.
+set unbuffered_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK" || [$net isSpecial]
+      || [llength [get_clocks -quiet [$bterm getName]]] > 0} {
+    continue
+  }
+  set logic_pins 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(buf_|bufinv_|clkbuf_|inv_|clkinv_|clkinvlp_|dlygate|dlymetal|clkdlybuf|diode_)} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic_pins
+    }
+  }
+  if {$logic_pins > 0} {
+    lappend unbuffered_ports [$bterm getName]
+    puts "eco: port [$bterm getName] drives $logic_pins logic pins without a buffer"
+  }
+}
+
 # cells and places before the edits
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -74,7 +96,7 @@ puts [format "eco: latest unpadded sink %.3f ns, %d delay cells made smaller, la
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew violations, %d slow clock nets, %d early clock sinks, %d named endpoints" \
   $setup_slack $hold_slack $slew_violations [dict size $slow_clock_nets] $early [llength $eco_hold_pins]]
 if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $slew_violations == 0 && [dict size $slow_clock_nets] == 0
-    && $early == 0 && $trimmed == 0 && [llength $eco_hold_pins] == 0} {
+    && $early == 0 && $trimmed == 0 && [llength $eco_hold_pins] == 0 && [llength $unbuffered_ports] == 0} {
   puts "eco: nothing to fix"
   write_db $flow_dir/11_eco.odb
   exit
@@ -217,6 +239,10 @@ if {$hold_slack < 0.0} {
 foreach pin_name $eco_hold_pins {
   insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin_name] \
     -buffer_name eco_hold -net_name eco_hold
+}
+foreach port $unbuffered_ports {
+  insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $port] getNet] getName] \
+    -buffer_name port_buffer -net_name port_buffer
 }
 detailed_placement
 
