@@ -77,16 +77,16 @@
     "plusargs": [
       "+test=sustained",
       "+test=idle",
-      "+test=resets",
-      "+test=reset_transfer",
+      "+test=resets,rx_realign",
+      "+test=reset_transfer,reset_answer",
       "+test=loss",
       "+test=fade",
-      "+test=registers",
+      "+test=registers,config_copy",
       "+test=faults",
       "+test=bypass",
       "+test=skew",
       "+test=lowrate",
-      "+test=saves"
+      "+test=saves,tap_access"
     ]
   },
   "spec": "doc/plan.rst",

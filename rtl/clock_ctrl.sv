@@ -259,23 +259,19 @@ module clock_ctrl
 
   localparam settings_t SETTINGS_RESET = settings_of(CONFIG_RESET);
 
+  // The settings take the configuration only through the toggle handshake. They start from
+  // the reset values, bypassed, after either reset; the register reset clears them at once,
+  // as it clears the configuration registers, so no copy in flight can take a changing word.
   settings_t settings_q;
-  logic      copy_pending_q;
+  logic      settings_rst_n;
   logic      copy_now;
   logic      access_idle;
 
-  assign copy_now = copy_pending_q || access_idle && request_seen && is_configuration;
+  assign settings_rst_n = rst_n && reg_rst_sync_n;
+  assign copy_now = access_idle && request_seen && is_configuration;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_pending_q <= 1'b1;
-    end else begin
-      copy_pending_q <= reg_in_reset;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge settings_rst_n) begin
+    if (!settings_rst_n) begin
       settings_q <= SETTINGS_RESET;
     end else if (reg_in_reset) begin
       settings_q <= SETTINGS_RESET;
@@ -461,8 +457,9 @@ module clock_ctrl
         // direction, so the reason is held until the bypass has been entered.
         cross_reset_q[d] <= cross_reset[d] || cross_reset_q[d] && state_q[d] != STATE_BYPASS;
 
-        // realign
-        if (cross_fault[d]) begin
+        // realign, also while the direction's own receiver is in reset, since its main reader
+        // then starts again at word 0 of the new stream and the cross reader must follow
+        if (cross_fault[d] || cross_reset[1 - d]) begin
           realign_q[d] <= 1'b1;
         end else if (strobe[d] && (enter_bypass[d] || state_q[d] == STATE_BYPASS)) begin
           realign_q[d] <= 1'b0;
@@ -674,7 +671,6 @@ module clock_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ack_toggle <= 1'b0;
-      core_read_data <= '0;
       tap_access_q <= 1'b0;
       tap_issued_q <= 1'b0;
       tap_outstanding_q <= 1'b0;
@@ -695,13 +691,11 @@ module clock_ctrl
           tap_access_q <= 1'b1;
         end else begin
           core_ack_toggle <= ~core_ack_toggle;
-          core_read_data <= !core_write && (is_status || is_events) ? status_data : '0;
         end
       end else if (access_issue) begin
         tap_issued_q <= 1'b1;
       end else if (access_answer) begin
         core_ack_toggle <= ~core_ack_toggle;
-        core_read_data <= core_write ? '0 : access_read_data;
         tap_access_q <= 1'b0;
         tap_issued_q <= 1'b0;
       end
@@ -711,6 +705,16 @@ module clock_ctrl
       end else begin
         events_q <= events_q | event_set;
       end
+    end
+  end
+
+  // The answer word has no reset, so a core reset never changes it while the register side
+  // takes it; it changes only with the answer's toggle.
+  always_ff @(posedge clk) begin
+    if (!reg_in_reset && access_idle && request_seen && !is_tap_store) begin
+      core_read_data <= !core_write && (is_status || is_events) ? status_data : '0;
+    end else if (access_answer) begin
+      core_read_data <= core_write ? '0 : access_read_data;
     end
   end
 

@@ -255,12 +255,12 @@ module reg_if
     end
   end
 
-  // Writes taken while the flag shows the core in reset may have missed the copy that the
-  // core takes when it leaves reset, so one more copy is asked for once the flag drops.
+  // The core leaves reset with the reset values, bypassed, and takes the configuration only
+  // through the toggle handshake: after every core reset the port sends it a copy of all
+  // configuration registers once the flag drops, ahead of any other access.
   logic refresh_set;
 
-  assign refresh_set = configuration_write && core_in_reset
-                    || state_q == PORT_CORE && core_in_reset && is_configuration;
+  assign refresh_set = core_in_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -44,12 +44,18 @@ module tap_store #(
   logic       start_access;
   logic       start_job;
 
-  // job priority
-  assign start_reload_h = !job_active && reload_pending_q[0];
-  assign start_reload_v = !job_active && !reload_pending_q[0] && reload_pending_q[1];
-  assign start_save_h = !job_active && reload_pending_q == 2'b00 && save_pending_q[0];
-  assign start_save_v = !job_active && reload_pending_q == 2'b00 && save_pending_q == 2'b10;
-  assign start_access = !job_active && reload_pending_q == 2'b00 && save_pending_q == 2'b00 && access_pending_q;
+  // job priority: a register access first, so that it waits for the job in progress alone,
+  // then reloads, then saves. A save of V that waited while one of H started goes before the
+  // next save of H, so saves of H at every strobe cannot hold it off.
+  logic save_v_first_q;
+  logic save_ready;
+
+  assign save_ready = !job_active && !access_pending_q && reload_pending_q == 2'b00;
+  assign start_access = !job_active && access_pending_q;
+  assign start_reload_h = !job_active && !access_pending_q && reload_pending_q[0];
+  assign start_reload_v = !job_active && !access_pending_q && !reload_pending_q[0] && reload_pending_q[1];
+  assign start_save_h = save_ready && save_pending_q[0] && !(save_pending_q[1] && save_v_first_q);
+  assign start_save_v = save_ready && save_pending_q[1] && (!save_pending_q[0] || save_v_first_q);
   assign start_job = start_reload_h || start_reload_v || start_save_h || start_save_v || start_access;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,6 +67,16 @@ module tap_store #(
       reload_pending_q <= (reload_pending_q | reload_request) & ~{start_reload_v, start_reload_h};
       save_pending_q <= (save_pending_q | save_request) & ~{start_save_v, start_save_h};
       access_pending_q <= (access_pending_q | access_request) && !start_access;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      save_v_first_q <= 1'b0;
+    end else if (start_save_v) begin
+      save_v_first_q <= 1'b0;
+    end else if (start_save_h && save_pending_q[1]) begin
+      save_v_first_q <= 1'b1;
     end
   end
 

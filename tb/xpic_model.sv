@@ -1087,6 +1087,7 @@ package xpic_model;
     real cross_drift;
     int cross_delay;
     real cross_rate;
+    real channel[3];
     int noise;
     int seed;
 
@@ -1098,6 +1099,7 @@ package xpic_model;
       cross_drift = (stream == 0) ? 2.0e-6 : -3.0e-6;
       cross_delay = 4;
       cross_rate = 1.0;
+      channel = '{0.3, 1.0, 0.4};
       noise = 64;
       seed = 0;
     endfunction
@@ -1168,19 +1170,16 @@ package xpic_model;
       real sum_i;
       real sum_q;
       real angle;
-      real taps[3];
       cplx_t result;
-      taps[0] = 0.3;
-      taps[1] = 1.0;
-      taps[2] = 0.4;
       clean(stream, half, own_i, own_q);
       sum_i = 0.0;
       sum_q = 0.0;
-      // the other radio runs on its own symbol clock, cross_rate of its symbols to one of ours
+      // The other radio runs on its own symbol clock, cross_rate of its symbols to one of ours. Its path
+      // takes it one half symbol early, on time and one half symbol late, with the weights in channel.
       for (int j = 0; j < 3; j++) begin
         clean_at(1 - stream, real'(half) * cross_rate - 2 * cross_delay + 1 - j, other_i, other_q);
-        sum_i += taps[j] * other_i;
-        sum_q += taps[j] * other_q;
+        sum_i += channel[j] * other_i;
+        sum_q += channel[j] * other_q;
       end
       angle = cross_angle + 6.283185307179586 * cross_drift * real'(half);
       result.i = part(own_i + cross_gain * (sum_i * $cos(angle) - sum_q * $sin(angle)), draw(stream, half, 2));

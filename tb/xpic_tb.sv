@@ -91,6 +91,7 @@ module xpic_tb;
   // bench state
 
   string test;
+  string tests[$];
   string direction_name[2] = '{"H", "V"};
   int errors;
   int notes;
@@ -118,6 +119,8 @@ module xpic_tb;
   int pattern_position[2];
   longint offer_budget[2];
   longint next_word[2];
+  longint offered_word[2];
+  longint sent_word[2][$];
   int since_release[2];
   int force_offer[2];
 
@@ -197,6 +200,8 @@ module xpic_tb;
       pattern_position[d] = 0;
       offer_budget[d] = 0;
       next_word[d] = 0;
+      offered_word[d] = 0;
+      sent_word[d].delete();
       since_release[d] = 0;
       force_offer[d] = 0;
       observed[d].delete();
@@ -287,7 +292,10 @@ module xpic_tb;
     always @(posedge rx_clk[d]) begin
       if (rx_rst_n[d] !== 1'b1) since_release[d] = 0;
       else if (since_release[d] < 1000) since_release[d]++;
-      if (rx_valid[d] === 1'b1 && rx_rst_n[d] === 1'b1 && since_release[d] >= 3) logs[d].add(rx_data[d], cycle);
+      if (rx_valid[d] === 1'b1 && rx_rst_n[d] === 1'b1 && since_release[d] >= 3) begin
+        logs[d].add(rx_data[d], cycle);
+        sent_word[d].push_back(offered_word[d]);
+      end
     end
 
     // offers change on the falling edge, away from every sampling edge
@@ -304,6 +312,7 @@ module xpic_tb;
       if (offer) begin
         rx_valid[d] = 1;
         rx_data[d] = sources[d].word(next_word[d]);
+        offered_word[d] = next_word[d];
         next_word[d]++;
         if (offer_budget[d] > 0) offer_budget[d]--;
       end else begin
@@ -395,6 +404,8 @@ module xpic_tb;
     else if (config_address(address) && write) limit = (core_rst_n !== 1'b1) ? 4 : 12;
     else limit = 2;
     if (reg_cycle < reg_release_cycle + 4) limit += 3;
+    // after a core reset the port sends its configuration copy ahead of any access, once CORE_IN_RESET drops
+    if (core_rst_n === 1'b1 && reg_cycle < core_release_reg_cycle + 16) limit += 12;
     forever begin
       @(negedge reg_clk);
       latency++;
@@ -831,6 +842,10 @@ module xpic_tb;
         pattern[d].push_back(0);
       end
       "full": pattern[d].push_back(1);
+      // 99 words in 200 receiver cycles, 0.99 of one word every four core cycles
+      "near_full": begin
+        for (int k = 0; k < 200; k++) pattern[d].push_back(k < 198 && k % 2 == 0);
+      end
       // one word in five receiver cycles on average, gaps of 2, 3, 3, 4 and 13
       "low": begin
         int gaps[5] = '{2, 3, 3, 4, 13};
@@ -900,6 +915,10 @@ module xpic_tb;
   // power-up with every reset held, then released in order
 
   task automatic power_up();
+    if (clocks_on) begin
+      restart_block();
+      return;
+    end
     core_rst_n = 0;
     reg_rst_n = 0;
     rx_rst_n[0] = 0;
@@ -916,6 +935,39 @@ module xpic_tb;
     scan_mode = 0;
     scan_in = 0;
     clocks_on = 1;
+    #(10 * reg_period);
+    rx_rst_n[0] = 1;
+    #(rx_nominal / 3.0);
+    rx_rst_n[1] = 1;
+    #(reg_period / 3.0);
+    reg_rst_n = 1;
+    reg_release_cycle = reg_cycle;
+    #(reg_period * 1.1);
+    release_core_reset();
+    wait_reg_cycles(6);
+  endtask
+
+  // A later test of the same run starts with the streams stopped and every reset asserted again. Both
+  // sources go on from the same word number, past every word sent so far, so that words of the same
+  // number are sent together and none repeats. The tap store keeps its words through the resets, and so
+  // does the bench's copy of them.
+  task automatic restart_block();
+    longint first_word;
+    stop_streams();
+    drain();
+    @(negedge reg_clk);
+    assert_core_reset();
+    reg_rst_n = 0;
+    first_word = (next_word[0] > next_word[1]) ? next_word[0] : next_word[1];
+    for (int d = 0; d < 2; d++) begin
+      rx_rst_n[d] = 0;
+      logs[d].start_epoch();
+      sources[d] = new(d);
+      next_word[d] = first_word;
+      model[d].set_automatic_save(cycle, cycle, 0, 12);
+    end
+    image = reset_image();
+    slow_core_ok = 0;
     #(10 * reg_period);
     rx_rst_n[0] = 1;
     #(rx_nominal / 3.0);
@@ -1341,6 +1393,10 @@ module xpic_tb;
 
   task automatic power_up_random();
     int order[4];
+    if (clocks_on) begin
+      restart_block();
+      return;
+    end
     core_start_ps = 1000 + $urandom_range(0, 9000);
     rx_start_ps[0] = 1000 + $urandom_range(0, 18000);
     rx_start_ps[1] = 1000 + $urandom_range(0, 18000);
@@ -1382,7 +1438,9 @@ module xpic_tb;
 
   task automatic test_resets();
     logic [31:0] value;
+    logic [31:0] earlier;
     bit answered;
+    bit restarted;
     unchecked_allowed = 0;
     power_up_random();
     identify();
@@ -1393,14 +1451,17 @@ module xpic_tb;
     join_both();
     wait_symbols(0, 200);
 
-    // receiver resets alone, each long enough to see the other direction's CROSS_RESET
+    // Receiver resets alone, each long enough to see the other direction's CROSS_RESET. The direction of
+    // the stream realigns as well, so both restart.
     for (int d = 0; d < 2; d++) begin
+      reg_read(ADDR_RESTART_SYMBOL + d, earlier);
       fork
         rx_reset_with_words(d, 40);
         wait_flag(1 - d, STATE_CROSS_RESET, 2000, value);
       join
       wait_state_in(1 - d, 4'b1001, 20000, value);
       follow_recovery_taken(1 - d);
+      follow_new_restart(d, earlier, restarted);
       wait_symbols(d, 150);
       check_all(0);
     end
@@ -1478,6 +1539,24 @@ module xpic_tb;
     take_restart(d);
     wait_state(d, ST_RUN, 600, value);
     take_join(d);
+  endtask
+
+  // a restart seen by RESTART_SYMBOL_x leaving an earlier value, then followed to the join
+  task automatic follow_new_restart(input int d, input logic [31:0] earlier, output bit restarted);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    restarted = 0;
+    forever begin
+      reg_read(ADDR_RESTART_SYMBOL + d, value);
+      if (value !== earlier) break;
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s did not restart, RESTART_SYMBOL_%s still %0d", direction_name[d], direction_name[d], earlier));
+        return;
+      end
+    end
+    restarted = 1;
+    follow_recovery_taken(d);
   endtask
 
   // both directions restart by themselves after a core reset, since CONTROL still has them joined
@@ -2404,8 +2483,414 @@ module xpic_tb;
     end
   endfunction
 
+  // 14: tap store accesses while both directions save on every strobe, then on every second one
+
+  function automatic coeffs_t ramp_coeffs(int first_i, int step_i, int first_q, int step_q);
+    coeffs_t coeffs;
+    coeffs = zero_coeffs();
+    for (int k = 0; k < taps; k++) begin
+      coeffs.i[k] = first_i + k * step_i;
+      coeffs.q[k] = first_q + k * step_q;
+    end
+    return coeffs;
+  endfunction
+
+  function automatic logic [31:0] coefficient_word(coeffs_t coeffs, int k);
+    return {coeffs.q[k][15:0], coeffs.i[k][15:0]};
+  endfunction
+
+  int longest_access;
+
+  task automatic timed_tap_access(input bit write, input int word, input logic [31:0] data, output logic [31:0] value,
+                                  output bit answered);
+    string kind;
+    if (write) kind = "write";
+    else kind = "read";
+    reg_access(write, ADDR_TAP_STORE + 16'(word), data, value, answered);
+    if (!answered) fail($sformatf("tap store %s of %h not answered while both directions save at SAVE_EXP %0d", kind, ADDR_TAP_STORE + 16'(word),
+                                  image.tap_set[11:8]));
+    else if (last_latency > longest_access) longest_access = last_latency;
+  endtask
+
+  task automatic test_tap_access();
+    logic [31:0] value;
+    logic [31:0] expected;
+    coeffs_t running[2];
+    bit answered;
+    int set;
+    int stored;
+    power_up();
+    identify();
+    write_config(ADDR_FADE_THRESHOLD, 32'hFFFF);
+    running[0] = ramp_coeffs(240, -60, -90, 30);
+    running[1] = ramp_coeffs(-180, 50, 130, -40);
+    for (int d = 0; d < 2; d++) begin
+      write_tap_set(d, 0, running[d]);
+      for (int k = 0; k < taps; k++) begin
+        write_tap(tap_address(d, 1, k), 32'h5AFE_0000 + tap_address(d, 1, k));
+        write_tap(tap_address(d, 2, k), 32'h5AFE_0000 + tap_address(d, 2, k));
+      end
+    end
+    write_config(ADDR_CONTROL, 32'h0F);
+    start_streams("near_full");
+    wait_symbols(0, 40);
+    join_both();
+    wait_symbols(0, 100);
+    check_all(0);
+
+    for (int exponent = 0; exponent < 2; exponent++) begin
+      set = exponent + 1;
+      write_config(ADDR_TAP_SET, {20'd0, 4'(exponent), 1'b0, 3'(set), 1'b0, 3'(set)});
+      // Saves that queue behind each other cannot be placed to the cycle, and frozen directions lose no
+      // update to them, so the model is not told of the automatic saves.
+      reg_write_word(ADDR_CONTROL, 32'h3C);
+      image.control = 32'h3C;
+      wait_core_cycles(600);
+      longest_access = 0;
+      stored = 0;
+
+      // the sets stored by the saves
+      for (int k = 0; k < taps; k++) begin
+        for (int d = 0; d < 2; d++) begin
+          timed_tap_access(0, tap_address(d, set, k), 0, value, answered);
+          if (!answered) return;
+          if (value === coefficient_word(running[d], k)) stored++;
+          else fail($sformatf("%s set %0d tap %0d reads %h at SAVE_EXP %0d, not the running tap %h that the automatic saves store",
+                              direction_name[d], set, k, value, exponent, coefficient_word(running[d], k)));
+        end
+      end
+
+      // writes and reads of a set that no save touches
+      for (int k = 0; k < taps; k++) begin
+        expected = 32'h7000_0000 + 16 * exponent + k;
+        timed_tap_access(1, tap_address(0, 7, k), expected, value, answered);
+        if (!answered) return;
+        tap_mirror[tap_address(0, 7, k)] = expected;
+        tap_known[tap_address(0, 7, k)] = 1;
+        timed_tap_access(0, tap_address(0, 7, k), 0, value, answered);
+        if (!answered) return;
+        if (value !== expected) fail($sformatf("tap store word %h reads %h after writing %h", tap_address(0, 7, k), value, expected));
+      end
+
+      // a stored word overwritten over the register port is stored again by the next save
+      timed_tap_access(1, tap_address(0, set, 0), 32'h5AFE_0000, value, answered);
+      if (!answered) return;
+      wait_core_cycles(100);
+      timed_tap_access(0, tap_address(0, set, 0), 0, value, answered);
+      if (!answered) return;
+      if (value !== coefficient_word(running[0], 0))
+        fail($sformatf("H set %0d tap 0 reads %h 100 cycles after it was overwritten, so the automatic saves stopped", set, value));
+
+      reg_write_word(ADDR_CONTROL, 32'h0C);
+      image.control = 32'h0C;
+      for (int d = 0; d < 2; d++) for (int k = 0; k < 16; k++) tap_known[tap_address(d, set, k)] = 0;
+      $display("SAVE_EXP %0d: %0d tap store accesses, the longest answered after %0d cycles; set %0d holds the running taps in %0d of %0d words",
+               exponent, 4 * taps + 2, longest_access, set, stored, 2 * taps);
+    end
+    stop_streams();
+    drain();
+  endtask
+
+  // 15: core resets that fall while the answer of a core read crosses to the register clock
+
+  task automatic test_reset_answer();
+    logic [31:0] value;
+    longint read_cycle;
+    power_up();
+    identify();
+    write_tap(tap_address(0, 3, 2), 32'h1234_5678);
+    start_streams("sustained");
+    wait_symbol_count(1, 32'h7A, value, read_cycle);
+    reg_read(ADDR_SYMBOLS + 1, value);
+    answer_sweep(ADDR_SYMBOLS + 1, last_latency);
+    reg_read(ADDR_TAP_STORE + tap_address(0, 3, 2), value);
+    answer_sweep(ADDR_TAP_STORE + tap_address(0, 3, 2), last_latency);
+    stop_streams();
+    drain();
+  endtask
+
+  task automatic wait_symbol_count(input int d, input logic [31:0] count, output logic [31:0] value, output longint read_cycle);
+    longint start;
+    start = cycle;
+    forever begin
+      read_cycle = cycle;
+      reg_read(ADDR_SYMBOLS + d, value);
+      if (value !== 32'hFFFF_FFFF && value >= count) break;
+      if (cycle - start > 20000) begin
+        fail($sformatf("SYMBOLS_%s stays at %0d", direction_name[d], value));
+        break;
+      end
+    end
+  endtask
+
+  // One read of an address for each core reset, which falls from one to latency register cycles after the
+  // edge that takes the read, in steps of 3 ns. The answer must be the error status with CORE_ERROR set, or
+  // the value from before the reset: a count of at least the one read just before, or the stored word.
+  task automatic answer_sweep(input logic [15:0] address, input int latency);
+    logic [31:0] previous;
+    logic [31:0] most;
+    logic [31:0] value;
+    logic [31:0] status;
+    longint previous_cycle;
+    real delay;
+    bit answered;
+    bit count;
+    int steps;
+    int error_answers;
+    count = address == ADDR_SYMBOLS + 1;
+    steps = 0;
+    error_answers = 0;
+    forever begin
+      delay = reg_period + 0.002 + 3.0 * steps;
+      if (delay > latency * reg_period) break;
+      wait_symbol_count(1, 32'h7A, previous, previous_cycle);
+      if (!count) previous = tap_mirror[address[7:0]];
+      fork
+        reg_access(0, address, 0, value, answered);
+        begin
+          wait (reg_req === 1'b1);
+          @(posedge reg_clk);
+          #(delay);
+          assert_core_reset();
+          repeat (4) @(posedge reg_clk);
+          @(negedge reg_clk);
+          #(reg_period / 4.0);
+          release_core_reset();
+        end
+      join
+      wait_reg_cycles(6);
+      reg_read(ADDR_REG_STATUS, status);
+      // strobes come at least four cycles apart
+      most = count ? previous + 32'((core_reset_cycle - previous_cycle) / 4 + 1) : previous;
+      steps++;
+      if (value === 32'hFFFF_FFFF) begin
+        error_answers++;
+        if (status[0] !== 1'b1)
+          fail($sformatf("read of %h with a core reset %0.3f ns after the edge that took it answered FFFFFFFF with REG_STATUS %h", address,
+                         delay, status));
+      end else if (!answered || value < previous || value > most) begin
+        fail($sformatf("read of %h with a core reset %0.3f ns after the edge that took it answered %h with REG_STATUS %h, expected FFFFFFFF with CORE_ERROR or %h to %h",
+                       address, delay, value, status, previous, most));
+      end
+      if (status[0]) reg_write_word(ADDR_REG_STATUS, 1);
+    end
+    $display("%h: %0d reads with a core reset %0.0f to %0.0f ns after the edge that took them, %0d answered with the error status", address,
+             steps, reg_period, latency * reg_period, error_answers);
+  endtask
+
+  // 16: configuration written while the register side still sees the core in reset
+
+  task automatic test_config_copy();
+    logic [31:0] value;
+    coeffs_t first_set;
+    coeffs_t second_set;
+    coeffs_t saved;
+    int longest;
+    int b;
+    power_up();
+    identify();
+    clear_tap_sets();
+    first_set = ramp_coeffs(300, -70, 160, -50);
+    second_set = ramp_coeffs(-220, 60, -140, 45);
+    write_tap_set(0, 1, first_set);
+    write_tap_set(0, 2, second_set);
+    write_tap_set(0, 3, zero_coeffs());
+    write_tap_set(1, 4, ramp_coeffs(180, -40, 210, -55));
+    write_tap_set(1, 5, ramp_coeffs(-90, 20, -60, 25));
+    write_config(ADDR_TAP_SET, {image.tap_set[31:7], 3'd4, 1'b0, 3'd1});
+    write_config(ADDR_CONTROL, 32'h0F);
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    join_both();
+    wait_symbols(0, 200);
+    check_all(0);
+
+    // a core reset alone, with TAP_SET_H = 2 written as it ends
+    pulse_core_reset(4);
+    write_config(ADDR_TAP_SET, {image.tap_set[31:3], 3'd2});
+    if (last_latency > 2) fail($sformatf("TAP_SET written as the core reset ended was answered after %0d cycles, not at once", last_latency));
+    after_core_reset_join();
+
+    // H is frozen, so a save into set 3 shows which set it reloaded
+    write_config(ADDR_TAP_SET, {image.tap_set[31:3], 3'd3});
+    slow_core_ok = 1;
+    command_save(2'b01);
+    read_tap_set(0, 3, saved);
+    slow_core_ok = 0;
+    if (model[0].same_taps(saved, first_set)) fail("H restarted with set 1 from before the core reset, not with set 2 written as it ended");
+    else if (!model[0].same_taps(saved, second_set)) fail("H restarted with neither set 1 nor set 2");
+    wait_core_cycles(120);
+    check_before(last_save[0]);
+    check_saved(0, saved, last_save[0]);
+    check_all(0);
+    mirror_saved(0, saved);
+
+    // BYPASS_V written as the next core reset ends: V never leaves BYPASS, so its taps keep their reset value of zero
+    pulse_core_reset(4);
+    write_config(ADDR_CONTROL, image.control | 32'h2);
+    if (last_latency > 2) fail($sformatf("CONTROL written as the core reset ended was answered after %0d cycles, not at once", last_latency));
+    slow_core_ok = 1;
+    wait_state_in(0, 4'b1001, 20000, value);
+    take_restart(0);
+    wait_state(0, ST_RUN, 600, value);
+    take_join(0);
+    read_state(1, value);
+    if (value[1:0] != ST_BYPASS) fail($sformatf("STATE_V %h after BYPASS_V was written as the core reset ended", value));
+    write_config(ADDR_TAP_SET, {image.tap_set[31:7], 3'd5, image.tap_set[3:0]});
+    command_save(2'b10);
+    read_tap_set(1, 5, saved);
+    slow_core_ok = 0;
+    mirror_saved(1, saved);
+    if (!model[1].same_taps(saved, zero_coeffs()))
+      fail($sformatf("V saved tap 0 as (%0d,%0d) after a core reset that ended with BYPASS_V written, so it left BYPASS before the copy",
+                     saved.i[0], saved.q[0]));
+    wait_symbols(0, 100);
+    check_all(0);
+
+    // REG_STATUS read in each register cycle after a core reset ends, with both directions bypassed
+    bypass_direction(0, b);
+    longest = 0;
+    for (int k = 0; k < 8; k++) begin
+      pulse_core_reset(4);
+      wait_reg_cycles(k);
+      reg_read(ADDR_REG_STATUS, value);
+      if (value[1] && last_latency > 2)
+        fail($sformatf("REG_STATUS %h read %0d cycles after a core reset answered after %0d cycles", value, k, last_latency));
+      if (last_latency > longest) longest = last_latency;
+      if (value[0]) reg_write_word(ADDR_REG_STATUS, 1);
+      wait_reg_cycles(10);
+    end
+    $display("REG_STATUS read 0 to 7 cycles after a core reset ends: answered after at most %0d cycles", longest);
+    stop_streams();
+    drain();
+  endtask
+
+  // 17: a receiver reset of each stream while both directions cancel
+
+  // rms distance of the canceled outputs from the symbols sent, over count outputs from a symbol
+  function automatic real residual(int d, int first, int count);
+    real sum;
+    real sent_i;
+    real sent_q;
+    int used;
+    cplx_t y;
+    sum = 0.0;
+    used = 0;
+    for (int n = (first < 0) ? 0 : first; n < first + count && n < main_of[d].size(); n++) begin
+      if (!model[d].canceled(n)) continue;
+      sources[d].clean(d, 2 * sent_word[d][main_of[d][n]], sent_i, sent_q);
+      y = unpack_sample(observed[d][n]);
+      sum += (real'(y.i) - sent_i) * (real'(y.i) - sent_i) + (real'(y.q) - sent_q) * (real'(y.q) - sent_q);
+      used++;
+    end
+    return (used == 0) ? -1.0 : $sqrt(sum / used);
+  endfunction
+
+  // A receiver reset while the transmitter goes on at its own pace, so the words offered in the reset are
+  // lost and the stream keeps its timing against the other one.
+  task automatic rx_reset_in_stream(input int d, input int length);
+    @(posedge rx_clk[d]);
+    #(rx_nominal / 4.0);
+    rx_rst_n[d] = 0;
+    logs[d].start_epoch();
+    main_alternative[d].push_back(logs[d].size());
+    alternative_after[d].push_back(cycle);
+    repeat (length) @(posedge rx_clk[d]);
+    #(rx_nominal / 4.0);
+    rx_rst_n[d] = 1;
+  endtask
+
+  task automatic test_rx_realign();
+    logic [31:0] earlier[2];
+    logic [31:0] value;
+    real level[2];
+    real after;
+    longint reset_cycle;
+    int first;
+    int b;
+    bit restarted;
+
+    // Both receivers run at the same rate, so the interference keeps its place in the filter span. At the
+    // bench's usual +100 and -100 ppm it drifts out of the six taps within about 25,000 cycles.
+    rx_ppm[1] = rx_ppm[0];
+    power_up();
+    identify();
+
+    // each word holds its own symbol and 0.13 of the other polarization's symbol of the same instant
+    for (int d = 0; d < 2; d++) begin
+      sources[d].cross_gain = 0.13;
+      sources[d].channel = '{0.0, 1.0, 0.0};
+      sources[d].cross_delay = 0;
+      sources[d].cross_angle = 0.0;
+      sources[d].cross_drift = 0.0;
+    end
+    clear_tap_sets();
+    write_config(ADDR_CROSS_OFFSET, 32'h3FF);
+    write_config(ADDR_CROSS_OFFSET + 1, 32'h3FF);
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    join_both();
+    repeat (20) begin
+      wait_core_cycles(2000);
+      check_all(0);
+    end
+
+    for (int x = 0; x < 2; x++) begin
+      for (int d = 0; d < 2; d++) begin
+        level[d] = residual(d, checked[d] - 1000, 1000);
+        reg_read(ADDR_RESTART_SYMBOL + d, earlier[d]);
+      end
+      fork
+        rx_reset_in_stream(x, 6);
+        wait_flag(x, STATE_REALIGN, 2000, value);
+      join
+      follow_new_restart(1 - x, earlier[1 - x], restarted);
+      if (!restarted) return;
+      follow_new_restart(x, earlier[x], restarted);
+
+      // the directions start again from the zero taps of set 0 and converge within 800 symbols of their join
+      wait_symbols(x, 2000);
+      check_all(0);
+      for (int d = 0; d < 2; d++) begin
+        after = residual(d, checked[d] - 1000, 1000);
+        $display("rx%s reset: %s residual %0.0f rms before it, %0.0f after it", direction_name[x], direction_name[d], level[d], after);
+        if (after < 0.0 || after > 1000.0)
+          fail($sformatf("%s residual %0.0f rms after the rx%s reset, above 1000 (%0.0f before it)", direction_name[d], after,
+                         direction_name[x], level[d]));
+      end
+      if (!restarted) return;
+
+      // At this run's phases no strobe falls while the receiver's flag is set, so REALIGN takes effect at the
+      // first strobe after the release. A strobe in the flag's second cycle would take it there instead.
+      reset_cycle = alternative_after[x][alternative_after[x].size() - 1];
+      for (first = 0; first < model[x].strobe.size() && model[x].strobe[first] <= reset_cycle + 8; first++) ;
+      b = model[x].bypass_events[model[x].bypass_events.size() - 1];
+      if (b != first) fail($sformatf("%s entered BYPASS at symbol %0d, not at its first strobe after its receiver reset (symbol %0d)",
+                                     direction_name[x], b, first));
+    end
+    stop_streams();
+    drain();
+  endtask
+
+  // a run may list several tests, separated by commas, which follow each other in one simulation
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   task automatic run_test();
-    case (test)
+    foreach (tests[k]) run_one(tests[k]);
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
       "sustained": test_sustained();
       "idle": test_idle();
       "resets": test_resets();
@@ -2419,7 +2904,11 @@ module xpic_tb;
       "lowrate": test_lowrate();
       "gates": test_gates();
       "saves": test_saves();
-      default: fail($sformatf("unknown test %s", test));
+      "tap_access": test_tap_access();
+      "reset_answer": test_reset_answer();
+      "config_copy": test_config_copy();
+      "rx_realign": test_rx_realign();
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
@@ -2438,7 +2927,9 @@ module xpic_tb;
     rx_start_ps[0] = 3100;
     rx_start_ps[1] = 5300;
     reg_start_ps = 2300;
-    limit_us = (test == "idle") ? 4000.0 : 2000.0;
+    split_tests(test, tests);
+    limit_us = 0.0;
+    foreach (tests[k]) limit_us += (tests[k] == "idle") ? 4000.0 : 2000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       begin
