@@ -20,16 +20,19 @@ set_max_delay 18.0 -ignore_clock_latency -from [get_clocks {rxh_clk rxv_clk}] -t
 set_false_path -hold -from [get_clocks {rxh_clk rxv_clk}] -to $pointer_stages
 
 # register requests, register to core
-# The core takes the held request words at least two core cycles after their toggle reaches the
-# first stage. Toggle and words are bounded below one core period (9.411 ns), so the words have
-# settled a cycle before they are taken.
+# The core takes the held request and configuration words only on a request toggle, at least two
+# core cycles after the toggle reaches the first stage, and the port changes no word before the
+# answer. Toggle and words are bounded below one core period (9.411 ns), so the words have settled
+# a cycle before they are taken. The register reset clears the configuration words and the core's
+# copy of them together.
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks reg_clk] -to $request_stage
 set_max_delay 9.0 -ignore_clock_latency -from $request_words -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to $request_stage
 set_false_path -hold -from $request_words -to [get_clocks core_clk]
 
 # register responses, core to register
-# The same handshake in the other direction, bounded below one register period (40 ns).
+# The same handshake in the other direction, bounded below one register period (40 ns). The
+# answer word has no reset, so a core reset never changes it while the port takes it.
 set_max_delay 39.0 -ignore_clock_latency -from [get_clocks core_clk] -to $acknowledge_stage
 set_max_delay 39.0 -ignore_clock_latency -from $response_words -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to $acknowledge_stage

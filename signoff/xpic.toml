@@ -47,7 +47,7 @@ reason = "The SRAM Liberty limits these pins to 0.04 ns, which no cell meets at 
 scheme = "reset"
 from = ["core_rst_n", "rxh_rst_n", "rxv_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "Each reset is asserted asynchronously and released through the reset synchronizer of its domain. Receiver and register resets also set flags in the core through reset synchronizers on the core clock, and the core reset sets one in the register domain."
+reason = "Each reset is asserted asynchronously and released through the reset synchronizer of its domain. Receiver and register resets also set flags in the core through reset synchronizers on the core clock, and the core reset sets one in the register domain. The register reset's synchronizer on the core clock also clears the core's copy of the configuration."
 
 [[crossing]]
 scheme = "other"
@@ -70,7 +70,7 @@ reason = "Request and acknowledge toggles of the register handshake, one stage l
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_if.core_address", "u_reg_if.core_write", "u_reg_if.core_write_data", "u_reg_if.config_bus*", "u_clock_ctrl.core_read_data"]
-reason = "Request, configuration and response words stay unchanged from before their toggle until the other side has taken them, on the edge that the synchronized toggle selects."
+reason = "Request, configuration and response words change only with their toggle and stay unchanged until the other side has taken them, on the edge that the synchronized toggle selects. The core takes the configuration through the handshake alone, also after its reset; the register reset clears the configuration registers and the core's copy together; the response word has no reset, so a core reset cannot change it while the port takes it."
 
 [[inserted]]
 hold = { scan_en = 0 }
