@@ -131,17 +131,27 @@ cycle after. The port raises ``reg_ack`` for exactly one cycle, with
 has seen ``reg_req`` low. Reads of the configuration registers, and all
 accesses to ``ID``, ``BUILD``, ``REG_STATUS`` and unlisted addresses, answer
 in two cycles. A configuration write is answered once the core has copied
-it, within 12 cycles, or in two cycles while the core is in reset (the copy
-is then taken when the core leaves reset). Accesses marked core below take
-up to 20 ``reg_clk`` cycles, more while the tap store serves reloads and
-saves.
+it, within 12 cycles, or in two cycles while ``REG_STATUS.CORE_IN_RESET`` is
+1. Accesses marked core below take up to 20 ``reg_clk`` cycles, whatever
+the tap store serves, because it serves a register access as soon as its
+job in progress ends.
+
+After every core reset the port sends the core a copy of all configuration
+registers once ``CORE_IN_RESET`` drops, before it takes another access, and
+the core keeps both directions in BYPASS until that copy has arrived. A
+configuration write answered in two cycles after ``core_rst_n`` rises thus
+reaches the core before any direction leaves BYPASS. An access whose
+``reg_req`` is first seen while the port sends the copy waits up to five
+cycles more, so it is answered up to 7 cycles after that edge, or 11 for a
+core access.
 
 While the core is in reset, and for at least two and at most four
 ``reg_clk`` cycles after ``core_rst_n`` rises, a core access is answered at
 once with ``reg_rdata`` = 0xFFFF_FFFF; the write is dropped and
 ``REG_STATUS.CORE_ERROR`` is set. An access that is waiting for the core when
-the core reset is asserted is answered the same way. Addresses not listed
-read 0 and ignore writes.
+the core reset is asserted is answered the same way, or, for a read that
+the core had answered before the reset, with the value it read. Addresses
+not listed read 0 and ignore writes.
 
 Register map
 ------------
@@ -211,7 +221,9 @@ Reset values are those after ``reg_rst_n``. Fields not listed read 0.
      - ``LOSS``
      - RW
      - 7:0 ``LOSS_STROBES`` (32); 15:8 ``MAIN_TIMEOUT`` in units of 16 core
-       cycles (16)
+       cycles (16). ``MAIN_TIMEOUT`` 0 bypasses every symbol. ``LOSS_STROBES``
+       0 must not be used, since CROSS_LOSS then sets after every cycle in
+       which the cross write pointer did not move
    * - 0x000D
      - ``RESTART``
      - RW
@@ -223,7 +235,7 @@ Reset values are those after ``reg_rst_n``. Fields not listed read 0.
    * - 0x000F
      - ``COMMAND``
      - WO, core
-     - 0 ``SAVE_H``; 1 ``SAVE_V``; writing 1 queues a save
+     - 0 ``SAVE_H``; 1 ``SAVE_V``; writing 1 queues a save; reads 0
    * - 0x0010
      - ``REG_STATUS``
      - RO, W1C
@@ -236,7 +248,8 @@ Reset values are those after ``reg_rst_n``. Fields not listed read 0.
    * - 0x0102, 0x0103
      - ``FILL_H``, ``FILL_V``
      - RO, core
-     - 9:0 main fill; 25:16 cross fill
+     - 9:0 main fill; 25:16 cross fill, free while the cross reader is
+       stopped
    * - 0x0104, 0x0105
      - ``ERROR_POWER_H``, ``_V``
      - RO, core
@@ -285,9 +298,17 @@ Requests that meet
    * - requests
      - outcome
    * - register access to the tap store during a reload or save
-     - waits; the reload or save finishes first, then the access is served
-   * - register write to a tap store word that a queued save also writes
-     - the save is served first, so the register's value stays
+     - waits for the job in progress alone, and is served before any reload
+       or save that waits
+   * - register write to a tap store word that a save also writes
+     - the access is served before a waiting save, so the save's value
+       stays; a save that is copying finishes first, so the register's value
+       stays
+   * - save of a direction while a save of it waits
+     - merged with it when the waiting save's first copy cycle is cycle
+       a + 2 of the new save or later, else served after it as a save of its
+       own; a is the cycle in which the core takes the ``COMMAND`` write, or
+       the strobe cycle of an automatic save
    * - reload and save of the same direction
      - the reload is served first; the save then stores the reloaded taps
    * - saves of both directions asked in the same cycle
@@ -301,6 +322,8 @@ Requests that meet
        up to three consecutive updates (at ``TAPS`` 6 and full rate)
    * - core access during a core reset
      - answered at once with 0xFFFF_FFFF and ``CORE_ERROR``
+   * - core reset while the answer of a core read crosses to the port
+     - 0xFFFF_FFFF with ``CORE_ERROR``, or the value that the core read
    * - core access during a register reset
      - the transfer is dropped; the port is in reset and answers nothing. A
        tap store access that the core has passed to the tap store is still
@@ -310,10 +333,11 @@ Requests that meet
        reset and the previous contents for the rest, so the save must be
        asked for again
    * - write to a configuration register while the core uses it
-     - the core takes all fields at once, in one cycle before ``reg_ack``; a
-       loop or reader uses the new value from its next update
+     - the core takes all fields at once, in one cycle before ``reg_ack``, and
+       every copied value acts from the cycle after the core takes the write
    * - ``CONTROL.BYPASS_x`` cleared while a restart of x is running
-     - no effect; set during a restart, the restart stops and x bypasses
+     - no effect; set during a restart, the restart stops and x bypasses at
+       the next strobe
 
 Saves while adapting
 --------------------
@@ -326,7 +350,8 @@ that cycle, and the update's step is lost, not applied later. The stored set
 is therefore the coefficients of x as they stand in cycle c. The commit cycle
 is the cycle in which the accumulators are enabled, and their new values
 appear after its closing edge. It is cycle 28 of the symbol's schedule, or
-29 when a strobe fell on cycle 11 (block plan, Pipeline and loop budget). Updates of the other direction, reloads,
+29 when the strobe of a filtered symbol fell on cycle 11 (block plan,
+Pipeline and loop budget). Updates of the other direction, reloads,
 register accesses and the output rate are not affected, and a save from a
 frozen or bypassed direction stores the same set as before.
 
@@ -355,9 +380,12 @@ The core takes a write in the cycle that starts at the third rising edge of
 it, or at the fourth when the two edges come closer than the first
 synchronizer stage's setup and clock-to-output time. With the port idle, the
 forwarding edge is the second ``reg_clk`` edge at which ``reg_req`` is seen
-high. Requests that wait in the same cycle are served in the order reloads,
-saves (H before V) and register accesses, and a job that has started
-finishes first. Saves of both directions asked for together are
+high. A register access to the tap store that the core takes in cycle T is
+served in cycle T + 4 when the store is free, and the core answers it in
+cycle T + 7. When a job ends, the tap store starts a waiting register
+access first, then reloads (H before V), then saves (H before V, except that
+a save of V that waited while a save of H started goes before the next save
+of H). Saves of both directions asked for together are
 served H first, so V's copy starts 2 cycles after H's last copy cycle. A save
 whose copy cycles hold no commit of its direction stores the same set as in
 release 1.2.

@@ -93,7 +93,11 @@ and at least four core cycles have passed since the previous strobe. Each
 strobe reads one main word and starts one symbol through the pipeline, so
 the main stream waits in its buffer for as many words as the target fill.
 The symbol index of a direction counts its strobes from the end of the core
-reset. The strobe cycle ``t(n)`` of symbol n is observable at the port:
+reset, the first being symbol 0. When at least four cycles have passed
+since the previous strobe, the strobe register is set by the seventh rising
+edge of ``core_clk`` after the receiver clock edge that writes the word
+lifting the main fill above the target (the eighth when the two edges come
+closer than the pointer synchronizer's setup time). The strobe cycle ``t(n)`` of symbol n is observable at the port:
 ``dm*_valid`` is high for exactly one core cycle, 24 cycles after the strobe.
 
 Because the target fill is programmable up to 480 words, each direction can
@@ -134,8 +138,9 @@ strobe n, with ``s`` the loop step visible at that strobe (see Loop visibility):
     elif r < 0:    c = 0, p = r + 2^21
     else:          c = 1, p = r
 
-and c words are consumed (a skip for c = 2, a repeat for c = 0). This absorbs
-up to 200 ppm between the receivers. The step is limited to less than one
+and c words are consumed (a skip for c = 2, a repeat for c = 0). While the
+rate term can act (Cross target fill), this absorbs up to 200 ppm between
+the receivers. The step is limited to less than one
 sample, so c is never outside 0 to 2.
 
 *Cubic Farrow interpolator.* Both samples of the pair use the same fraction
@@ -335,18 +340,27 @@ A direction is in BYPASS while any of its bypass reasons is set:
      - the cross write pointer moves
    * - CROSS_RESET
      - the cross stream's receiver reset flag is set
-     - the flag is released
+     - the flag is released and the direction is in BYPASS
    * - FADE
-     - P exceeds ``FADE_THRESHOLD`` in RUN, or at the end of SETTLE
-     - ``RETRY_SYMBOLS`` strobes have passed in BYPASS
+     - P exceeds ``FADE_THRESHOLD`` in RUN, also at a strobe where another
+       reason takes effect, or at the end of SETTLE
+     - ``RETRY_SYMBOLS`` (as it stood when FADE set) strobes have passed in
+       BYPASS
    * - REALIGN
-     - the cross reader overflows or underflows
-     - at once (the restart realigns it)
+     - the cross reader overflows or underflows, or the direction's own
+       receiver reset flag is set
+     - at the next strobe, at which the direction enters BYPASS
 
 A reason that sets in RUN takes effect at the next strobe ``b``: symbols from b
 on are bypassed, and the symbols already in flight finish as canceled. For
 FADE, b is the first strobe that sees (by the table above) a value of P over
-the threshold. The pipeline then drains and the regions close.
+the threshold. The pipeline then drains and the regions close. A reason that
+sets in RELOAD or SETTLE also takes effect at the next strobe, which
+``BYPASS_SYMBOL_x`` records, and ``STATE_x`` shows the old state until then.
+A reason that clears again before the next strobe has no effect, except
+REALIGN and CROSS_RESET, which are held until the direction has entered
+BYPASS. ``STATE_x`` moves from BYPASS to RELOAD in the cycle after the last
+reason clears.
 
 Restart
 ~~~~~~~
@@ -355,9 +369,12 @@ When the last reason clears, the direction restarts:
 
 1. RELOAD: the ``TAPS`` coefficients of the set ``TAP_SET_x`` are read from the
    tap store into the accumulators (``acc = c * 2^8``). The update is frozen.
-2. At the next strobe ``r`` at which the cross buffer holds at least the cross
-   target fill of words written since its receiver's reset and since the
-   core reset, the cross reader is realigned to its synchronized write
+   Its request reaches the tap store in the cycle after RELOAD's first
+   cycle, but not before cycle 31 after the last processed strobe, when the
+   cross region's window has closed.
+2. At the first strobe ``r`` after the last tap is loaded at which the cross
+   buffer holds at least the cross target fill of words written since its
+   receiver's reset and since the core reset, the cross reader is realigned to its synchronized write
    pointer minus the cross target fill, the history and the delay line
    are cleared to zero, and the loop states (p, theta, tf, pf, s, w) and P are
    cleared. Symbol r is the first symbol of the restart. ``RESTART_SYMBOL_x``
@@ -382,22 +399,30 @@ words overflows: ``EVENTS`` flags it and that reader alone moves to its
 synchronized write pointer minus its target fill. A running cross reader
 overflows at 500 words and underflows when a strobe needs more words than
 its fill holds; either sets REALIGN for its direction only. The other
-direction and both main outputs are not disturbed.
+direction and both main outputs are not disturbed. The output of the symbol
+whose strobe underflows is free.
 
 Cross target fill
 ~~~~~~~~~~~~~~~~~
 
-The cross target fill of direction x is ``MAIN_FILL_x + CROSS_OFFSET_x``,
+The cross target fill of direction x is the main target fill as it acts
+(``MAIN_FILL_x``, 0 as 1 and above 480 as 480) plus ``CROSS_OFFSET_x``,
 clamped to [4, 480]. The margin of 32 words below the depth covers the
 synchronizer delay, the word bursts of the receivers and the dead band.
+``DEADBAND`` must be less than the cross target fill, or a cross stream
+slower than its main stream empties the cross buffer whenever the taps
+cannot steer the timing loop. The reset values do not meet this.
 
 Tap store
 ---------
 
 The tap store is one 256 x 32 macro. Word ``{dir, set[2:0], tap[3:0]}``
 holds tap ``tap`` of set ``set`` of direction ``dir`` (0 for H) as
-``{c_Q, c_I}``. It serves, in this order of priority: reloads, saves and
-register accesses. A save copies the current ``c[k]`` of one direction into
+``{c_Q, c_I}``. When a job ends it starts, in this order of priority, a
+waiting register access, reloads (H before V) and saves (H before V, but a
+save of V that waited while a save of H started goes next), so a register
+access waits for one job at most and saves of one direction cannot hold
+off those of the other. A save copies the current ``c[k]`` of one direction into
 its set ``TAP_SET_x``. Saves are started by ``COMMAND`` and, when
 ``CONTROL.AUTO_SAVE_x`` is 1, every 2^``SAVE_EXP`` strobes while the direction
 is in RUN with P at most half of ``FADE_THRESHOLD``.
@@ -421,24 +446,32 @@ rising edge of its clock after its reset input rises.
      - 4 receiver cycles
      - writer pointer to 0, offered words dropped
      - the core flag stops the stream's two readers; on release both restart
-       at word 0, and the other direction restarts (CROSS_RESET)
+       at word 0, the stream's own direction restarts with its cross reader
+       realigned (REALIGN), and the other direction restarts (CROSS_RESET)
    * - ``core_rst_n``
      - 4 ``reg_clk`` cycles
-     - all core state cleared, both directions in BYPASS (FORCE default 1)
+     - all core state cleared, both directions in BYPASS (FORCE default 1);
+       each main reader starts at its synchronized write pointer, so words
+       buffered before the reset are not read
      - the register domain answers core accesses at once with the error
-       status; writers keep writing
+       status and sends the core a copy of the configuration once its flag
+       drops; writers keep writing
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - registers to their reset values
-     - the core copy of the configuration returns to the reset values and a
-       pending core access is dropped
+     - the core copy of the configuration returns to the reset values at
+       once, and a pending core access is dropped
 
 A reset in one domain sets a flag in each other domain that it affects. The
 flag comes from a reset synchronizer on the flag's clock, which the reset
 input sets asynchronously and which releases on the second edge after the
 input rises, and passes a two-stage synchronizer before any logic uses it.
 Logic therefore sees the flag two edges after the reset falls and loses it
-four edges after the reset rises. The receiver write pointers pass four stages, so
+four edges after the reset rises. The receiver flags start set after a
+core reset, so ``STATE_x`` shows REALIGN until the first strobe of x. The
+output of a symbol strobed in RUN
+while its cross stream's receiver reset flag is set, before CROSS_RESET
+takes effect, is free. The receiver write pointers pass four stages, so
 the flag stops both readers before the pointer's jump to zero can be seen.
 
 The minimum lengths follow from the slowest clock that must see each reset.
@@ -453,8 +486,14 @@ Configuration crossing
 The configuration registers live in the register domain. A write toggles a
 request that crosses into the core, which then copies all fields at once
 into its own registers and toggles the acknowledge; ``reg_ack`` follows. The
-copy is also taken when the core leaves reset and when the register reset
-flag is released. A configuration change thus takes effect at a core cycle
+core takes the configuration through this handshake alone. It leaves a core
+reset with the reset values, both directions in BYPASS, until the register
+port has sent it a copy of all registers, which the port does after every
+core reset once its flag drops, ahead of any access. The register reset
+clears the configuration registers and the core's copy together, so no copy
+in flight can take a word that the reset is changing. The answer word of a
+core read has no reset and changes only with its toggle, so a core reset
+cannot change it while the register side takes it. A configuration change thus takes effect at a core cycle
 that is asynchronous to the streams; the testbench changes loop and
 direction settings only while the direction is in BYPASS, and changes
 ``CONTROL`` bits at any time.
@@ -490,13 +529,13 @@ Cycles are counted from the strobe of symbol n (cycle 0).
      - update products and accumulation; loop filters update (25, steps
        ready 26); P updated (25)
    * - 28
-     - both parts of the coefficients committed (29 when a strobe fell on
-       cycle 11)
+     - both parts of the coefficients committed (29 when the strobe of a
+       filtered symbol fell on cycle 11)
 
 The LMS loop commits the update of symbol n within 13 cycles of its pair
 entering the delay line (the limit is 14). At full rate (strobes every four
 cycles) symbol n + 3 reads the coefficients in cycle 29, after the commit.
-When a strobe falls on cycle 11, its real and imaginary products would
+When the strobe of a filtered symbol falls on cycle 11, its real and imaginary products would
 straddle a commit in cycle 28, so the commit waits one cycle; both parts of
 every symbol always use the same coefficients. The update reads the samples
 that the filter of symbol n used, wherever later strobes have shifted them.
@@ -1198,14 +1237,18 @@ core reset, and for scan it joins one of chains 0 to 4.
 Release 1.3 fix
 ---------------
 
-Release 1.3 makes a save exact and reads revision 2 in ``BUILD`` (interface
-document, Saves while adapting and Register map). It is made as a metal-only
-fix on the routed database of release 1.2: the frozen RTL, constraints and
-flow scripts rebuild that database unchanged, the RTL change is a patch that
-the build applies to a copy, and a script joins spare cells to the routed
-design and routes only the nets whose pins change. The base layers, the fill
-and decap, the pins, the outline and the clock tree stay as release 1.2 has
-them.
+The exact save and revision 2 in ``BUILD`` (interface document, Saves while
+adapting and Register map) were first made as a metal-only fix on the
+routed database of release 1.2, built and signed off at commit 5b5e0d2 (run
+r14). There the frozen RTL, constraints and flow scripts rebuilt that
+database unchanged, the RTL change was a patch that the build applied to a
+copy, and a script joined spare cells to the routed design and routed only
+the nets whose pins changed. The base layers, the fill and decap, the pins,
+the outline and the clock tree stayed as release 1.2 has them. The RTL now
+holds the same change and the layout is built from it, so the fix's patches
+and scripts (``eco/``, ``flow/metal_fix.tcl``, ``signoff/xpic_eco.toml``) run
+at that commit alone. The sections below describe the fix as it was made
+there.
 
 Logic change
 ~~~~~~~~~~~~
@@ -1341,5 +1384,5 @@ estimate, not a planned size, and the block is held to no other bar.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4fbb1e9. A later change to rtl/ needs a reason
+The RTL is frozen at commit a3e0599. A later change to rtl/ needs a reason
 from a report, a review or a failing test, named in its commit message.
