@@ -84,8 +84,9 @@ pins.
 .. include:: insertion.rst
 
 The table is generated from the trunk report (``make trunk-report``, script
-``checks/trunk_report.tcl``) on the routed layout of run r12 (the flow of
-commit c1ea70a, with spares and decap), with each corner read in a session of its own. ``u_root_gate`` feeds only
+``checks/trunk_report.tcl``) on the routed layout of run r15 (commit
+ab79edc, with spares and decap), with each corner read in a session of its
+own. ``u_root_gate`` feeds only
 the regional gates, so no sink sits behind it alone. The tap gate's two
 copies count with ``u_gate_tap``.
 
@@ -166,20 +167,22 @@ table gives.
      - all core state cleared, both directions in BYPASS (``FORCE`` by
        default), ``dm*_valid`` and ``dm*_data`` at 0
      - core accesses are answered at once with 0xFFFF_FFFF and
-       ``CORE_ERROR``, the writers keep writing
+       ``CORE_ERROR``, and after the reset the port sends the core a copy of
+       the configuration; the writers keep writing
    * - ``rxh_rst_n``, ``rxv_rst_n``
      - ``rxh_clk``, ``rxv_clk``
      - 4 receiver cycles
      - write pointer to 0, words offered during the reset and in the two
        cycles after it dropped
      - both readers of the stream stop and restart at word 0 on release,
-       and the other direction restarts (``CROSS_RESET``)
+       the stream's own direction restarts realigned (``REALIGN``) and the
+       other direction restarts (``CROSS_RESET``)
    * - ``reg_rst_n``
      - ``reg_clk``
      - 4 ``reg_clk`` cycles
      - registers at their reset values
-     - the core's copy of the configuration returns to the reset values, a
-       pending core access is dropped
+     - the core's copy of the configuration returns to the reset values at
+       once, a pending core access is dropped
 
 A reset of one domain reaches each domain it affects as a flag, set
 asynchronously by the reset and released through a reset synchronizer and a
@@ -190,9 +193,11 @@ core reset must last until the register domain has seen its flag and cleared
 its half of the core handshake, and a receiver reset must outlast the
 four-stage write pointer synchronizer and its own synchronizer.
 
-No release order is required. The core takes its copy of the configuration
-when it leaves reset and again when the register reset flag is released, so
-any order of release leaves it with the register values. The testbench
+No release order is required. After a core reset the register port sends
+the core a copy of the configuration, and the core keeps both directions
+bypassed until it arrives. A register reset clears the registers and the
+core's copy together, so any order of release leaves the core with the
+register values. The testbench
 releases each reset alone and all four together, and steps through no other
 orders. Any one reset may be
 asserted alone while the others run, with the effects in the table. While
@@ -243,23 +248,23 @@ at the same position. The chip runs no other met5 over the block.
      - value
      - source
    * - total, full load
-     - 214.0 mW, of which 81.6 mW is the SRAMs
-     - sign-off power, run r12, typical corner, bench run ``sustained``
+     - @@PWR@@
+     - sign-off power, run r15, typical corner, bench run ``sustained``
        over its whole length
    * - standard cells, full load and idle
-     - 139.3 mW and 17.0 mW (12.2%, limit 15%)
-     - ``make idle-power`` after run r12, typical corner, bench runs
+     - 142.9 mW and 16.6 mW (11.6%, limit 15%)
+     - ``make idle-power`` in run r15, typical corner, bench runs
        ``sustained`` and ``idle`` from 40 us to 80 us
    * - static drop, a source on every met5 pin shape
-     - 0.046% at most
-     - sign-off IR, run r12
+     - @@IRS@@
+     - sign-off IR, run r15
    * - static drop, met5 straps fed only at the west and east edges, full load
-     - 0.589% VDD, 0.590% VSS (10.6 mV), at 182.3 mW
-     - ``make ir-edges`` after run r12, bench run ``sustained`` from 40 us
+     - 0.595% VDD, 0.594% VSS (10.7 mV), at 0.103 A
+     - ``make ir-edges`` in run r15, bench run ``sustained`` from 40 us
        to 80 us
    * - the same, default activity
-     - 2.43% VDD, 2.42% VSS (43.7 mV), at 729 mW
-     - ``make ir-edges`` after run r12
+     - 2.05% VDD, 2.05% VSS (36.9 mV), at 0.366 A
+     - ``make ir-edges`` in run r15
 
 The sign-off power adds the specified 5 mW for each 512 x 32 SRAM and 3 mW
 for the 256 x 32 one to what their typical-only Liberty views give, so the
@@ -285,7 +290,7 @@ a serpentine through columns 40 um wide, with its falling-edge flops first,
 and ends on a flop with a reset outside the synchronizers' first stages, so
 ``scan_out`` is known after reset. No chain mixes clocks.
 
-.. list-table:: Scan chains on the routed layout of run r12
+.. list-table:: Scan chains on the routed layout of run r15
    :header-rows: 1
 
    * - chain
@@ -316,7 +321,7 @@ runs every clock at its shift period (Clocks). No capture mode is
 constrained.
 
 The chains exist only in the layout. The RTL ties ``scan_out`` to 0, and the
-sign-off comparison of the routed netlist with the RTL (runs r10 and r13)
+sign-off comparison of the routed netlist with the RTL (runs r13 and r15)
 held
 ``scan_en`` at 0 and left ``scan_out`` out. Chip-level scan simulation must
 use the routed netlist.
@@ -346,27 +351,27 @@ the tie cell are dont_touch. The spare flops are out of every scan chain.
      - count in the block
    * - ``tie``
      - ``sky130_fd_sc_hd__conb_1``
-     - 125
+     - 127
    * - ``flop_r0``, ``flop_r1``
      - ``sky130_fd_sc_hd__sdfrtp_1``
-     - 250
+     - 254
    * - ``flop_s``
      - ``sky130_fd_sc_hd__sdfstp_1``
-     - 125
+     - 127
    * - ``nand``, ``nor``, ``and``, ``or``
      - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``
-     - 125 each
+     - 127 each
    * - ``mux``
      - ``mux2_2``
-     - 125
+     - 127
    * - ``inv``
      - ``inv_2``
-     - 125
+     - 127
    * - ``buf``
      - ``buf_4``
-     - 125
+     - 127
 
-.. list-table:: Spare modules by clock region (region of the nearest register), run r12
+.. list-table:: Spare modules by clock region (region of the nearest register), run r15
    :header-rows: 1
 
    * - region
@@ -374,21 +379,21 @@ the tie cell are dont_touch. The spare flops are out of every scan chain.
      - modules
    * - ``canc_h``
      - 1,363
-     - 13
+     - 17
    * - ``canc_v``
      - 1,363
-     - 16
+     - 13
    * - ``cross_h``
      - 1,465
-     - 20
+     - 19
    * - ``cross_v``
      - 1,465
-     - 17
+     - 19
    * - ``tap``
-     - 2,591
+     - 2,592
      - 26
    * - ungated branch
-     - 1,609
+     - 1,608
      - 13
    * - ``reg`` (``reg_clk``)
      - 254
@@ -409,39 +414,40 @@ Etesian-XPIC block plan (Spare cells and decoupling) works four fixes through
 a module.
 
 Every free site of the rows holds a decap cell where one fits and a fill cell
-elsewhere. In run r12 the block holds 192,954 decap cells (``decap_12``
-109,646, ``decap_8`` 30,572, ``decap_6`` 9,399, ``decap_4`` 13,194,
-``decap_3`` 30,143) over 2.20 mm2, and 40,556 ``fill_2`` and ``fill_1``
+elsewhere. In run r15 the block holds 189,504 decap cells (``decap_12``
+108,203, ``decap_8`` 29,705, ``decap_6`` 8,572, ``decap_4`` 12,747,
+``decap_3`` 30,277) over 2.16 mm2, and 39,837 ``fill_2`` and ``fill_1``
 cells. The Liberty leakage of the decap cells is 0.63 uW at the typical
 corner and that of the spares 8.6 nW. Decap, fill and taps are left out of
 the hand-off netlist and are in the DEF and GDS.
 
-Release 1.3
------------
+Changes from release 1.2
+------------------------
 
-Release 1.3 is release 1.2 with a fix in metal only. Its base layers equal
-release 1.2's, and only li1 (via landings on cell pins), mcon, met1 to met4
-and via to via3 change. It changes the function in two places (Etesian-XPIC
-interface, Register map and Saves while adapting):
+The views of run r15 come from RTL changed in the register port, the tap
+store and the core's reset handling, laid out anew. Software and the chip
+see these changes (Etesian-XPIC interface, Register port, Register map,
+Requests that meet and Saves while adapting):
 
 * ``BUILD`` reads 0x0206 (revision 2 in bits 15:8) where releases 1.0 to 1.2
-  read 0x0106. Software tells the releases apart by this field.
+  read 0x0106. Software tells the designs apart by this field.
 * A save of a direction that adapts stores one set of coefficients: the
   update of that direction is skipped in the cycles in which its taps are
   copied. Each such save loses one or two updates at full rate, so
   ``TAP_SET.SAVE_EXP`` should be 6 or more while automatic saves are on.
+* A register access to the tap store waits for the job in progress alone,
+  so every core access is answered within 20 ``reg_clk`` cycles whatever
+  the saves, and it goes before a waiting save of the same word.
+* After a core reset the port first sends the core a copy of the
+  configuration, so an access whose request meets that copy waits up to
+  five cycles more, and both directions stay bypassed until it arrives.
+* A core read whose answer meets a core reset returns the error status or
+  the value read before the reset.
+* A receiver reset restarts both directions, its own with REALIGN.
 
-The fix uses 17 spare cells of 10 modules and no spare flop, and routes 38
-nets (block plan, Release 1.3 fix). The used cells are ``spare_40_and``,
-``spare_46_buf``, ``spare_52_buf``, ``spare_52_or``, ``spare_62_and``,
-``spare_62_inv``, ``spare_62_mux``, ``spare_62_nand``, ``spare_62_nor``,
-``spare_62_or``, ``spare_63_buf``, ``spare_63_or``, ``spare_64_buf``,
-``spare_75_buf``, ``spare_77_buf``, ``spare_85_and`` and ``spare_98_buf``.
-Pins, the outline, the abstract, the clock tree and the scan chains are
-unchanged. In the timing models of run r14 every port arc lies within 6 ps of
-release 1.2's at the slow corner, and the minimum period of ``reg_clk`` rises
-from 10.45 ns to 11.15 ns, on the fix's new path from ``core_address[0]`` to
-``reg_rdata[8]``, against the 40 ns period.
+The pins, the pin order, the outline, the power grid and the clock structure
+are those of release 1.2, but every cell is placed and routed again, so the
+chip must take the new views, insertion and reset figures below.
 
 Hand-off views
 --------------
@@ -493,8 +499,8 @@ with the kit's Liberty and LEF, and reads each corner's parasitics with one
 of the two constraint views, finding parasitics on every loaded driver and
 the four clocks. KLayout reads the GDS and finds one top cell with the
 abstract's outline, both SRAM layouts merged and the fill cells. The
-figures of that read-back on the layout of r12 are in its run record
-(run record r12, in runs/).
+figures of that read-back on the layout of r15 are in its run record
+(run record r15, in runs/).
 
 ``make model-check`` times each model in a chip top that wires the block's
 ports straight through, and the routed netlist with the same corner's
@@ -502,16 +508,16 @@ parasitics, under the functional boundary constraints with the port delays
 taken from the clock edge at the pin. Exceptions that name registers inside
 the block are left out on both sides. The model must give every data port's
 worst setup and hold slack within 0.05 ns of the netlist. On the views of
-r12 the largest difference was 0.012 ns at the slow corner, 0.006 ns at the
+r15 the largest difference was 0.013 ns at the slow corner, 0.006 ns at the
 typical and 0.004 ns at the fast one, over 590 slacks per corner.
 
 The reset inputs are the exception. They are timed only by the crossing's
 maximum delay of 9.0 ns from the pin, which ignores clock latency, and the
 models' recovery arcs cannot carry it. The models give the resets up to
-2.8 ns more slack than the netlist, so the chip must time the reset paths
+3.9 ns more slack than the netlist, so the chip must time the reset paths
 into the block with the netlist and ``xpic_func.sdc``, or hold them to the
 netlist's figures below (setup slack in ns under the maximum delay, from
-``make model-check``, run r12).
+``make model-check``, run r15).
 
 .. list-table::
    :header-rows: 1
@@ -522,36 +528,34 @@ netlist's figures below (setup slack in ns under the maximum delay, from
      - fast, model
      - fast, netlist
    * - ``core_rst_n``
-     - 10.094
-     - 8.122
-     - 9.363
-     - 8.689
+     - 10.547
+     - 6.631
+     - 9.537
+     - 8.189
    * - ``reg_rst_n``
-     - 10.518
-     - 8.190
-     - 9.517
-     - 8.706
+     - 10.013
+     - 5.866
+     - 9.350
+     - 7.941
    * - ``rxh_rst_n``
-     - 10.679
-     - 7.687
-     - 9.604
-     - 8.533
+     - 9.834
+     - 7.803
+     - 9.293
+     - 8.566
    * - ``rxv_rst_n``
-     - 9.484
-     - 7.685
-     - 9.161
-     - 8.518
+     - 10.157
+     - 7.816
+     - 9.402
+     - 8.564
 
 Open items
 ----------
 
-Every limit of the specification is met on the routed layout of run r12,
-with spares and decap, core clock insertion at 3.61 ns of 4.0 ns included.
+Every limit of the specification is met on the routed layout of run r15,
+with spares and decap, core clock insertion at 3.71 ns of 4.0 ns included.
 The chip balances to the insertion in the table under Clocks, which it must
-rebalance to when it moves from release 1.1's views (3.73 ns) or release
-1.0's (4.80 ns) to these.
+rebalance to when it moves from release 1.2's views (3.61 ns) to these.
 
-The layout of run r12 is release 1.2 (commit 933d682), signed off in run
-r13 by the whole sign-off run and the run at the release bars on the same
-layout, whose sign-off and own checks repeated every figure of r12 given
-here. Its views replace release 1.1's.
+The layout of run r15 is not released. Release 1.2 (commit 933d682, runs
+r12 and r13) stays the released block, and these notes describe the views
+that ``make final`` builds from the current RTL.

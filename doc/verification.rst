@@ -16,10 +16,12 @@ sampled on the receiver's own symbol clock. The stimulus therefore
 interpolates the other stream at the ratio of the two receiver rates and
 places it TAPS/4 symbols into the filter span.
 
-The bench has eleven runs, each selected by ``+test=NAME`` and each with a
-watchdog. They take about 20 s together in the simulator that the sign-off
-command uses, half of it in ``idle``, after a build of about a minute. Every run passes on the RTL (sign-off
-bench check, commit b1f471b).
+The bench has twelve runs, each selected by ``+test=NAME`` and each with a
+watchdog. A run may list several tests, separated by commas, which follow
+each other in one simulation, each starting again from all four resets. The
+runs take about 14 s together in the simulator that the sign-off command
+uses, after a build of about a minute. Every run passes on the RTL (sign-off
+bench check, 18 of 18 items, commit a3e0599).
 
 .. list-table::
    :header-rows: 1
@@ -35,14 +37,24 @@ bench check, commit b1f471b).
      - both directions bypassed with both streams flowing for more than
        65,536 symbols; outputs equal the main symbols, and each ``SYMBOLS_x``
        read lies between the outputs seen before and 40 cycles after it
-   * - ``resets``
+   * - ``resets,rx_realign``
      - each reset alone in mid-traffic with an access in the first cycle
        after it, all four together at their minimum lengths; no error
-       status after a register reset alone
-   * - ``reset_transfer``
+       status after a register reset alone; after a receiver reset both
+       directions restart and join. Then ``rx_realign``: both directions
+       cancel a leakage of 0.13 of the other polarization's symbol, each
+       receiver is reset for 6 cycles while its transmitter goes on, and the
+       stream's own direction must show REALIGN, enter BYPASS at its first
+       strobe after the reset, restart, join and cancel again (residual
+       under 1,000 rms against the symbols sent; 464 before, 441 after)
+   * - ``reset_transfer,reset_answer``
      - resets asserted in each cycle of a register transfer to the core and
        of a stream word; ``CONTROL`` written in each of the six register
-       cycles after a core reset ends reaches the core
+       cycles after a core reset ends reaches the core. Then
+       ``reset_answer``: a core reset falls at each 3 ns step between the
+       take of a ``SYMBOLS_V`` read and its answer (67 steps), and of a tap
+       store read (94 steps); each answer must be 0xFFFF_FFFF with
+       ``CORE_ERROR`` or the value from before the reset
    * - ``loss``
      - one polarization down and back: MAIN_LOSS and CROSS_LOSS, no gap or
        repeat on the healthy stream, restart and join; both streams paused
@@ -53,11 +65,16 @@ bench check, commit b1f471b).
        of V at a threshold of 5,000 under noise; V slicing 4-QAM from a
        16-QAM stream at ``MU_V`` = 1, so that at least 100 scaled errors
        saturate, every word equal to the model
-   * - ``registers``
+   * - ``registers,config_copy``
      - accesses that meet saves and reloads, accesses during a core reset,
        configuration writes while the core runs; tap sets 4 and 5, which
        differ only in set bit 0, written and read back; the words above the
-       last tap unchanged by saves and auto-saves
+       last tap unchanged by saves and auto-saves. Then ``config_copy``:
+       ``TAP_SET_H`` written as a core reset ends must be the set that the
+       frozen H reloads (saved into another set and read back, and every
+       output against the model), ``BYPASS_V`` written as the next one ends
+       must keep V from ever reloading, and ``REG_STATUS`` read in each of
+       the first eight register cycles after a core reset
    * - ``faults``
      - overflow of each main reader alone with strobes no more than 32 cycles
        apart around it, underflow, cross offset at both ends of its range;
@@ -75,6 +92,13 @@ bench check, commit b1f471b).
    * - ``lowrate``
      - one word every five receiver cycles and irregular spacings, the LMS
        visibility rule at spacings 11, 12, 26 and 27
+   * - ``saves,tap_access``
+     - the exact save (Exact save, below). Then ``tap_access``: both
+       directions frozen in RUN with automatic saves on every strobe
+       (``SAVE_EXP`` 0), then every second one, with both receivers at 0.99
+       of the full rate; 26 tap store reads and writes in each pass, each
+       answered within 20 cycles (at most 9 seen), and the stored sets must
+       follow the running taps
 
 Coverage and mutants
 --------------------
@@ -88,25 +112,25 @@ pass edges while both directions run. Because it reaches inside the block,
 it counts for the coverage and mutation checks but not at a release, and it
 is not run on the netlists.
 
-The sign-off coverage check passes with 98.5% of lines and 97.9% of
-branches (90% needed). The mutation check catches 29 of 30 mutants of the
-full draw (85% needed) and 19 of 20 in control logic (70% needed), on the
-bench of commit 687c647. Of the four survivors of the earlier bench, the H
-main overflow held as a level moved the reader a second time, one word
-later, and fails ``faults``; the tap store held busy kept the root and tap
-gates open and fails ``gates``. Two survive:
+The sign-off coverage check passes with 98.4% of lines and 97.7% of
+branches by the design's own bench (90% needed). The mutation check catches
+29 of 30 mutants of the full draw (85% needed) and 18 of 20 in control logic
+(70% needed), with the design's own bench alone, on the repaired RTL and
+bench of commit a3e0599. Two survive, and neither changes an output, a
+register value or a strobe:
 
-- The core domain's register-reset flag left without reset. It only moves
-  the configuration copy after a core reset two cycles earlier, before the
-  main paths start and before a register request can reach the core, and
-  the tap reload that it also moves is absorbed by the restart. The
-  ``resets``, ``reset_transfer``, ``registers`` and ``gates`` runs traced
-  identically with and without it. Mutant runs start from all ones, the
-  flag's reset value, so power-up hides it too.
-- The V receiver-reset flag in the core released one core cycle early. The
-  first word after the reset reaches the core fill at least 11 core cycles
-  after the reset rises, and the flag releases after 4 (3 with the mutant),
-  so no word, register value or strobe changes. The same runs were traced.
+- The core domain's register-reset flag left without reset. After a core
+  reset it keeps its value from before for two cycles in place of 1. In
+  those cycles the core's settings, acknowledge toggle and request
+  synchronizer are held by the core reset itself, and no request can be
+  seen before the synchronizer's three stages have passed, so nothing reads
+  the flag. Mutant runs start from all ones, the flag's reset value, so
+  power-up hides it too.
+- The first stage of the V receiver's reset synchronizer in the core stuck
+  at 1, which releases the flag one core cycle early. The first word after
+  the reset reaches the core fill at least 11 core cycles after the reset
+  rises, and the first strobe of V after the reset 47 cycles or more, so
+  neither the readers nor V's REALIGN reason change.
 
 Weaknesses found while writing these checks: the plan's reset section
 described a cross-domain reset flag as released through a two-stage
@@ -229,15 +253,13 @@ With one ``decap_4`` swapped for a ``fill_4``, it printed these two lines:
    FAULT: sky130_fd_sc_hd__fill_4 is not among the planned fill and decap cells (1 placed)
    FAULT: runs of fill cells 3 sites or wider (2): FILLER_0_55 at (35.42, 10.88), FILLER_0_59 at (37.26, 10.88)
 
-Release 1.3
------------
+Exact save
+----------
 
-The release 1.3 bench is the bench above with a patch (``eco/tb.patch``)
-that the build applies to a copy, beside the patch of the RTL. The model
-gives each update its exact commit cycle and drops every update of the saved
-direction whose commit falls in a copy cycle of that direction's save, so
-every output word of both directions checks that a lost step is never
-applied later and that the other direction is not held. The save check
+The model gives each update its exact commit cycle and drops every update of
+the saved direction whose commit falls in a copy cycle of that direction's
+save, so every output word of both directions checks that a lost step is
+never applied later and that the other direction is not held. The save check
 compares the stored set as a whole with the model's set in force in the
 save's first copy cycle c. On a mismatch it names a torn set tap by tap or a
 whole set of a later update. ``BUILD`` must read 0x0206 in every run.
@@ -246,63 +268,79 @@ The bench places each copy from the ports as the interface document states
 (Saves while adapting). For a ``COMMAND`` save it takes the second
 ``reg_clk`` edge with ``reg_req`` high, three core cycles to the take and
 three more to c; for an automatic save it predicts the starting strobe from
-the join, ``SAVE_EXP``, the state and P. A twelfth run, ``saves``, joins both
-directions at full rate so that every copy meets one or two commits. It saves
-each direction eight times by ``COMMAND`` alone, twice together with the
-other direction and four times automatically at ``SAVE_EXP`` 7, and reads
-every stored set back over the register port. It fails unless some copy met
-a commit in each of the cycles c - 1, c, c + ``TAPS`` - 1 and c + ``TAPS``,
-and some met the other direction's commits. The ``registers`` and ``fade``
-runs use the exact check too.
+the join, ``SAVE_EXP``, the state and P. The ``saves`` test joins both
+directions at full rate so that every copy meets one or two commits. It
+saves each direction eight times by ``COMMAND`` alone, twice together with
+the other direction and four times automatically at ``SAVE_EXP`` 7, and
+reads every stored set back over the register port. It fails unless some
+copy met a commit in each of the cycles c - 1, c, c + ``TAPS`` - 1 and
+c + ``TAPS``, and some met the other direction's commits. The
+``registers`` and ``fade`` runs use the exact check too. On release 1.2's
+RTL the ``saves`` test failed with ``BUILD reads 00000106, expected
+00000206`` and a torn H set (verification at commit 5b5e0d2), and wrong
+models in a scratch copy were each seen to fail it: a lost step applied
+later, the other direction held as well, a queued V save taken as not
+queued, a save judged before the model reached it, no ``COMMAND`` saves and
+no automatic saves.
+
+Register port and tap store
+---------------------------
+
+Each of the four tests added with the repaired RTL fails on the RTL before
+the repair (the RTL of commit 9518785) and passes on the repaired RTL:
 
 .. list-table::
    :header-rows: 1
 
-   * - run, RTL
-     - result
-   * - all twelve, patched RTL
-     - pass (sign-off bench check, 18 of 18 items, 18.3 s of simulation,
-       commit e8efd34); ``saves`` reports 17 updates of H and 18 of V lost,
-       commits in c - 1 (3), c (4), c + 5 (11), c + 6 (2), and 35 commits of
-       the other direction inside copies
-   * - ``saves``, release 1.2's RTL with the bench patch alone
-     - fails: ``BUILD reads 00000106, expected 00000206`` and ``H save from
-       cycle 2208 stored a torn set, taps 0 as in cycle 2208, taps 1 2 3 4
-       after the update committed in cycle 2208, taps 5 after the update
-       committed in cycle 2212``
-   * - ``registers``, the same
-     - fails: ``BUILD revision 1, expected 2`` and ``H save from cycle 11245
-       stored a torn set, taps 0 1 2 3 as in cycle 11245, taps 4 5 after the
-       update committed in cycle 11248``
+   * - test
+     - first failing line before the repair
+   * - ``tap_access``
+     - ``access to 1010 not answered`` (the bench gives up after 400
+       register cycles)
+   * - ``reset_answer``
+     - ``read of 0107 with a core reset 121.002 ns after the edge that took
+       it answered 00000000 with REG_STATUS 00000000``, in 27 of 67 steps,
+       and the tap store word answered 0 in 27 of 94
+   * - ``config_copy``
+     - ``H restarted with set 1 from before the core reset, not with set 2
+       written as it ended``
+   * - ``rx_realign``
+     - ``H never showed STATE bit 13``, ``H did not restart``, ``H residual
+       3367 rms after the rxH reset, above 1000 (464 before it)``
 
-While the patch was written, wrong models in a scratch copy were each seen to
-fail ``saves``: a lost step applied later, the other direction held as well,
-a queued V save taken as not queued, a save judged before the model reached
-it, no ``COMMAND`` saves and no automatic saves.
+The bench allows any access up to 12 cycles more in the 16 register cycles
+after a core reset, since the port sends its configuration copy first.
 
-Weaknesses of the release 1.3 bench:
+Weaknesses of these checks:
 
 - The starting strobe of an automatic save is predicted from the join, as
-  the interface document now states; runs keep P far below half the
-  threshold, so that boundary is not checked.
+  the interface document states; runs keep P far below half the threshold,
+  so that boundary is not checked.
 - The ``COMMAND`` copy cycle is computed from the clock edges, which holds
   for the RTL and for netlists without delays. A netlist with clock
   insertion delays could move the take by a cycle, and no timing simulation
   with delays is run.
 - Saves queued behind a reload or a register access are flagged and not
-  placed, so no run makes one. A commit in cycle 29 is modelled but never
-  falls in a copy window in the runs.
+  placed, so no run checks their copy cycle. A commit in cycle 29 is
+  modelled but never falls in a copy window in the runs.
+- The tear that a configuration copy could take in silicon at a core reset's
+  end, with the bits of one write arriving apart, cannot be shown in a
+  simulation without delays. ``config_copy`` shows the race that a
+  simulation can show (the old set reloaded), and the bypass until the
+  port's copy is seen only through V's stored taps, since no core access is
+  answered before that copy.
+- ``rx_realign`` expects the bypass at the first strobe after the receiver
+  reset's release. At the run's phases no strobe falls while the receiver's
+  flag is set; a strobe in the flag's second cycle, which the plan allows,
+  would take the bypass there and fail the check.
+- The tap store's order between a waiting V save and H's next save is not
+  checked by any run; it was seen in a probe simulation alone.
 
-On a clean clone of commit fc71578 the CI passed all 13 steps, the three
-release 1.3 steps among them (run r14). The CI builds the patched copy and runs ``signoff run
-signoff/xpic_eco.toml --only lock,design,bench`` on it (``make
-eco-function``), and it runs the fix's stage itself (``make eco``): the
-metal-only fix on the base database that the CI has just built, with its
-views, and the spare check with the fix's list of used spares. The whole
-sign-off of the fix and its own checks run outside the CI, in ``make
-signoff``.
+The CI runs the whole bench on the RTL with the lock (``make function``).
+The fix in metal only on release 1.2's layout, its patches and its spare
+check run at commit 5b5e0d2, whose verification document describes them.
 
-The spare check takes the fix's list of used spare cells (``SPARES_USED``).
+The spare check takes a fix's list of used spare cells (``SPARES_USED``).
 A listed cell must take a signal on at least one input, keep its other
 inputs on its tie net at the planned level and drive a load, and every
 unlisted spare keeps the rules of the table above. The check also reports
