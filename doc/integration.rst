@@ -248,7 +248,7 @@ at the same position. The chip runs no other met5 over the block.
      - value
      - source
    * - total, full load
-     - @@PWR@@
+     - 216.9 mW, of which 81.6 mW is the SRAMs
      - sign-off power, run r15, typical corner, bench run ``sustained``
        over its whole length
    * - standard cells, full load and idle
@@ -256,7 +256,7 @@ at the same position. The chip runs no other met5 over the block.
      - ``make idle-power`` in run r15, typical corner, bench runs
        ``sustained`` and ``idle`` from 40 us to 80 us
    * - static drop, a source on every met5 pin shape
-     - @@IRS@@
+     - 0.046% at most
      - sign-off IR, run r15
    * - static drop, met5 straps fed only at the west and east edges, full load
      - 0.595% VDD, 0.594% VSS (10.7 mV), at 0.103 A

@@ -1377,7 +1377,7 @@ The sizing record (runs, sizing at the first synthesis) found that no
 ``TAPS`` in the accepted range 6 to 14 reaches 85,000: each tap costs about
 4,500 cells across canceller and update per direction, twice this plan's
 first figure, and the cross paths do not depend on ``TAPS``. ``TAPS`` is 6,
-and the planned size is the frozen netlist's: about 101,600 synthesized
+and the planned size is the frozen netlist's: about 101,800 synthesized
 cells. The locked limit on cells is a ceiling at twice the requirements'
 estimate, not a planned size, and the block is held to no other bar.
 

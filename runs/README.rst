@@ -161,6 +161,16 @@ record of each run that decided something follows the table.
      - 0
      - 0 (router)
      - 0.854
+   * - r15
+     - ab79edc, repaired RTL of a3e0599
+     - GDS from scratch, whole sign-off passed, own checks passed, not released
+     - 101,776
+     - +0.559
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 1.358 (sign-off cell area)
 
 Records
 -------
@@ -176,3 +186,4 @@ Records
 - r12: the release 1.2 layout, the clean ``make signoff`` and the rtl check's failure and its cause (runs/r12_signoff.rst)
 - r13: release 1.2, the clean ``make signoff`` and the release run (runs/r13_release.rst)
 - r14: the release 1.3 metal-only fix, its first versions and its sign-off runs (runs/r14_metal_fix.rst)
+- r15: the repaired RTL, its layout trials and the clean ``make signoff`` (runs/r15_repairs.rst)
