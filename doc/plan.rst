@@ -77,7 +77,9 @@ macros (sample 0 and sample 1).
      - V main reader
 
 A writer writes both of its buffers on every valid word, in every state of
-the core, so a cross buffer never holds stale data. Its write pointer counts
+the core, so a cross buffer never holds stale data. A word taken at a rising
+edge of the receiver clock is written, and counted by the write pointer, at
+the next one. Its write pointer counts
 words modulo 1024 (nine address bits and a wrap bit) and crosses into the
 core clock in Gray code through a four-stage synchronizer. A word is read
 only after its pointer has been seen in the core, at least four core cycles
@@ -138,9 +140,10 @@ strobe n, with ``s`` the loop step visible at that strobe (see Loop visibility):
     elif r < 0:    c = 0, p = r + 2^21
     else:          c = 1, p = r
 
-and c words are consumed (a skip for c = 2, a repeat for c = 0). While the
-rate term can act (Cross target fill), this absorbs up to 200 ppm between
-the receivers. The step is limited to less than one
+and c words are consumed (a skip for c = 2, a repeat for c = 0). With
+``DEADBAND`` and ``RATE_SHIFT`` as Cross target fill requires, this absorbs
+up to 200 ppm between the receivers, whichever is faster. The step is
+limited to less than one
 sample, so c is never outside 0 to 2.
 
 *Cubic Farrow interpolator.* Both samples of the pair use the same fraction
@@ -371,10 +374,14 @@ When the last reason clears, the direction restarts:
    tap store into the accumulators (``acc = c * 2^8``). The update is frozen.
    Its request reaches the tap store in the cycle after RELOAD's first
    cycle, but not before cycle 31 after the last processed strobe, when the
-   cross region's window has closed.
-2. At the first strobe ``r`` after the last tap is loaded at which the cross
-   buffer holds at least the cross target fill of words written since its
-   receiver's reset and since the core reset, the cross reader is realigned to its synchronized write
+   cross region's window has closed. The tap store starts the reload in
+   cycle ``S``, the cycle after the request when it is free and otherwise
+   when the reload's turn comes (Tap store), and the last tap is loaded at
+   the end of cycle ``S + TAPS + 3``.
+2. At the first strobe ``r`` after the last tap is loaded (from cycle
+   ``S + TAPS + 4`` on) at which the cross buffer holds at least the cross
+   target fill of words written since its receiver's reset and since the
+   core reset, the cross reader is realigned to its synchronized write
    pointer minus the cross target fill, the history and the delay line
    are cleared to zero, and the loop states (p, theta, tf, pf, s, w) and P are
    cleared. Symbol r is the first symbol of the restart. ``RESTART_SYMBOL_x``
@@ -408,10 +415,27 @@ Cross target fill
 The cross target fill of direction x is the main target fill as it acts
 (``MAIN_FILL_x``, 0 as 1 and above 480 as 480) plus ``CROSS_OFFSET_x``,
 clamped to [4, 480]. The margin of 32 words below the depth covers the
-synchronizer delay, the word bursts of the receivers and the dead band.
-``DEADBAND`` must be less than the cross target fill, or a cross stream
-slower than its main stream empties the cross buffer whenever the taps
-cannot steer the timing loop. The reset values do not meet this.
+synchronizer delay and the word bursts of the receivers; the dead band must
+fit as below.
+
+The rate term pulls the fill only from outside the dead band, and it
+integrates. With the taps at zero (``et`` = 0) the fill drifts by
+(tf - tb) 2^-25 words a symbol, where tb balances the rate difference of
+the streams (6,711 for 200 ppm), and each update outside the band moves
+``tf`` by 2^``RATE_SHIFT``, so the fill passes the band's edge by
+(tf - tb)^2 2^-(26 + ``RATE_SHIFT``) words before it turns. The fill moves
+in whole words and by one or two around its mean, so the rate term goes on
+pulling at some updates after the drift has turned, and ``tf`` leaves each
+edge with an excess of random size that carries the fill across the band
+and past the other edge. A direction whose cross stream is faster than its
+main stream can therefore empty its cross buffer as well as one whose cross
+stream is slower. No bound on the overshoot is known; in probe simulations
+(probe P1 in the run records) it reached 5 words at ``RATE_SHIFT`` 6 and
+below and more than 6 at 7 and 9. A strobe reads up to two words, so with an
+overshoot of 5 words ``DEADBAND`` must be at most the cross target fill
+minus 8 and at most 493 minus it, which keeps the fill from 2 to 499 words;
+a ``RATE_SHIFT`` above 6 needs a wider margin. The reset values do not meet
+this.
 
 Tap store
 ---------

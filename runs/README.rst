@@ -187,3 +187,7 @@ Records
 - r13: release 1.2, the clean ``make signoff`` and the release run (runs/r13_release.rst)
 - r14: the release 1.3 metal-only fix, its first versions and its sign-off runs (runs/r14_metal_fix.rst)
 - r15: the repaired RTL, its layout trials and the clean ``make signoff`` (runs/r15_repairs.rst)
+
+Probe simulations are not flow runs and have no row in the table:
+
+- P1: the rate term's dead band, the write edge and the reload's last tap (runs/p1_dead_band.rst)

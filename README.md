@@ -159,6 +159,10 @@ Open:
   would fail on a strobe in the receiver flag's second cycle, and the order
   between a waiting V save and H's next save was seen in a probe
   simulation alone.
+- The rule for `DEADBAND` (doc/plan.rst, Cross target fill) rests on
+  probe simulations of up to 37.6 ms (probe P1, `runs/p1_dead_band.rst`):
+  the rate term's overshoot has no known bound, and the rule holds for
+  `RATE_SHIFT` 6 and below alone. The reset values do not meet it.
 - Not checked by sign-off in any run (`runs/r10_release.rst`, Not checked):
   the inside of the SRAM macros, which are black boxes in LVS and DRC and
   have typical-only timing and power views, so timing, power and IR figures
