@@ -410,8 +410,12 @@ restart; ``TAPS`` 6). The store started the reload in the cycle after the
 request when it was free (254) and 8 cycles after it when H's reload went
 first (182), wrote the last tap to the accumulators at the end of cycle
 S + 9 = S + ``TAPS`` + 3 in every one, and the restart strobe r was the
-first strobe from cycle S + 10 on with the cross buffer filled in all 436;
-a strobe in cycle S + 9 never restarted (149). That the last tap takes
+first strobe from cycle S + 10 on in all 436; a strobe in cycle S + 9
+never restarted (149). The target 480 runs also hold four reloads that
+ended without a restart: no strobe came for 1,813 cycles after the last
+tap while the main buffer filled, the strobe that then came did not
+restart, and the direction requested a new reload later; the probe did not
+log why. That the last tap takes
 ``TAPS`` + 3 cycles for other ``TAPS`` values rests on a reading of the tap
 store's RTL (job, request, read data and reload bus stages) alone.
 
