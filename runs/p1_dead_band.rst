@@ -388,16 +388,16 @@ Findings:
   slower one: of the 26 runs of ``RATE_SHIFT`` 6 and target 8 with an
   underflow, V, whose cross stream is the faster, underflowed in 24 and H
   in 4 (both in 2).
-- At ``RATE_SHIFT`` 7 and 9 the buffer emptied from level 6 and 7
-  (``DEADBAND`` 1 and 0), so the rule of the block plan holds for 6 and
-  below alone.
+- At ``RATE_SHIFT`` 7 the buffer emptied from level 7 and 6 (``DEADBAND``
+  0 and 1), and at 9 from level 6, so the rule of the block plan holds for
+  6 and below alone.
 - A very narrow band does not help: at ``RATE_SHIFT`` 6 the largest
   abs(tf) was found at ``DEADBAND`` 0.
 
 The same set-up at target 480 (``MAIN_FILL`` 480, six runs of 1,000k core
 cycles each) tested the overflow side: with ``DEADBAND`` 4, 8 and 12 the fill
-rose at most 2 words above the level at which the rate term pulls down
-(target plus ``DEADBAND`` plus 1), and with ``DEADBAND`` 16, the reset
+rose at most 4, 2 and 2 words above the level at which the rate term pulls
+down (target plus ``DEADBAND`` plus 1), and with ``DEADBAND`` 16, the reset
 value, one run of six overflowed (``EVENTS`` 0x08). The block plan's upper
 limit, 493 minus the target, takes the same 5-word overshoot as the lower
 one; this side was not run at other targets or ``RATE_SHIFT`` values.
@@ -415,9 +415,9 @@ never restarted (149). The target 480 runs also hold four reloads that
 ended without a restart: no strobe came for 1,813 cycles after the last
 tap while the main buffer filled, the strobe that then came did not
 restart, and the direction requested a new reload later; the probe did not
-log why. That the last tap takes
-``TAPS`` + 3 cycles for other ``TAPS`` values rests on a reading of the tap
-store's RTL (job, request, read data and reload bus stages) alone.
+log why. That the last tap takes ``TAPS`` + 3 cycles for other ``TAPS``
+values rests on a reading of the tap store's RTL (job, request, read data
+and reload bus stages) alone.
 
 Write edge
 ----------
