@@ -172,8 +172,8 @@ Reset values are those after ``reg_rst_n``. Fields not listed read 0.
    * - 0x0001
      - ``BUILD``
      - RO
-     - 7:0 ``TAPS``; 15:8 revision (2 from release 1.3, 1 in releases 1.0
-       to 1.2)
+     - 7:0 ``TAPS``; 15:8 revision (3 with the rate term on the cross fill,
+       2 in release 1.3, 1 in releases 1.0 to 1.2)
    * - 0x0002
      - ``CONTROL``
      - RW
@@ -207,8 +207,7 @@ Reset values are those after ``reg_rst_n``. Fields not listed read 0.
    * - 0x0009
      - ``TIMING_LOOP``
      - RW
-     - 4:0 ``TKP`` (12); 12:8 ``TKI`` (18); 20:16 ``RATE_SHIFT`` (6);
-       31:24 ``DEADBAND`` (16)
+     - 12:8 ``TKI`` (6); 20:16 ``RATE_SHIFT`` (12); 31:24 ``FINE_RANGE`` (1)
    * - 0x000A
      - ``PHASE_LOOP``
      - RW

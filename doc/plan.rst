@@ -140,11 +140,10 @@ strobe n, with ``s`` the loop step visible at that strobe (see Loop visibility):
     elif r < 0:    c = 0, p = r + 2^21
     else:          c = 1, p = r
 
-and c words are consumed (a skip for c = 2, a repeat for c = 0). With
-``DEADBAND`` and ``RATE_SHIFT`` as Cross target fill requires, this absorbs
+and c words are consumed (a skip for c = 2, a repeat for c = 0). The timing
+loop holds the cross fill at its target (Cross target fill), so this absorbs
 up to 200 ppm between the receivers, whichever is faster. The step is
-limited to less than one
-sample, so c is never outside 0 to 2.
+limited to less than one sample, so c is never outside 0 to 2.
 
 *Cubic Farrow interpolator.* Both samples of the pair use the same fraction
 ``mu = p[19:8]`` (12 bits, unit 2^-12). Sample 0 is interpolated at position
@@ -234,27 +233,46 @@ direction is in state RUN at strobe n and its ``FREEZE`` bit is 0.
 Timing loop
 ~~~~~~~~~~~
 
-The timing detector of symbol n is the balance of tap energy between the
-early and the late half of the filter, over the coefficients that symbol n
-used:
+The timing loop steers the interpolator with two terms. The rate term holds
+the cross fill at the cross target fill ``T``, so the cross stream is read
+at the rate at which it arrives and keeps its place against the main
+stream. The fine term moves that place by up to ``FINE_RANGE`` words, so
+that the interference stays at the centre of the filter.
+
+*Rate term.* At each strobe n of a processed symbol the loop takes the cross
+fill ``f(n)`` and the phase p in the strobe's own cycle, before its
+consumption step. ``f(n)`` counts the words whose writing receiver edge
+comes before rising core edge ``t(n) - 4`` (in silicon one edge later when
+the two edges come closer than the synchronizer's setup time), less the
+words that the reader has consumed. With ``g`` the fine offset visible at
+strobe n (Loop visibility) and R = ``RATE_SHIFT``, taken as 7 below 7 and as
+15 above 15, in units of 2^-21 word:
+
+    E = (f(n) - T) 2^21 - p + g
+    tf = sat38(tf + (E >>> (2R - 14)))
+    s = (tf >>> 16) + (E >>> R), clamped to [-(2^20 - 1), 2^20 - 1]
+
+``sat38`` limits to +/-(2^36 - 1). The step s computed at strobe n is the
+step of the next strobe that the cross path processes. This is a
+second-order loop with a proportional gain of 2^-R and an integral gain of
+2^-(2R + 2) per strobe, so it is critically damped, and tf settles at the
+rate difference of the streams (about 6,711 x 2^16 for 200 ppm).
+
+*Fine term.* The timing detector of symbol n is the balance of tap energy
+between the early and the late half of the filter, over the coefficients
+that symbol n used:
 
     A[k] = |c_I[k]| + |c_Q[k]|
     et = sum of A[k] for k < TAPS/2  -  sum of A[k] for k >= TAPS/2
 
-The rate term ``rt`` is +1 when the cross fill exceeds the cross target fill by
-more than ``DEADBAND``, -1 when it is short by more than ``DEADBAND``, and 0
-otherwise. The fill is sampled in the cycle in which the loop updates. Inside
-the dead band the output is a function of the inputs, the registers and the
-strobe times alone; outside it, it also depends on the arrival times of
-words, and the cross buffer is recentred.
+Once for each symbol that the canceller processes:
 
-The loop filter, updated once for each symbol that the canceller processes:
+    g = g + ((et + 2^(TKI - 1)) >>> TKI), clamped to [-FINE_RANGE 2^21, FINE_RANGE 2^21]
 
-    tf = sat24(tf + (et >>> TKI) + rt 2^RATE_SHIFT)
-    s = (tf >>> 4) + (et >>> TKP), clamped to [-(2^20 - 1), 2^20 - 1]
-
-Energy in the early taps advances the interpolator, so the cross stream is
-read sooner and the energy moves toward the centre of the filter.
+with no rounding term when ``TKI`` is 0. Energy in the early taps raises g,
+so the rate term lowers the fill: the cross stream is read sooner and the
+energy moves toward the centre of the filter. The output depends on the
+arrival times of the cross words through ``f(n)``.
 
 Phase loop
 ~~~~~~~~~~
@@ -285,7 +303,11 @@ testbench reads from ``dm*_valid``:
      - seen by symbol m when
    * - coefficients (LMS)
      - t(m) - t(n) >= 12
-   * - timing and phase loop steps s and w
+   * - timing step s
+     - m is the next processed strobe after n
+   * - fine offset g
+     - t(m) - t(n) >= 26
+   * - phase step w
      - t(m) - t(n) >= 27
    * - error power P
      - t(m) - t(n) >= 26
@@ -383,8 +405,8 @@ When the last reason clears, the direction restarts:
    target fill of words written since its receiver's reset and since the
    core reset, the cross reader is realigned to its synchronized write
    pointer minus the cross target fill, the history and the delay line
-   are cleared to zero, and the loop states (p, theta, tf, pf, s, w) and P are
-   cleared. Symbol r is the first symbol of the restart. ``RESTART_SYMBOL_x``
+   are cleared to zero, and the loop states (p, theta, tf, g, pf, s, w) and P
+   are cleared. Symbol r is the first symbol of the restart. ``RESTART_SYMBOL_x``
    records r and ``CROSS_START_x`` the realigned read pointer.
 3. SETTLE: symbols r to r + ``ACQ_SYMBOLS`` + 7 are filtered with the loops
    running and the taps frozen; their outputs are m.
@@ -415,27 +437,58 @@ Cross target fill
 The cross target fill of direction x is the main target fill as it acts
 (``MAIN_FILL_x``, 0 as 1 and above 480 as 480) plus ``CROSS_OFFSET_x``,
 clamped to [4, 480]. The margin of 32 words below the depth covers the
-synchronizer delay and the word bursts of the receivers; the dead band must
-fit as below.
+synchronizer delay and the word bursts of the receivers.
 
-The rate term pulls the fill only from outside the dead band, and it
-integrates. With the taps at zero (``et`` = 0) the fill drifts by
-(tf - tb) 2^-25 words a symbol, where tb balances the rate difference of
-the streams (6,711 for 200 ppm), and each update outside the band moves
-``tf`` by 2^``RATE_SHIFT``, so the fill passes the band's edge by
-(tf - tb)^2 2^-(26 + ``RATE_SHIFT``) words before it turns. The fill moves
-in whole words and by one or two around its mean, so the rate term goes on
-pulling at some updates after the drift has turned, and ``tf`` leaves each
-edge with an excess of random size that carries the fill across the band
-and past the other edge. A direction whose cross stream is faster than its
-main stream can therefore empty its cross buffer as well as one whose cross
-stream is slower. No bound on the overshoot is known; in probe simulations
-(probe P1 in the run records) it reached 5 words at ``RATE_SHIFT`` 6 and
-below and more than 6 at 7 and 9. A strobe reads up to two words, so with an
-overshoot of 5 words ``DEADBAND`` must be at most the cross target fill
-minus 8 and at most 493 minus it, which keeps the fill from 2 to 499 words;
-a ``RATE_SHIFT`` above 6 needs a wider margin. The reset values do not meet
-this.
+The rate term holds the fill, and its bound follows from the loop's
+formulas. Let q(n) be the count of written words that strobe n sees, less
+the count of an evenly spaced stream at the cross stream's rate, and let
+q(n) stay within a range of width ``W`` words. W is 1 for whole words, plus
+0.5 for the clock crossings of the cross pointer and of the strobe, plus
+twice the largest deviation of each receiver's words from even spacing, in
+word periods. Words offered evenly on receiver edges deviate by up to a
+quarter of a word period, which gives W = 2.5. A restart sets the fill to T,
+so the error starts at zero.
+
+The rate term is linear apart from the truncation of its shifts, which adds
+less than 0.05 word, and ``doc/loop_bound.py`` evaluates it strobe by
+strobe. The error E follows q(n) - q(r) (r the restart) through an impulse
+response whose absolute sum ||S|| is 2.27 and whose step response peaks at
+1, and it follows the rate difference with a peak ``D(R)``. The fine offset
+reaches the fill through an impulse response whose absolute sum ||T|| is
+1.27. At a strobe f = T + E - g + p with p from 0 to 1, so
+
+    T - B - 1.27 G  <=  f  <  T + B + 1.27 G + 1,    B = D(R) + 1.64 W
+
+with G = ``FINE_RANGE`` and 1.64 W = (||S|| + 1) W / 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RATE_SHIFT``
+     - D(R) at 200 ppm, words
+     - B at W = 2.5, words
+   * - 7
+     - 0.02
+     - 4.12
+   * - 10
+     - 0.15
+     - 4.25
+   * - 12 (reset)
+     - 0.60
+     - 4.70
+   * - 13
+     - 1.21
+     - 5.31
+   * - 15
+     - 4.82
+     - 8.92
+
+A strobe reads up to two words and a reader overflows at 500 words, so the
+fill stays in the buffer when T - B - 1.27 G >= 2 and T + B + 1.27 G <= 498.
+The reset values (T = 8, ``RATE_SHIFT`` 12, ``FINE_RANGE`` 1) meet this for
+W up to 2.5. A smaller ``RATE_SHIFT`` follows a rate difference more
+closely but passes more of q(n) into the read position, where the filter
+must follow it.
 
 Tap store
 ---------
@@ -533,7 +586,10 @@ Cycles are counted from the strobe of symbol n (cycle 0).
    * - cycles
      - step
    * - 0
-     - strobe; main read address; cross consumption, p and theta
+     - strobe; main read address; cross consumption, p and theta; rate
+       error E taken
+   * - 1 to 2
+     - rate term: tf (1), step s (2)
    * - 1 to 2
      - main word and cross words captured (read data after the falling edge)
    * - 3 to 15
@@ -550,8 +606,8 @@ Cycles are counted from the strobe of symbol n (cycle 0).
    * - 24
      - ``dm*_valid``; error scaled and distributed; detectors
    * - 25 to 28
-     - update products and accumulation; loop filters update (25, steps
-       ready 26); P updated (25)
+     - update products and accumulation; fine offset g and phase filter
+       update (25, w ready 26); P updated (25)
    * - 28
      - both parts of the coefficients committed (29 when the strobe of a
        filtered symbol fell on cycle 11)

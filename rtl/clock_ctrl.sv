@@ -23,10 +23,9 @@ module clock_ctrl
   output logic [8:0]  main_target_v,
   output logic [8:0]  cross_target_h,
   output logic [8:0]  cross_target_v,
-  output logic [4:0]  tkp,
   output logic [4:0]  tki,
   output logic [4:0]  rate_shift,
-  output logic [7:0]  deadband,
+  output logic [7:0]  fine_range,
   output logic [4:0]  pkp,
   output logic [4:0]  pki,
 
@@ -191,10 +190,9 @@ module clock_ctrl
     logic [8:0]  main_target_v;
     logic [8:0]  cross_target_h;
     logic [8:0]  cross_target_v;
-    logic [4:0]  tkp;
     logic [4:0]  tki;
     logic [4:0]  rate_shift;
-    logic [7:0]  deadband;
+    logic [7:0]  fine_range;
     logic [4:0]  pkp;
     logic [4:0]  pki;
     logic [15:0] fade_threshold;
@@ -240,10 +238,9 @@ module clock_ctrl
     result.main_target_v = main_target_of(value.main_fill_v);
     result.cross_target_h = cross_target_of(main_target_of(value.main_fill_h), value.cross_offset_h);
     result.cross_target_v = cross_target_of(main_target_of(value.main_fill_v), value.cross_offset_v);
-    result.tkp = value.tkp;
     result.tki = value.tki;
     result.rate_shift = value.rate_shift;
-    result.deadband = value.deadband;
+    result.fine_range = value.fine_range;
     result.pkp = value.pkp;
     result.pki = value.pki;
     result.fade_threshold = value.fade_threshold;
@@ -288,10 +285,9 @@ module clock_ctrl
   assign main_target_v = settings_q.main_target_v;
   assign cross_target_h = settings_q.cross_target_h;
   assign cross_target_v = settings_q.cross_target_v;
-  assign tkp = settings_q.tkp;
   assign tki = settings_q.tki;
   assign rate_shift = settings_q.rate_shift;
-  assign deadband = settings_q.deadband;
+  assign fine_range = settings_q.fine_range;
   assign pkp = settings_q.pkp;
   assign pki = settings_q.pki;
   assign reload_set_h = settings_q.tap_set_h;

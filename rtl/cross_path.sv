@@ -10,10 +10,9 @@ module cross_path (
   output logic        cross_read_request,
   input  logic [63:0] cross_read_data,
 
-  input  logic [4:0]  tkp,
   input  logic [4:0]  tki,
   input  logic [4:0]  rate_shift,
-  input  logic [7:0]  deadband,
+  input  logic [7:0]  fine_range,
   input  logic [4:0]  pkp,
   input  logic [4:0]  pki,
   input  logic [9:0]  cross_fill,
@@ -569,49 +568,90 @@ module cross_path (
     assign cross_pair[16 * part +: 16] = x;
   end
 
-  // timing loop filter
+  // fine timing term
   logic signed [20:0] et;
-  logic signed [10:0] fill_error;
-  logic signed [10:0] band;
-  logic               rate_up;
-  logic               rate_down;
-  logic [4:0]         rate_limited;
-  logic signed [26:0] rate_step;
-  logic signed [26:0] rate_term;
-  logic signed [26:0] timing_sum;
-  logic signed [23:0] timing_filter;
-  logic signed [23:0] timing_filter_next;
-  logic signed [20:0] timing_proportional;
+  logic signed [32:0] et_biased;
+  logic signed [30:0] et_rounded;
+  logic signed [29:0] fine_limit;
+  logic signed [30:0] fine_sum;
+  logic signed [29:0] fine_offset;
+  logic signed [29:0] fine_offset_next;
 
   assign et = timing_error;
-  assign fill_error = signed'({1'b0, cross_fill}) - signed'({2'b00, cross_target});
-  assign band = signed'({3'b000, deadband});
-  assign rate_up = fill_error > band;
-  assign rate_down = fill_error < -band;
-
-  // any shift above 25 saturates the filter exactly as 25 does
-  assign rate_limited = (rate_shift > 5'd25) ? 5'd25 : rate_shift;
-  assign rate_step = 27'sd1 <<< rate_limited;
+  assign et_biased = (tki == 5'd0) ? 33'(et) : 33'(et) + (33'sd1 <<< (tki - 5'd1));
+  assign et_rounded = 31'(et_biased >>> tki);
+  assign fine_limit = {1'b0, fine_range, 21'd0};
+  assign fine_sum = 31'(fine_offset) + et_rounded;
 
   always_comb begin
-    if (rate_up) begin
-      rate_term = rate_step;
-    end else if (rate_down) begin
-      rate_term = -rate_step;
+    if (fine_sum > 31'(fine_limit)) begin
+      fine_offset_next = fine_limit;
+    end else if (fine_sum < -31'(fine_limit)) begin
+      fine_offset_next = -fine_limit;
     end else begin
-      rate_term = '0;
+      fine_offset_next = fine_sum[29:0];
     end
   end
 
-  assign timing_sum = 27'(timing_filter) + 27'(et >>> tki) + rate_term;
+  // rate term, sampled at the strobe with the phase that the strobe steps from
+  logic signed [10:0] fill_error;
+  logic signed [33:0] rate_error;
+  logic signed [33:0] rate_error_q;
+  logic [4:0]         rate_limited;
+  logic [4:0]         integral_shift;
+  logic signed [37:0] rate_sum;
+  logic signed [37:0] rate_filter;
+  logic signed [37:0] rate_filter_next;
+  logic signed [26:0] rate_proportional;
+  logic               rate_clk;
+
+  assign fill_error = signed'({1'b0, cross_fill}) - signed'({2'b00, cross_target});
+  assign rate_error = (34'(fill_error) <<< 21) - 34'(signed'({1'b0, interpolator_phase})) + 34'(fine_offset);
+
+  always_ff @(posedge start_clk) begin
+    rate_error_q <= rate_error;
+  end
+
+  // shifts outside 7 to 15 act as the nearest end
+  always_comb begin
+    if (rate_shift < 5'd7) begin
+      rate_limited = 5'd7;
+    end else if (rate_shift > 5'd15) begin
+      rate_limited = 5'd15;
+    end else begin
+      rate_limited = rate_shift;
+    end
+  end
+  assign integral_shift = {rate_limited[3:0], 1'b0} - 5'd14;
+  assign rate_sum = rate_filter + 38'(rate_error_q >>> integral_shift);
 
   always_comb begin
-    if (timing_sum > 27'sd8388607) begin
-      timing_filter_next = 24'sh7fffff;
-    end else if (timing_sum < -27'sd8388608) begin
-      timing_filter_next = 24'sh800000;
+    if (rate_sum > 38'sh0f_ffff_ffff) begin
+      rate_filter_next = 38'sh0f_ffff_ffff;
+    end else if (rate_sum < -38'sh0f_ffff_ffff) begin
+      rate_filter_next = -38'sh0f_ffff_ffff;
     end else begin
-      timing_filter_next = timing_sum[23:0];
+      rate_filter_next = rate_sum;
+    end
+  end
+
+  clock_gate u_gate_rate (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (scan_en),
+    .gclk        (rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_filter <= '0;
+      rate_proportional <= '0;
+    end else if (restart_pending) begin
+      rate_filter <= '0;
+      rate_proportional <= '0;
+    end else begin
+      rate_filter <= rate_filter_next;
+      rate_proportional <= 27'(rate_error_q >>> rate_limited);
     end
   end
 
@@ -637,35 +677,35 @@ module cross_path (
 
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
-      timing_filter <= '0;
+      fine_offset <= '0;
       phase_filter <= '0;
     end else if (loop_clear) begin
-      timing_filter <= '0;
+      fine_offset <= '0;
       phase_filter <= '0;
     end else begin
-      timing_filter <= timing_filter_next;
+      fine_offset <= fine_offset_next;
       phase_filter <= phase_filter_next;
     end
   end
 
   always_ff @(posedge filter_clk) begin
-    timing_proportional <= et >>> tkp;
     phase_proportional <= pd >>> pkp;
   end
 
   // loop steps
-  logic signed [21:0] timing_step_sum;
+  logic signed [27:0] timing_step_sum;
+  logic               timing_step_clk;
   logic signed [20:0] timing_step_next;
   logic signed [18:0] phase_step_sum;
   logic signed [15:0] phase_step_next;
 
-  assign timing_step_sum = 22'(timing_filter >>> 4) + 22'(timing_proportional);
+  assign timing_step_sum = 28'(rate_filter >>> 16) + 28'(rate_proportional);
   assign phase_step_sum = 19'(phase_filter >>> 8) + 19'(phase_proportional);
 
   always_comb begin
-    if (timing_step_sum > 22'sd1048575) begin
+    if (timing_step_sum > 28'sd1048575) begin
       timing_step_next = 21'sd1048575;
-    end else if (timing_step_sum < -22'sd1048575) begin
+    end else if (timing_step_sum < -28'sd1048575) begin
       timing_step_next = -21'sd1048575;
     end else begin
       timing_step_next = timing_step_sum[20:0];
@@ -682,15 +722,29 @@ module cross_path (
     end
   end
 
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  clock_gate u_gate_timing_step (
+    .clk         (clk),
+    .enable      (stage[2] | loop_clear),
+    .test_enable (scan_en),
+    .gclk        (timing_step_clk)
+  );
+
+  always_ff @(posedge timing_step_clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_step <= '0;
-      phase_step <= '0;
     end else if (loop_clear) begin
       timing_step <= '0;
-      phase_step <= '0;
     end else begin
       timing_step <= timing_step_next;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_step <= '0;
+    end else if (loop_clear) begin
+      phase_step <= '0;
+    end else begin
       phase_step <= phase_step_next;
     end
   end

@@ -100,8 +100,8 @@ module reg_if
       ADDRESS_MAIN_FILL_V:    local_data = {23'd0, config_bus.main_fill_v};
       ADDRESS_CROSS_OFFSET_H: local_data = {22'd0, config_bus.cross_offset_h};
       ADDRESS_CROSS_OFFSET_V: local_data = {22'd0, config_bus.cross_offset_v};
-      ADDRESS_TIMING_LOOP:    local_data = {config_bus.deadband, 3'd0, config_bus.rate_shift,
-                                            3'd0, config_bus.tki, 3'd0, config_bus.tkp};
+      ADDRESS_TIMING_LOOP:    local_data = {config_bus.fine_range, 3'd0, config_bus.rate_shift,
+                                            3'd0, config_bus.tki, 8'd0};
       ADDRESS_PHASE_LOOP:     local_data = {19'd0, config_bus.pki, 3'd0, config_bus.pkp};
       ADDRESS_FADE_THRESHOLD: local_data = {16'd0, config_bus.fade_threshold};
       ADDRESS_LOSS:           local_data = {16'd0, config_bus.main_timeout, config_bus.loss_strobes};
@@ -144,10 +144,9 @@ module reg_if
         ADDRESS_CROSS_OFFSET_H: config_bus.cross_offset_h <= core_write_data[9:0];
         ADDRESS_CROSS_OFFSET_V: config_bus.cross_offset_v <= core_write_data[9:0];
         ADDRESS_TIMING_LOOP: begin
-          config_bus.tkp <= core_write_data[4:0];
           config_bus.tki <= core_write_data[12:8];
           config_bus.rate_shift <= core_write_data[20:16];
-          config_bus.deadband <= core_write_data[31:24];
+          config_bus.fine_range <= core_write_data[31:24];
         end
         ADDRESS_PHASE_LOOP: begin
           config_bus.pkp <= core_write_data[4:0];

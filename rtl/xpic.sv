@@ -179,10 +179,9 @@ module xpic
   logic [8:0] main_target_v;
   logic [8:0] cross_target_h;
   logic [8:0] cross_target_v;
-  logic [4:0] tkp;
   logic [4:0] tki;
   logic [4:0] rate_shift;
-  logic [7:0] deadband;
+  logic [7:0] fine_range;
   logic [4:0] pkp;
   logic [4:0] pki;
 
@@ -321,10 +320,9 @@ module xpic
     .symbol_restart     (symbol_restart_h),
     .cross_read_request (cross_read_request_h),
     .cross_read_data    (cross_read_data_h),
-    .tkp                (tkp),
     .tki                (tki),
     .rate_shift         (rate_shift),
-    .deadband           (deadband),
+    .fine_range         (fine_range),
     .pkp                (pkp),
     .pki                (pki),
     .cross_fill         (cross_fill_h),
@@ -345,10 +343,9 @@ module xpic
     .symbol_restart     (symbol_restart_v),
     .cross_read_request (cross_read_request_v),
     .cross_read_data    (cross_read_data_v),
-    .tkp                (tkp),
     .tki                (tki),
     .rate_shift         (rate_shift),
-    .deadband           (deadband),
+    .fine_range         (fine_range),
     .pkp                (pkp),
     .pki                (pki),
     .cross_fill         (cross_fill_v),
@@ -561,10 +558,9 @@ module xpic
     .main_target_v       (main_target_v),
     .cross_target_h      (cross_target_h),
     .cross_target_v      (cross_target_v),
-    .tkp                 (tkp),
     .tki                 (tki),
     .rate_shift          (rate_shift),
-    .deadband            (deadband),
+    .fine_range           (fine_range),
     .pkp                 (pkp),
     .pki                 (pki),
     .strobe_next_h       (strobe_next_h),

@@ -27,10 +27,9 @@ package xpic_pkg;
     logic [8:0]  main_fill_v;
     logic [9:0]  cross_offset_h;
     logic [9:0]  cross_offset_v;
-    logic [4:0]  tkp;
     logic [4:0]  tki;
     logic [4:0]  rate_shift;
-    logic [7:0]  deadband;
+    logic [7:0]  fine_range;
     logic [4:0]  pkp;
     logic [4:0]  pki;
     logic [15:0] fade_threshold;
@@ -58,10 +57,9 @@ package xpic_pkg;
     main_fill_v:    9'd8,
     cross_offset_h: 10'd0,
     cross_offset_v: 10'd0,
-    tkp:            5'd12,
-    tki:            5'd18,
-    rate_shift:     5'd6,
-    deadband:       8'd16,
+    tki:            5'd6,
+    rate_shift:     5'd12,
+    fine_range:     8'd1,
     pkp:            5'd4,
     pki:            5'd10,
     fade_threshold: 16'h2000,
@@ -76,7 +74,7 @@ package xpic_pkg;
 
   // register map
   localparam logic [31:0] ID_VALUE = 32'h5850_4943;
-  localparam logic [7:0]  REVISION = 8'd2;
+  localparam logic [7:0]  REVISION = 8'd3;
 
   localparam logic [15:0] ADDRESS_ID             = 16'h0000;
   localparam logic [15:0] ADDRESS_BUILD          = 16'h0001;
