@@ -207,7 +207,7 @@ Reset values are those after ``reg_rst_n``. Fields not listed read 0.
    * - 0x0009
      - ``TIMING_LOOP``
      - RW
-     - 12:8 ``TKI`` (6); 20:16 ``RATE_SHIFT`` (12); 31:24 ``FINE_RANGE`` (1)
+     - 12:8 ``TKI`` (8); 20:16 ``RATE_SHIFT`` (12); 31:24 ``FINE_RANGE`` (1)
    * - 0x000A
      - ``PHASE_LOOP``
      - RW

@@ -249,14 +249,15 @@ strobe n (Loop visibility) and R = ``RATE_SHIFT``, taken as 7 below 7 and as
 15 above 15, in units of 2^-21 word:
 
     E = (f(n) - T) 2^21 - p + g
-    tf = sat38(tf + (E >>> (2R - 14)))
+    tf = tf + (E >>> (2R - 14)), clamped to [-(2^36 - 1), 2^36 - 1]
     s = (tf >>> 16) + (E >>> R), clamped to [-(2^20 - 1), 2^20 - 1]
 
-``sat38`` limits to +/-(2^36 - 1). The step s computed at strobe n is the
-step of the next strobe that the cross path processes. This is a
-second-order loop with a proportional gain of 2^-R and an integral gain of
-2^-(2R + 2) per strobe, so it is critically damped, and tf settles at the
-rate difference of the streams (about 6,711 x 2^16 for 200 ppm).
+The step s computed at strobe n is the step of the next strobe that the
+cross path processes. This is a second-order loop with a proportional gain
+of 2^-R and an integral gain of 2^-(2R + 2) per strobe, so it is critically
+damped, and tf settles at the rate difference of the streams (about
+419 x 2^16 for 200 ppm). A restart strobe leaves tf as it is, and the step
+it computes is tf >>> 16 alone.
 
 *Fine term.* The timing detector of symbol n is the balance of tap energy
 between the early and the late half of the filter, over the coefficients
@@ -265,14 +266,26 @@ that symbol n used:
     A[k] = |c_I[k]| + |c_Q[k]|
     et = sum of A[k] for k < TAPS/2  -  sum of A[k] for k >= TAPS/2
 
-Once for each symbol that the canceller processes:
+Once for each symbol whose tap update is enabled (Tap update):
 
     g = g + ((et + 2^(TKI - 1)) >>> TKI), clamped to [-FINE_RANGE 2^21, FINE_RANGE 2^21]
 
 with no rounding term when ``TKI`` is 0. Energy in the early taps raises g,
 so the rate term lowers the fill: the cross stream is read sooner and the
-energy moves toward the centre of the filter. The output depends on the
-arrival times of the cross words through ``f(n)``.
+energy moves toward the centre of the filter. While the taps are frozen
+the detector cannot see the effect of g, so g holds. et swings from -A to
++A, A the sum of A[k], as the interference moves by half a word across the
+centre, so the fine term's gain is up to 4 A 2^-(TKI + 21) per strobe. It
+stays below a quarter of the rate term's 2^-R when 2^TKI >= A 2^(R - 17);
+A is at most about 2^15.5 times the leakage (taps in Q15, both parts), so
+at ``RATE_SHIFT`` 12 a leakage of 0.13 needs ``TKI`` 8 (the reset value)
+and stronger leakage more. The output depends on the arrival times of the
+cross words through ``f(n)``.
+
+tf and g are cleared by the core reset alone. They describe the streams'
+rate difference and the place of the interference, which a bypass does not
+change, so a restart keeps them and the reloaded taps find the interference
+where they were saved.
 
 Phase loop
 ~~~~~~~~~~
@@ -306,7 +319,7 @@ testbench reads from ``dm*_valid``:
    * - timing step s
      - m is the next processed strobe after n
    * - fine offset g
-     - t(m) - t(n) >= 26
+     - t(m) - t(n) >= 27
    * - phase step w
      - t(m) - t(n) >= 27
    * - error power P
@@ -401,12 +414,14 @@ When the last reason clears, the direction restarts:
    when the reload's turn comes (Tap store), and the last tap is loaded at
    the end of cycle ``S + TAPS + 3``.
 2. At the first strobe ``r`` after the last tap is loaded (from cycle
-   ``S + TAPS + 4`` on) at which the cross buffer holds at least the cross
-   target fill of words written since its receiver's reset and since the
-   core reset, the cross reader is realigned to its synchronized write
-   pointer minus the cross target fill, the history and the delay line
-   are cleared to zero, and the loop states (p, theta, tf, g, pf, s, w) and P
-   are cleared. Symbol r is the first symbol of the restart. ``RESTART_SYMBOL_x``
+   ``S + TAPS + 4`` on) at which the cross buffer holds at least the restart
+   fill of words written since its receiver's reset and since the core
+   reset, the cross reader is realigned to its synchronized write pointer
+   minus the restart fill, p is set to g modulo 2^21, the history and the
+   delay line are cleared to zero, and theta, pf, w and P are cleared. The
+   restart fill is T - floor(g 2^-21), limited to 0 to 511, so the rate
+   term's error starts at zero with the fine offset that the taps were
+   saved with. Symbol r is the first symbol of the restart. ``RESTART_SYMBOL_x``
    records r and ``CROSS_START_x`` the realigned read pointer.
 3. SETTLE: symbols r to r + ``ACQ_SYMBOLS`` + 7 are filtered with the loops
    running and the taps frozen; their outputs are m.
@@ -455,7 +470,8 @@ strobe. The error E follows q(n) - q(r) (r the restart) through an impulse
 response whose absolute sum ||S|| is 2.27 and whose step response peaks at
 1, and it follows the rate difference with a peak ``D(R)``. The fine offset
 reaches the fill through an impulse response whose absolute sum ||T|| is
-1.27. At a strobe f = T + E - g + p with p from 0 to 1, so
+1.27. A restart starts the error at zero with g unchanged (Restart). At a
+strobe f = T + E - g + p with p from 0 to 1, so
 
     T - B - 1.27 G  <=  f  <  T + B + 1.27 G + 1,    B = D(R) + 1.64 W
 
@@ -486,7 +502,9 @@ with G = ``FINE_RANGE`` and 1.64 W = (||S|| + 1) W / 2.
 A strobe reads up to two words and a reader overflows at 500 words, so the
 fill stays in the buffer when T - B - 1.27 G >= 2 and T + B + 1.27 G <= 498.
 The reset values (T = 8, ``RATE_SHIFT`` 12, ``FINE_RANGE`` 1) meet this for
-W up to 2.5. A smaller ``RATE_SHIFT`` follows a rate difference more
+W up to 2.5. The registers also accept settings that meet it for no W (a
+cross target fill below 7, or ``FINE_RANGE`` above 191); such settings can
+underflow or overflow the cross reader, which then realigns. A smaller ``RATE_SHIFT`` follows a rate difference more
 closely but passes more of q(n) into the read position, where the filter
 must follow it.
 
@@ -606,8 +624,8 @@ Cycles are counted from the strobe of symbol n (cycle 0).
    * - 24
      - ``dm*_valid``; error scaled and distributed; detectors
    * - 25 to 28
-     - update products and accumulation; fine offset g and phase filter
-       update (25, w ready 26); P updated (25)
+     - update products and accumulation; phase filter (25, w ready 26);
+       detector rounded (25), fine offset g (26); P updated (25)
    * - 28
      - both parts of the coefficients committed (29 when the strobe of a
        filtered symbol fell on cycle 11)

@@ -17,13 +17,15 @@ module cross_path (
   input  logic [4:0]  pki,
   input  logic [9:0]  cross_fill,
   input  logic [8:0]  cross_target,
+  output logic [8:0]  restart_fill,
 
   output logic [63:0] cross_pair,
   output logic        cross_pair_valid,
 
   input  logic [20:0] timing_error,
   input  logic [17:0] phase_error,
-  input  logic        detector_valid
+  input  logic        detector_valid,
+  input  logic        symbol_update
 );
 
   // symbol pipeline
@@ -222,7 +224,7 @@ module cross_path (
       interpolator_phase <= '0;
       theta <= '0;
     end else if (symbol_restart) begin
-      interpolator_phase <= '0;
+      interpolator_phase <= fine_offset[20:0];
       theta <= '0;
     end else begin
       interpolator_phase <= phase_sum[20:0];
@@ -570,18 +572,35 @@ module cross_path (
 
   // fine timing term
   logic signed [20:0] et;
-  logic signed [32:0] et_biased;
-  logic signed [30:0] et_rounded;
+  logic signed [21:0] et_halves;
+  logic signed [22:0] et_rounded;
+  logic signed [22:0] et_rounded_q;
+  logic               fine_update_q;
+  logic               fine_clk;
   logic signed [29:0] fine_limit;
   logic signed [30:0] fine_sum;
   logic signed [29:0] fine_offset;
   logic signed [29:0] fine_offset_next;
 
+  // round half up as one short shift: ((2 et >>> TKI) + 1) >>> 1, exact at TKI 0 too
   assign et = timing_error;
-  assign et_biased = (tki == 5'd0) ? 33'(et) : 33'(et) + (33'sd1 <<< (tki - 5'd1));
-  assign et_rounded = 31'(et_biased >>> tki);
+  assign et_halves = signed'({et, 1'b0}) >>> tki;
+  assign et_rounded = (23'(et_halves) + 23'sd1) >>> 1;
+
+  always_ff @(posedge filter_clk) begin
+    et_rounded_q <= et_rounded;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_update_q <= 1'b0;
+    end else begin
+      fine_update_q <= detector_valid & symbol_update;
+    end
+  end
+
   assign fine_limit = {1'b0, fine_range, 21'd0};
-  assign fine_sum = 31'(fine_offset) + et_rounded;
+  assign fine_sum = 31'(fine_offset) + 31'(et_rounded_q);
 
   always_comb begin
     if (fine_sum > 31'(fine_limit)) begin
@@ -592,6 +611,28 @@ module cross_path (
       fine_offset_next = fine_sum[29:0];
     end
   end
+
+  clock_gate u_gate_fine (
+    .clk         (clk),
+    .enable      (fine_update_q),
+    .test_enable (scan_en),
+    .gclk        (fine_clk)
+  );
+
+  // kept across restarts, so the reloaded taps find the interference where they left it
+  always_ff @(posedge fine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_offset <= '0;
+    end else begin
+      fine_offset <= fine_offset_next;
+    end
+  end
+
+  // the reader restarts at the fill that the fine offset holds
+  logic signed [10:0] restart_sum;
+
+  assign restart_sum = signed'({2'b00, cross_target}) - 11'(signed'(fine_offset[29:21]));
+  assign restart_fill = restart_sum[10] ? 9'd0 : (restart_sum[9] ? 9'h1ff : restart_sum[8:0]);
 
   // rate term, sampled at the strobe with the phase that the strobe steps from
   logic signed [10:0] fill_error;
@@ -642,12 +683,12 @@ module cross_path (
     .gclk        (rate_clk)
   );
 
+  // tf keeps the rate difference across restarts, and a restart strobe's own error is not used
   always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_filter <= '0;
       rate_proportional <= '0;
     end else if (restart_pending) begin
-      rate_filter <= '0;
       rate_proportional <= '0;
     end else begin
       rate_filter <= rate_filter_next;
@@ -677,13 +718,10 @@ module cross_path (
 
   always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fine_offset <= '0;
       phase_filter <= '0;
     end else if (loop_clear) begin
-      fine_offset <= '0;
       phase_filter <= '0;
     end else begin
-      fine_offset <= fine_offset_next;
       phase_filter <= phase_filter_next;
     end
   end
@@ -724,15 +762,13 @@ module cross_path (
 
   clock_gate u_gate_timing_step (
     .clk         (clk),
-    .enable      (stage[2] | loop_clear),
+    .enable      (stage[2]),
     .test_enable (scan_en),
     .gclk        (timing_step_clk)
   );
 
   always_ff @(posedge timing_step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      timing_step <= '0;
-    end else if (loop_clear) begin
       timing_step <= '0;
     end else begin
       timing_step <= timing_step_next;

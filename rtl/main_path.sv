@@ -8,7 +8,7 @@ module main_path (
   input  logic [9:0]  write_pointer_gray,
 
   input  logic [8:0]  main_target,
-  input  logic [8:0]  cross_target,
+  input  logic [8:0]  cross_restart_fill,
 
   output logic        main_read_enable,
   output logic [8:0]  main_read_address,
@@ -291,7 +291,7 @@ module main_path (
   logic       cross_empty;
 
   assign cross_running = started && !stream_in_reset && !stream_flag_q;
-  assign cross_aligned = write_pointer_q - {1'b0, cross_target};
+  assign cross_aligned = write_pointer_q - {1'b0, cross_restart_fill};
   assign cross_empty = write_pointer_q == cross_pointer_q;
   assign cross_read_enable = cross_read_request;
   assign cross_read_address = cross_pointer_q[8:0];
@@ -332,7 +332,7 @@ module main_path (
   // words written since the later reset
   logic [8:0] written_count_q;
 
-  assign cross_available = written_count_q >= cross_target;
+  assign cross_available = written_count_q >= cross_restart_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -179,6 +179,8 @@ module xpic
   logic [8:0] main_target_v;
   logic [8:0] cross_target_h;
   logic [8:0] cross_target_v;
+  logic [8:0] restart_fill_h;
+  logic [8:0] restart_fill_v;
   logic [4:0] tki;
   logic [4:0] rate_shift;
   logic [7:0] fine_range;
@@ -230,7 +232,7 @@ module xpic
     .stream_rst_n       (rxh_rst_n),
     .write_pointer_gray (write_pointer_gray_h),
     .main_target        (main_target_h),
-    .cross_target       (cross_target_v),
+    .cross_restart_fill (restart_fill_v),
     .main_read_enable   (main_read_enable_h),
     .main_read_address  (main_read_address_h),
     .main_read_data     (main_read_data_h),
@@ -266,7 +268,7 @@ module xpic
     .stream_rst_n       (rxv_rst_n),
     .write_pointer_gray (write_pointer_gray_v),
     .main_target        (main_target_v),
-    .cross_target       (cross_target_h),
+    .cross_restart_fill (restart_fill_h),
     .main_read_enable   (main_read_enable_v),
     .main_read_address  (main_read_address_v),
     .main_read_data     (main_read_data_v),
@@ -327,11 +329,13 @@ module xpic
     .pki                (pki),
     .cross_fill         (cross_fill_h),
     .cross_target       (cross_target_h),
+    .restart_fill       (restart_fill_h),
     .cross_pair         (cross_pair_h),
     .cross_pair_valid   (cross_pair_valid_h),
     .timing_error       (timing_error_h),
     .phase_error        (phase_error_h),
-    .detector_valid     (detector_valid_h)
+    .detector_valid     (detector_valid_h),
+    .symbol_update      (symbol_update_25_h)
   );
 
   cross_path u_cross_path_v (
@@ -350,11 +354,13 @@ module xpic
     .pki                (pki),
     .cross_fill         (cross_fill_v),
     .cross_target       (cross_target_v),
+    .restart_fill       (restart_fill_v),
     .cross_pair         (cross_pair_v),
     .cross_pair_valid   (cross_pair_valid_v),
     .timing_error       (timing_error_v),
     .phase_error        (phase_error_v),
-    .detector_valid     (detector_valid_v)
+    .detector_valid     (detector_valid_v),
+    .symbol_update      (symbol_update_25_v)
   );
 
   // cancellers

@@ -57,7 +57,7 @@ package xpic_pkg;
     main_fill_v:    9'd8,
     cross_offset_h: 10'd0,
     cross_offset_v: 10'd0,
-    tki:            5'd6,
+    tki:            5'd8,
     rate_shift:     5'd12,
     fine_range:     8'd1,
     pkp:            5'd4,
