@@ -96,7 +96,8 @@ puts [format "eco: latest unpadded sink %.3f ns, %d delay cells made smaller, la
 puts [format "eco: worst setup slack %.3f ns, worst hold slack %.3f ns, %d slew violations, %d slow clock nets, %d early clock sinks, %d named endpoints" \
   $setup_slack $hold_slack $slew_violations [dict size $slow_clock_nets] $early [llength $eco_hold_pins]]
 if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $slew_violations == 0 && [dict size $slow_clock_nets] == 0
-    && $early == 0 && $trimmed == 0 && [llength $eco_hold_pins] == 0 && [llength $unbuffered_ports] == 0} {
+    && $early == 0 && $trimmed == 0 && [llength $eco_hold_pins] == 0 && [llength $unbuffered_ports] == 0
+    && [llength $eco_antenna_pins] == 0} {
   puts "eco: nothing to fix"
   write_db $flow_dir/11_eco.odb
   exit
@@ -239,6 +240,10 @@ if {$hold_slack < 0.0} {
 foreach pin_name $eco_hold_pins {
   insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin_name] \
     -buffer_name eco_hold -net_name eco_hold
+}
+foreach pin_name $eco_antenna_pins {
+  insert_buffer -buffer_cell $eco_antenna_buffer -load_pins [get_pins $pin_name] \
+    -buffer_name eco_antenna -net_name eco_antenna
 }
 foreach port $unbuffered_ports {
   insert_buffer -buffer_cell $port_buffer -net [[[$block findBTerm $port] getNet] getName] \

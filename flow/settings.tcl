@@ -148,6 +148,11 @@ set fill_cells [concat $decap_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fi
 set eco_hold_pins {}
 set eco_hold_buffer sky130_fd_sc_hd__dlygate4sd3_1
 set port_buffer sky130_fd_sc_hd__buf_4
+# SRAM inputs whose met4 wire ends on the macro's met4 pin: sign-off's antenna check gives that
+# piece the side-area limit of 400 without the driver's diffusion, where the router's check allows
+# 3,312, so a buffer beside the pin takes the long wire off it
+set eco_antenna_pins {u_main_buf_h.u_ram_s0.u_sram/din0[2]}
+set eco_antenna_buffer sky130_fd_sc_hd__buf_2
 # Sign-off's extraction read 0.504 ns on a clock net where the flow's read 0.454 ns, 11% more,
 # so clock nets are held to 0.43 ns here, 0.48 ns in sign-off's reading against its 0.5 ns.
 # A repeater adds a stage to every sink behind it, and at 0.42 ns nets of 0.422 to 0.427 ns
