@@ -20,7 +20,13 @@ and the plan's Release 1.3 fix), which worked saves that meet an update, a
 reload, the other direction's save, each direction state, automatic saves,
 resets in mid-save, the other direction adapting, the new paths' timing and
 the ``BUILD`` select, and found the hold's cycles, the other direction, the
-states, the ``BUILD`` select and the plan's counts sound. Each row gives
+states, the ``BUILD`` select and the plan's counts sound. X1 and X2 are
+faults of the dead-band timing loop, found in simulation, and X3 to X8 came
+from a review of the two-term timing loop that replaced it (plan, Timing
+loop, Loop visibility, Cross target fill and Restart), which also checked
+the bound's derivation, the reset values against the rule, the widths at
+the extremes, the rate term's pipeline and the sign of the fine term, and
+found them sound. Each row gives
 the failing case, the fix now in the specification or the reason for none,
 and what covers it. Bench runs are named by
 their ``+test`` value (doc/verification.rst).
@@ -81,8 +87,8 @@ their ``+test`` value (doc/verification.rst).
      - A Gardner detector on the cross stream never saw the rate difference,
        and the cross buffer overflowed within 0.1 s.
      - high
-     - The interpolator is steered by the tap-energy balance and a rate term
-       from the cross fill error.
+     - The interpolator is steered by a rate term that holds the cross fill
+       and a fine term from the tap-energy balance (X1).
      - ``sustained`` (opposite ppm ends)
    * - R8
      - At full rate the update for symbol n read delay-line positions that
@@ -161,8 +167,10 @@ their ``+test`` value (doc/verification.rst).
      - The output depended on clock phase through the fill error and the
        restart position, so a bit-exact model could not predict it.
      - medium
-     - The rate term acts only outside a dead band; restart position and
-       symbols are registers that the bench reads and gives the model.
+     - Restart position and symbols are registers that the bench reads and
+       gives the model. The fill that the rate term uses depends on clock
+       phase, and the model computes it exactly from the receiver and core
+       edges, which the bench's clocks never share (X1).
      - ``sustained``, ``fade``
    * - T1
      - A register under a fine gate in a far group passes the regional gate,
@@ -517,3 +525,66 @@ their ``+test`` value (doc/verification.rst).
        the count of registers without a wholly unused module is reported as
        a figure.
      - spare check, run r14
+   * - X1
+     - With 0.13 leakage both ways and the receivers 20 to 200 ppm apart,
+       the residual stayed at 1,750 to 2,400 rms (600 to 650 at equal
+       rates), while both directions stayed in RUN. The tap-energy term was
+       too weak to hold the rate (its shift gave 0 or -1), so the dead band
+       let the cross fill, and with it the interference, wander by up to
+       ``DEADBAND`` words, beyond the filter's three symbols.
+     - high
+     - The rate term holds the fill at every strobe as a critically damped
+       second-order loop on the fill error less the phase. The tap-energy
+       term, rounded, moves the fill's target by at most ``FINE_RANGE``.
+     - ``drift_cancel`` (long runs)
+   * - X2
+     - With zero taps and 200 ppm between the receivers, the dead band's
+       undamped integrator let the fill swing without a bound, and a cross
+       buffer ran dry within 4 million core cycles in 6 of 8 runs under the
+       plan's own rule.
+     - high
+     - As X1. The plan derives the bound on the fill from the loop
+       (``doc/loop_bound.py``) and states the rule for ``FINE_RANGE`` and
+       ``RATE_SHIFT``.
+     - ``fill_bound`` (long runs)
+   * - X3
+     - A restart cleared the fine offset g that the saved taps were adapted
+       with, so the reloaded taps met the interference up to ``FINE_RANGE``
+       words from where they were saved (0.5 word leaves -2 dB of the
+       interference), and the direction could fade at every retry.
+     - high
+     - g and tf are cleared by the core reset alone. The reader restarts at
+       T - floor(g) words with p = g modulo 2^21, so the rate term starts at
+       zero error with the saved offset.
+     - ``drift_cancel`` (restart after bypass)
+   * - X4
+     - With tf cleared at a restart and 200 ppm between the receivers, the
+       read position drifted by 0.6 word at ``RATE_SHIFT`` 12 (4.8 words at
+       15) while the taps were frozen.
+     - medium
+     - As X3: tf keeps the rate difference across restarts.
+     - ``drift_cancel`` (restart after bypass)
+   * - X5
+     - The fine term had no rule for ``TKI``: at small ``TKI`` it oscillated
+       against the tap update, and on frozen taps it ran open-loop.
+     - medium
+     - g holds while the tap update is off. The plan gives the rule for
+       ``TKI`` from the tap energy, and ``TKI`` resets to 8.
+     - plan, Timing loop; not run at strong leakage
+   * - X6
+     - The plan gave tf at 200 ppm as 6,711 x 2^16, where the step is 419.
+     - low
+     - Corrected to 419 x 2^16.
+     - plan, Timing loop
+   * - X7
+     - ``sat38`` named a 38-bit range while the text gave +/-(2^36 - 1).
+     - low
+     - The limit is stated as a clamp to +/-(2^36 - 1).
+     - plan, Timing loop
+   * - X8
+     - Cross target fills below 7 and ``FINE_RANGE`` above 191 meet the fill
+       rule for no stream.
+     - low
+     - None in the registers: the plan states these settings and that the
+       reader then realigns.
+     - plan, Cross target fill
