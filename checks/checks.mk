@@ -38,7 +38,7 @@ SPARES_CHECK = ( mkdir -p $(CHECK_DIR); $(CHECK_ENV) SPARES_USED=$(SPARES_USED) 
 SPARES_FAULT_REGION ?= canc_h
 SPARES_USED ?=
 
-.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check model-check ir-edges spares-fault spares-check
+.PHONY: trunk-report idle-power utilization xcheck scan-shift views-check model-check ir-edges spares-fault spares-check long-bench
 
 # spare modules and decap alone, with the spares that a fix uses listed in SPARES_USED
 spares-check: $(FLOW_DIR)/11_eco.odb
@@ -165,4 +165,30 @@ ir-edges: $(CHECK_DIR)/power/sustained.vcd
 	  $(CHECK_ENV) CHECK_LAYOUT=$(CHECK_LAYOUT) TYPICAL_SPEF=$(TYPICAL_SPEF) SUSTAINED_VCD=$$dump \
 	    CHECK_DIR=$(CHECK_DIR)/ir_edges/$$activity $(CHECK_PNR) checks/ir_edges.tcl > $$log 2>&1 || failed=1; \
 	  grep -v -E $(LOG_NOISE) $$log | grep -E '^(activity|power|parasitics|rail|VDD|VSS|FAULT|edge-fed)'; \
+	done; exit $$failed
+
+# Testbench runs too long for the sign-off list, on the RTL: both directions cancel with the receivers
+# 200 ppm apart, and the cross fills under uneven words against their bound. A run passes only when the
+# last line it prints is BENCH PASS. The kit's SRAM models print every access, so the runs take copies
+# with those messages off.
+LONG_TESTS = drift_cancel fill_bound
+LONG_DIR ?= build/long_bench
+LONG_SRAM_MODELS = $(foreach macro,$(VIEW_MACROS),$(LONG_DIR)/$(macro).v)
+LONG_SIM = $(SIM_RUN) $(call sim_threads,$(CHECK_THREADS)) +define+FUNCTIONAL +define+UNIT_DELAY= $(CELL_MODELS) $(LONG_SRAM_MODELS)
+
+$(LONG_DIR)/%.v: $(KIT_VERILOG)/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(@D)
+	@sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	@grep -q 'parameter VERBOSE = 0 ;' $@ || { echo "FAULT: $< has no VERBOSE parameter to turn off"; rm -f $@; exit 1; }
+
+long-bench: $(RTL_LIST) $(LONG_SRAM_MODELS)
+	@failed=0; for test in $(LONG_TESTS); do \
+	  log=$(LONG_DIR)/$$test.log; start=$$(date +%s); \
+	  $(LONG_SIM) $$(cat $(RTL_LIST)) $(BENCH_FILES) -top xpic_tb +test=$$test > $$log 2> $(LONG_DIR)/$$test.messages; \
+	  status=$$?; last=$$(tail -n 1 $$log); \
+	  grep -E '^([HV] |word spread)' $$log; \
+	  errors=$$(grep -c '^ERROR' $$log); \
+	  if [ $$errors -gt 0 ]; then echo "$$errors error lines, the first of them:"; grep -m 5 '^ERROR' $$log; fi; \
+	  echo "long-bench: $$test ended with status $$status after $$(( $$(date +%s) - start )) s, last line: $$last"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then echo "FAULT: see $$log"; failed=1; fi; \
 	done; exit $$failed

@@ -242,7 +242,7 @@ that the interference stays at the centre of the filter.
 *Rate term.* At each strobe n of a processed symbol the loop takes the cross
 fill ``f(n)`` and the phase p in the strobe's own cycle, before its
 consumption step. ``f(n)`` counts the words whose writing receiver edge
-comes before rising core edge ``t(n) - 4`` (in silicon one edge later when
+comes before rising core edge ``t(n) - 5`` (in silicon one edge later when
 the two edges come closer than the synchronizer's setup time), less the
 words that the reader has consumed. With ``g`` the fine offset visible at
 strobe n (Loop visibility) and R = ``RATE_SHIFT``, taken as 7 below 7 and as

@@ -8,8 +8,11 @@ block plan and the interface document, apart from the RTL. The model takes
 the input word sequences, the register settings, the strobe cycles (24 core
 cycles before each ``dm*_valid`` pulse) and, after each restart, the
 ``RESTART_SYMBOL``, ``CROSS_START`` and ``JOIN_SYMBOL`` registers read over the
-register port. Where the plan says that a value depends on arrival times,
-the bench checks counts, bounds and flags instead of words.
+register port. It also takes the core cycle of every receiver edge, so it
+knows when each word is written and counts the cross fill that the timing
+loop's rate term sees at each strobe (Timing loop, below). Where the plan
+leaves an output free, the bench checks counts, bounds and flags instead of
+words.
 
 The interference that a receiver sees is the other transmitter's waveform
 sampled on the receiver's own symbol clock. The stimulus therefore
@@ -19,9 +22,11 @@ places it TAPS/4 symbols into the filter span.
 The bench has twelve runs, each selected by ``+test=NAME`` and each with a
 watchdog. A run may list several tests, separated by commas, which follow
 each other in one simulation, each starting again from all four resets. The
-runs take about 14 s together in the simulator that the sign-off command
-uses, after a build of about a minute. Every run passes on the RTL (sign-off
-bench check, 18 of 18 items, commit a3e0599).
+twelve runs take 17 to 21 s together in the simulator that the sign-off
+command uses, and the sign-off bench check about five and a half minutes
+with its build. Every run passes on the RTL of commit f9b7fb0 (sign-off
+bench check, 18 of 18 items). Two longer tests run outside this list (Long
+runs, below).
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +51,8 @@ bench check, 18 of 18 items, commit a3e0599).
        receiver is reset for 6 cycles while its transmitter goes on, and the
        stream's own direction must show REALIGN, enter BYPASS at its first
        strobe after the reset, restart, join and cancel again (residual
-       under 1,000 rms against the symbols sent; 464 before, 441 after)
+       under 1,000 rms against the symbols sent; 443 to 492 before and
+       after each reset in the sign-off run)
    * - ``reset_transfer,reset_answer``
      - resets asserted in each cycle of a register transfer to the core and
        of a stream word; ``CONTROL`` written in each of the six register
@@ -90,8 +96,13 @@ bench check, 18 of 18 items, commit a3e0599).
      - H 100 symbols later than V, with ``MAIN_FILL_V`` raised and
        ``CROSS_OFFSET_V`` negative
    * - ``lowrate``
-     - one word every five receiver cycles and irregular spacings, the LMS
-       visibility rule at spacings 11, 12, 26 and 27
+     - one word every five receiver cycles and irregular spacings, with the
+       core clock 1% fast against the receivers so that odd strobe spacings
+       occur at every phase; cross target fill 12, ``RATE_SHIFT`` 7 and
+       ``TKI`` 0, so that the fine offset moves the read position at every
+       symbol; strobe pairs at spacings 11, 12, 25, 26 and 27 (57, 580,
+       156, 481 and 169 in the sign-off run) for the visibility of the
+       coefficients, the fine offset and the phase step
    * - ``saves,tap_access``
      - the exact save (Exact save, below). Then ``tap_access``: both
        directions frozen in RUN with automatic saves on every strobe
@@ -99,6 +110,175 @@ bench check, 18 of 18 items, commit a3e0599).
        of the full rate; 26 tap store reads and writes in each pass, each
        answered within 20 cycles (at most 9 seen), and the stored sets must
        follow the running taps
+
+Timing loop
+-----------
+
+The model steps the rate term at every processed strobe and the fine term
+once for each processed symbol, with the fine offset and the phase step
+seen at the strobe spacings of the block plan (Loop visibility). It counts
+the cross fill from the bench's log of each stream. The bench notes the
+core cycle count at every receiver edge, and a word's writing edge is the
+receiver edge after the one that took it. The bench's clocks never share an
+edge, so a receiver edge between core edges c and c + 1 sees the count c.
+The model uses the rules below, with t(n) the strobe cycle of symbol n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - words counted
+   * - fill f(n) of the rate term at strobe n
+     - writing edge at a count of at most t(n) - 6, less the words the
+       cross reader has consumed
+   * - cross fill of ``FILL_x`` in core cycle c
+     - writing edge at a count of at most c - 6, less the reads done by
+       cycle c - 1
+   * - read of cycle t(n) + 1 or t(n) + 2
+     - its word, when that word's writing edge was at a count of at most
+       t(n) - 4 or t(n) - 3. Otherwise the strobe underflows, and the
+       symbols up to the next restart are not predicted.
+   * - ``CROSS_START`` of restart r, checked at every restart
+     - writing edge at a count of at most t(r) - 5, less the cross target
+       fill
+
+The restart strobe clears the loop states, so its own rate error is
+dropped and the next strobe steps by zero. A ``RATE_SHIFT`` outside 7 to 15
+is taken as the nearest end.
+
+The block plan (Timing loop) counts the words whose writing edge comes
+before rising core edge t(n) - 4, which is a count of at most t(n) - 5. The
+RTL takes the rate error from the fill register, which is loaded from the
+synchronized write pointer of the cycle before the strobe, so it counts to
+t(n) - 6. A monitor in a scratch copy of the bench compared the RTL's fill
+with both counts at 4,832 strobes of ``sustained``. The count to t(n) - 6
+matched every one, and the count to t(n) - 5 missed 887. The model follows
+the RTL, and the plan's edge is left open.
+
+Each rule was changed by one cycle in a scratch copy of the model, and the
+twelve runs were run on each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - runs that fail
+   * - f(n) counted to t(n) - 5, or to t(n) - 7
+     - 10 of 12 (all but ``idle`` and ``reset_transfer,reset_answer``)
+   * - fine offset seen from spacing 25
+     - ``resets,rx_realign`` and ``lowrate``
+   * - fine offset seen from spacing 27
+     - 9 of 12
+   * - phase step seen from spacing 26, or from 28
+     - 10 of 12, or 4 of 12 with ``lowrate``
+   * - coefficients seen from spacing 11, or from 13
+     - ``lowrate`` alone, or 10 of 12
+   * - reads finding their words one cycle earlier or later
+     - none
+
+The register test writes ones to ``TIMING_LOOP`` and expects 0xFF1F_1F00,
+and every run expects revision 3 in ``BUILD``.
+
+Long runs
+---------
+
+``make long-bench`` builds the bench with the simulator on the RTL and runs
+two tests that are too long for the sign-off list. Each passes only when
+the last line it prints is ``BENCH PASS``. The kit's SRAM models print every
+access, so these runs take copies with those messages off.
+
+``drift_cancel`` cancels as ``rx_realign`` does (0.13 of the other
+polarization's symbol both ways, channel {0, 1, 0}, both directions adapting
+from zero taps with ``CONTROL`` 0), with the receivers at +100 and -100 ppm,
+``MAIN_FILL_x`` 17 and ``CROSS_OFFSET_x`` -1 (cross target fill 16),
+``TIMING_LOOP`` at its reset value and 4-QAM symbols of +/-16384 per axis.
+From 40,000 cycles after both directions join it measures the residual
+against the symbols sent in six windows of 100,000 cycles and over all
+six, with every output compared with the model. Each figure must be at most
+1,000 rms, and every symbol of the windows must be canceled. The main
+symbols, which carry the uncanceled leakage, are measured the same way for
+comparison.
+
+``fill_bound`` keeps zero taps in every tap set of both directions, with
+``FADE_THRESHOLD`` 0xFFFF, the reset fills (cross target fill 8),
+``TIMING_LOOP`` 0x000C_0600 (``FINE_RANGE`` 0) and ``CONTROL`` 0x0C, so both
+directions run with their updates frozen. Both receivers offer 99 words in
+200 receiver cycles, in bursts of two words on successive edges, and the V
+receiver runs 200 ppm slower than the H receiver. For 4,000,000 cycles the
+test fails on any bit of ``EVENTS``, on a second restart of either
+direction and on a processed strobe whose fill f(n) lies outside the bound
+of the block plan (Cross target fill). The words of each stream spread over
+1.465 word periods around even spacing, so W = 1 + 0.5 + 2 x 1.465 = 4.43,
+B = D(12) + 1.64 W = 7.87 with D(12) = 0.60, and the bound is
+0.13 <= f(n) < 16.87. The bound is checked on the model's f(n), because the
+zero taps keep the read position out of the outputs. ``FILL_H`` and
+``FILL_V`` are read every 20,000 cycles instead, and each read must equal
+the model's fill of the cycle in which the core takes the read, three cycles
+after the forwarding edge.
+
+Both tests pass on the RTL of commit f9b7fb0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - figures
+     - run time
+   * - ``drift_cancel``
+     - residual 514 to 683 rms in the windows of H and 533 to 711 of V,
+       616 and 632 over the whole run; 2,463 without cancellation
+     - 21 s
+   * - ``fill_bound``
+     - f(n) from 7 to 10 in both directions at 995,241 (H) and 995,040 (V)
+       strobes; ``FILL_x`` reads from 7 to 10
+     - 89 s
+
+The same tests in the simulator of the sign-off command give a whole-run
+residual of 618 and 638 rms and the same fills. On the RTL of commit
+b162e22, where the ``TIMING_LOOP`` that ``fill_bound`` writes gives ``TKP``
+0 and ``DEADBAND`` 0 and ``drift_cancel`` runs the old reset values, both
+fail by their own checks:
+
+.. code-block:: text
+
+   H cycles 141545 to 241545: residual 2487 rms over 23533 symbols, 2473 without cancellation
+   ERROR: 6040399588: H residual 2487 rms from symbol 33098 to 56630, above 1000
+   ERROR: 6040399588: H residual 2079 rms from symbol 9565 to 150762, above 1000
+   ERROR: 6040399588: V residual 2385 rms from symbol 9563 to 150732, above 1000
+   ERROR: 2128422303: EVENTS 100000 (cross underflow V) after 221099 cycles
+   ERROR: 2507062303: EVENTS 010000 (cross underflow H) after 261332 cycles
+   ERROR: 37701382303: EVENTS set in 34 of the reads
+   ERROR: 37701702303: H restarted at symbol 986833 after its first restart at 52
+   ERROR: 37702022303: V restarted at symbol 946606 after its first restart at 54
+
+The old RTL also reads revision 2 in ``BUILD``, and its outputs and fill
+registers differ from the model.
+
+Weaknesses of the timing loop checks:
+
+- In ``fill_bound`` the bound rests on the model's fill. The outputs do not
+  check it there, and the register reads, about 200 in each direction,
+  check it at their own cycles alone. The other runs check the same rate
+  term through the outputs.
+- W and the bound follow the plan's definitions, and D(12) is the plan's
+  figure for 200 ppm, not one the bench derives.
+- The stimulus of ``fill_bound`` gives T - B = 0.13, below the 2 words
+  that the plan asks for to keep the fill in the buffer, so the plan does
+  not promise that it never underflows. The test asks for no underflow all
+  the same, and the lowest fill seen was 7.
+- ``rx_realign`` runs with a cross target fill of 7 and ``faults`` clamps one
+  to 4. With the ``sustained`` words (W = 2.32) the plan's margin needs at
+  least 7.7, so both lie outside the plan's rule. Neither underflowed apart
+  from the underflow that ``faults`` makes on purpose.
+- No run operates with ``RATE_SHIFT`` outside 7 to 15, ``TKI`` other than 0
+  and 6 or ``FINE_RANGE`` above 1, and no run reaches the saturation of tf
+  or the clamp of the step. Moving the reads' rule by a cycle fails no run,
+  so the underflow edge is not checked.
+- The two simulators give ``drift_cancel`` residuals that differ by a few
+  rms, and the ``lowrate`` spacings of the bench before this change
+  differed between them too, with every output equal to the model in each.
+  Some stimulus timing therefore differs between them. The cause was not
+  found.
 
 Coverage and mutants
 --------------------
@@ -116,7 +296,8 @@ The sign-off coverage check passes with 98.4% of lines and 97.7% of
 branches by the design's own bench (90% needed). The mutation check catches
 29 of 30 mutants of the full draw (85% needed) and 18 of 20 in control logic
 (70% needed), with the design's own bench alone, on the repaired RTL and
-bench of commit a3e0599. Two survive, and neither changes an output, a
+bench of commit a3e0599. Neither check has been run since the rate term
+changed (commit f9b7fb0). Two survive, and neither changes an output, a
 register value or a strobe:
 
 - The core domain's register-reset flag left without reset. After a core
@@ -262,7 +443,7 @@ save, so every output word of both directions checks that a lost step is
 never applied later and that the other direction is not held. The save check
 compares the stored set as a whole with the model's set in force in the
 save's first copy cycle c. On a mismatch it names a torn set tap by tap or a
-whole set of a later update. ``BUILD`` must read 0x0206 in every run.
+whole set of a later update. ``BUILD`` must read 0x0306 in ``saves``.
 
 The bench places each copy from the ports as the interface document states
 (Saves while adapting). For a ``COMMAND`` save it takes the second

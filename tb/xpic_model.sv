@@ -6,8 +6,8 @@ package xpic_model;
   // visibility of one symbol's updates, in core cycles after its strobe
   localparam int SEE_COEFFICIENTS = 12;
   localparam int SEE_POWER = 26;
+  localparam int SEE_FINE = 26;
   localparam int SEE_STEPS = 27;
-  localparam int RATE_SAMPLE = 25;
 
   // coefficient commit, in core cycles after the strobe, one later when a strobe falls on STRADDLE
   localparam int COMMIT = 28;
@@ -16,9 +16,13 @@ package xpic_model;
   // an automatic save copies its first tap in this cycle of its symbol
   localparam int AUTO_SAVE_START = 3;
 
-  // a written word reaches the core fill between these delays, in core cycles
-  localparam int LAG_MIN = 3;
+  // a word taken by a receiver is counted in the core within this many core cycles
   localparam int LAG_MAX = 14;
+
+  // The synchronized write pointer of core cycle c counts the words whose writing receiver edge saw a cycle
+  // count of at most c - POINTER_LAG. The fill register, which the rate term takes, is a cycle later.
+  localparam int POINTER_LAG = 5;
+  localparam int FILL_LAG = POINTER_LAG + 1;
 
   typedef enum int {
     ST_RUN = 0,
@@ -41,10 +45,9 @@ package xpic_model;
     int taps;
     int qam_bits;
     int mu;
-    int tkp;
     int tki;
     int rate_shift;
-    int deadband;
+    int fine_range;
     int pkp;
     int pki;
     int fade_threshold;
@@ -75,6 +78,12 @@ package xpic_model;
     longint limit;
     limit = longint'(1) << (bits - 1);
     if (value >= limit) return limit - 1;
+    if (value < -limit) return -limit;
+    return value;
+  endfunction
+
+  function automatic longint sat_symmetric(longint value, longint limit);
+    if (value > limit) return limit;
     if (value < -limit) return -limit;
     return value;
   endfunction
@@ -129,10 +138,11 @@ package xpic_model;
     field = (direction == 0) ? int'(image.qam[2:0]) : int'(image.qam[6:4]);
     cfg.qam_bits = (field >= 1 && field <= 4) ? field : 4;
     cfg.mu = (direction == 0) ? int'(image.mu[3:0]) : int'(image.mu[7:4]);
-    cfg.tkp = int'(image.timing_loop[4:0]);
     cfg.tki = int'(image.timing_loop[12:8]);
     cfg.rate_shift = int'(image.timing_loop[20:16]);
-    cfg.deadband = int'(image.timing_loop[31:24]);
+    if (cfg.rate_shift < 7) cfg.rate_shift = 7;
+    if (cfg.rate_shift > 15) cfg.rate_shift = 15;
+    cfg.fine_range = int'(image.timing_loop[31:24]);
     cfg.pkp = int'(image.phase_loop[4:0]);
     cfg.pki = int'(image.phase_loop[12:8]);
     cfg.fade_threshold = int'(image.fade_threshold[15:0]);
@@ -152,7 +162,7 @@ package xpic_model;
     image.main_fill[1] = 32'd8;
     image.cross_offset[0] = 32'd0;
     image.cross_offset[1] = 32'd0;
-    image.timing_loop = {8'd16, 3'd0, 5'd6, 3'd0, 5'd18, 3'd0, 5'd12};
+    image.timing_loop = {8'd1, 3'd0, 5'd12, 3'd0, 5'd6, 8'd0};
     image.phase_loop = {19'd0, 5'd10, 3'd0, 5'd4};
     image.fade_threshold = 32'h0000_2000;
     image.loss = {16'd0, 8'd16, 8'd32};
@@ -198,6 +208,7 @@ package xpic_model;
   class stream_log;
     logic [63:0] words[$];
     longint cycles[$];
+    longint write_cycles[$];
     longint epoch_first[$];
 
     function new();
@@ -207,6 +218,27 @@ package xpic_model;
     function void add(logic [63:0] word, longint cycle);
       words.push_back(word);
       cycles.push_back(cycle);
+    endfunction
+
+    // A word is written at the receiver edge after the one that took it. A word taken just before a receiver
+    // reset is never written, but it keeps its place so that the counts stay word indices.
+    function void receiver_edge(longint cycle);
+      if (write_cycles.size() < words.size()) write_cycles.push_back(cycle);
+    endfunction
+
+    // number of words whose writing edge saw a cycle count of at most cycle
+    function longint counted_by(longint cycle);
+      longint low;
+      longint high;
+      longint middle;
+      low = 0;
+      high = write_cycles.size();
+      while (low < high) begin
+        middle = (low + high) / 2;
+        if (write_cycles[middle] <= cycle) low = middle + 1;
+        else high = middle;
+      end
+      return low;
     endfunction
 
     // a receiver reset starts a new word count
@@ -294,16 +326,15 @@ package xpic_model;
     cplx_t pair0[$];
     cplx_t pair1[$];
     longint cross_after[$];
-    int restart_of[$];
+    int fill_at[$];
 
     // results of the filter and update step, by symbol
     longint z_r[$];
     longint z_i[$];
     coeffs_t coeffs_after[$];
-    int step_after[$];
+    int fine_after[$];
     int freq_after[$];
     int power_after[$];
-    bit loops_known[$];
     int predicted_fade[$];
     int joined[$];
 
@@ -317,6 +348,8 @@ package xpic_model;
     longint phase;
     int theta;
     longint cross_next;
+    longint rate_filter;
+    longint timing_step;
 
     // filter and update step state
     int b_next;
@@ -326,7 +359,7 @@ package xpic_model;
     longint acc_i[MAX_TAPS];
     longint acc_q[MAX_TAPS];
     coeffs_t reload_coeffs;
-    longint timing_filter;
+    longint fine_offset;
     longint phase_filter;
     int power;
 
@@ -334,7 +367,6 @@ package xpic_model;
     int lost_from[$];
     int lost_to[$];
     string lost_reason[$];
-    bit b_loops_known;
     int clamped;
 
     // saves of this direction by first copy cycle, and the updates they cost
@@ -388,14 +420,13 @@ package xpic_model;
       pair0.delete();
       pair1.delete();
       cross_after.delete();
-      restart_of.delete();
+      fill_at.delete();
       z_r.delete();
       z_i.delete();
       coeffs_after.delete();
-      step_after.delete();
+      fine_after.delete();
       freq_after.delete();
       power_after.delete();
-      loops_known.delete();
       predicted_fade.delete();
       joined.delete();
       a_next = 0;
@@ -408,7 +439,6 @@ package xpic_model;
       lost_from.delete();
       lost_to.delete();
       lost_reason.delete();
-      b_loops_known = 1;
       skipped.delete();
       skipped_held.delete();
       skipped_step.delete();
@@ -532,9 +562,9 @@ package xpic_model;
       int seen;
       longint step;
       longint sum;
+      longint error;
       int consumed;
-      longint available_low;
-      longint available_high;
+      int fill;
       longint mu;
       int base;
       state_t next;
@@ -576,12 +606,13 @@ package xpic_model;
         foreach (history[k]) history[k] = zero;
         phase = 0;
         theta = 0;
+        rate_filter = 0;
+        timing_step = 0;
         cross_next = restart_cross[restart_index];
         end_losses(m);
       end
 
       state.push_back(next);
-      restart_of.push_back(a_restart);
       a_state = next;
       if (next == ST_RUN && automatic_save_due(m)) add_save(strobe[m] + AUTO_SAVE_START, 0, 1);
 
@@ -589,21 +620,21 @@ package xpic_model;
         pair0.push_back(zero);
         pair1.push_back(zero);
         cross_after.push_back(cross_next);
+        fill_at.push_back(-1);
         a_next++;
         return;
       end
 
-      // loop steps seen at this strobe
-      seen = seen_by(strobe[m], a_restart, m, SEE_STEPS);
-      if (seen >= 0 && !loops_known[seen]) begin
-        lose(m, $sformatf("loop steps of symbol %0d unknown", seen));
-        pair0.push_back(zero);
-        pair1.push_back(zero);
-        cross_after.push_back(cross_next);
-        a_next++;
-        return;
+      // rate term, from the fill and the phase before this strobe's step
+      fill = int'((cross_stream.counted_by(strobe[m] - FILL_LAG) - cross_next) & 1023);
+      fill_at.push_back(fill);
+      step = timing_step;
+      if (m != a_restart) begin
+        seen = seen_by(strobe[m], a_restart, m, SEE_FINE);
+        error = (longint'(fill - a_cfg.cross_target) <<< 21) - phase + ((seen >= 0) ? fine_after[seen] : 0);
+        rate_filter = sat_symmetric(rate_filter + (error >>> (2 * a_cfg.rate_shift - 14)), (longint'(1) << 36) - 1);
+        timing_step = sat_symmetric((rate_filter >>> 16) + (error >>> a_cfg.rate_shift), (longint'(1) << 20) - 1);
       end
-      step = (seen >= 0) ? step_after[seen] : 0;
 
       sum = phase + step;
       if (sum >= (longint'(1) << 21)) begin
@@ -617,13 +648,10 @@ package xpic_model;
         phase = sum;
       end
 
-      // the words must have been visible to the reader
-      available_high = cross_stream.written_by(strobe[m] - LAG_MIN);
-      available_low = cross_stream.written_by(strobe[m] - LAG_MAX);
-      if (cross_next + consumed > available_high) begin
-        lose(m, $sformatf("cross underflow at symbol %0d (word %0d, %0d visible)", m, cross_next + consumed - 1, available_high));
-      end else if (cross_next + consumed > available_low) begin
-        lose(m, $sformatf("cross words of symbol %0d too close to their write", m));
+      // the reads of cycles t + 1 and t + 2 must find their words
+      for (int k = 0; k < consumed; k++) begin
+        if (cross_next + k >= cross_stream.counted_by(strobe[m] + 1 + k - POINTER_LAG))
+          lose(m, $sformatf("cross underflow at symbol %0d (word %0d)", m, cross_next + k));
       end
       if (is_lost(m)) begin
         pair0.push_back(zero);
@@ -638,6 +666,7 @@ package xpic_model;
         shift_history(unpack_sample(cross_stream.words[cross_next][63:32]));
         cross_next++;
       end
+      seen = seen_by(strobe[m], a_restart, m, SEE_STEPS);
       theta = (theta + ((seen >= 0) ? freq_after[seen] : 0)) & 16'hFFFF;
 
       mu = (phase >> 8) & 12'hFFF;
@@ -646,6 +675,19 @@ package xpic_model;
       pair1.push_back(derotate(interpolate(2 + base, mu), theta));
       cross_after.push_back(cross_next);
       a_next++;
+    endfunction
+
+    // Cross fill as the block holds it in a core cycle. A strobe's reads move the pointer from two and three
+    // cycles after it, and the fill register takes the pointer and the write count a cycle later.
+    function int fill_in(longint c);
+      int n;
+      longint pointer;
+      n = a_next - 1;
+      while (n >= 0 && strobe[n] + 3 > c) n--;
+      if (n < 0) return -1;
+      pointer = cross_after[n];
+      if (strobe[n] + 3 == c && n > 0 && cross_after[n] - cross_after[n - 1] == 2) pointer--;
+      return int'((cross_stream.counted_by(c - FILL_LAG) - pointer) & 1023);
     endfunction
 
     // strobes up to this cycle must be known before a symbol's loops update
@@ -683,7 +725,7 @@ package xpic_model;
 
       if (z_r.size() > n) return;
       if (z_r.size() != n) fail($sformatf("symbol %0d filtered out of order", n));
-      run_ahead(strobe[n] + RATE_SAMPLE);
+      run_ahead(strobe[n]);
       zero.i = 0;
       zero.q = 0;
 
@@ -697,10 +739,9 @@ package xpic_model;
           acc_q[k] = longint'(reload_coeffs.q[k]) * 256;
         end
         foreach (line[k]) line[k] = zero;
-        timing_filter = 0;
+        fine_offset = 0;
         phase_filter = 0;
         power = 0;
-        b_loops_known = 1;
       end
 
       if (!processed(n) || is_lost(n)) begin
@@ -747,33 +788,6 @@ package xpic_model;
       return !canceled(n) || !is_lost(n);
     endfunction
 
-    // rate term from the cross fill when the loop of symbol n updates
-    function int rate_term(int n, output bit known);
-      longint sample_cycle;
-      longint read_low;
-      longint read_high;
-      longint fill_low;
-      longint fill_high;
-      int last;
-      known = 1;
-      sample_cycle = strobe[n] + RATE_SAMPLE;
-      read_low = cross_after[n];
-      read_high = cross_after[n];
-      last = n;
-      for (int m = n + 1; m < a_next && strobe[m] <= sample_cycle; m++) begin
-        if (restart_of[m] != restart_of[n] || state[m] == ST_BYPASS) return 0;
-        if (strobe[m] <= sample_cycle - 2) read_low = cross_after[m];
-        read_high = cross_after[m];
-      end
-      fill_low = cross_stream.written_by(sample_cycle - LAG_MAX) - read_high;
-      fill_high = cross_stream.written_by(sample_cycle - LAG_MIN) - read_low;
-      if (fill_low - cfg.cross_target > cfg.deadband) return 1;
-      if (cfg.cross_target - fill_high > cfg.deadband) return -1;
-      if (fill_high - cfg.cross_target <= cfg.deadband && cfg.cross_target - fill_low <= cfg.deadband) return 0;
-      known = 0;
-      return 0;
-    endfunction
-
     // slicer, error, tap update, loops and error power of symbol n
     function void commit(int n, logic [31:0] main_word);
       cplx_t y;
@@ -785,14 +799,11 @@ package xpic_model;
       longint gradient_i;
       longint energy;
       longint timing_error;
-      longint step;
       longint z_round_i;
       longint z_round_q;
       longint detector;
       longint freq;
       longint error_magnitude;
-      int rate;
-      bit rate_known;
       bit update;
       longint next_i[MAX_TAPS];
       longint next_q[MAX_TAPS];
@@ -805,10 +816,9 @@ package xpic_model;
 
       if (!processed(n) || is_lost(n)) begin
         coeffs_after.push_back(reload_coeffs);
-        step_after.push_back(0);
+        fine_after.push_back(0);
         freq_after.push_back(0);
         power_after.push_back(0);
-        loops_known.push_back(0);
         if (commit_at > committed_through) committed_through = commit_at;
         return;
       end
@@ -838,21 +848,16 @@ package xpic_model;
         end
       end
 
-      // timing loop
+      // fine timing term
       timing_error = 0;
       for (int k = 0; k < cfg.taps; k++) begin
         energy = magnitude(used.i[k]) + magnitude(used.q[k]);
         if (k < cfg.taps / 2) timing_error += energy;
         else timing_error -= energy;
       end
-      rate = rate_term(n, rate_known);
-      timing_filter = sat(timing_filter + (timing_error >>> cfg.tki) + longint'(rate) * (longint'(1) << cfg.rate_shift), 24);
-      step = (timing_filter >>> 4) + (timing_error >>> cfg.tkp);
-      if (step > (1 << 20) - 1) step = (1 << 20) - 1;
-      if (step < -((1 << 20) - 1)) step = -((1 << 20) - 1);
-      step_after.push_back(int'(step));
-      b_loops_known = b_loops_known && rate_known;
-      loops_known.push_back(b_loops_known);
+      if (cfg.tki > 0) timing_error += longint'(1) << (cfg.tki - 1);
+      fine_offset = sat_symmetric(fine_offset + (timing_error >>> cfg.tki), longint'(cfg.fine_range) << 21);
+      fine_after.push_back(int'(fine_offset));
 
       // phase loop
       z_round_i = (z_r[n] + (longint'(1) << 14)) >>> 15;

@@ -227,6 +227,12 @@ module xpic_tb;
     if (errors <= 40) $display("ERROR: %0t: %s", $realtime, text);
   endfunction
 
+  // a failed figure of a long run, printed even after the first 40 errors
+  function automatic void fail_figure(string text);
+    errors++;
+    $display("ERROR: %0t: %s", $realtime, text);
+  endfunction
+
   function automatic void note(string text);
     notes++;
     $display("note: %s", text);
@@ -288,8 +294,9 @@ module xpic_tb;
       end
     end
 
-    // words that the writer takes at this edge
+    // words that the writer takes at this edge, and the word taken at the last one written
     always @(posedge rx_clk[d]) begin
+      logs[d].receiver_edge(cycle);
       if (rx_rst_n[d] !== 1'b1) since_release[d] = 0;
       else if (since_release[d] < 1000) since_release[d]++;
       if (rx_valid[d] === 1'b1 && rx_rst_n[d] === 1'b1 && since_release[d] >= 3) begin
@@ -801,19 +808,18 @@ module xpic_tb;
     end
     for (int k = 0; k < restart_log_symbol[d].size(); k++) begin
       int r;
-      longint visible_low;
-      longint visible_high;
+      longint aligned;
       if (restart_log_session[d][k] != session) continue;
       r = restart_log_symbol[d][k];
       if (r >= model[d].symbols()) begin
         if (r < checked[d]) fail($sformatf("%s restart symbol %0d was never output", direction_name[d], r));
         continue;
       end
-      visible_low = logs[1 - d].written_by(model[d].strobe[r] - LAG_MAX) - restart_log_target[d][k];
-      visible_high = logs[1 - d].written_by(model[d].strobe[r] - LAG_MIN) - restart_log_target[d][k];
-      if (restart_log_index[d][k] < visible_low || restart_log_index[d][k] > visible_high)
-        fail($sformatf("%s restart at symbol %0d set the cross reader to word %0d, expected %0d to %0d", direction_name[d], r,
-                       restart_log_index[d][k], visible_low, visible_high));
+      // the cross reader moves to the synchronized write pointer of the restart's strobe cycle
+      aligned = logs[1 - d].counted_by(model[d].strobe[r] - POINTER_LAG) - restart_log_target[d][k];
+      if (restart_log_index[d][k] != aligned)
+        fail($sformatf("%s restart at symbol %0d set the cross reader to word %0d, expected %0d", direction_name[d], r,
+                       restart_log_index[d][k], aligned));
       if (restart_log_index[d][k] < logs[1 - d].epoch_of(restart_log_index[d][k] + restart_log_target[d][k]))
         fail($sformatf("%s restart at symbol %0d reads words from before the receiver reset", direction_name[d], r));
       if (restart_log_index[d][k] < logs[1 - d].written_by(session_start_cycle - LAG_MAX))
@@ -845,6 +851,10 @@ module xpic_tb;
       // 99 words in 200 receiver cycles, 0.99 of one word every four core cycles
       "near_full": begin
         for (int k = 0; k < 200; k++) pattern[d].push_back(k < 198 && k % 2 == 0);
+      end
+      // 99 words in 200 receiver cycles, in bursts of two on successive edges
+      "pairs": begin
+        for (int k = 0; k < 200; k++) pattern[d].push_back(k % 4 < 2 && k < 197);
       end
       // one word in five receiver cycles on average, gaps of 2, 3, 3, 4 and 13
       "low": begin
@@ -985,7 +995,7 @@ module xpic_tb;
     reg_read(ADDR_ID, value);
     if (value !== 32'h5850_4943) fail($sformatf("ID reads %h", value));
     reg_read(ADDR_BUILD, value);
-    if (value[15:8] !== 8'd2) fail($sformatf("BUILD revision %0d, expected 2", value[15:8]));
+    if (value[15:8] !== 8'd3) fail($sformatf("BUILD revision %0d, expected 3", value[15:8]));
     taps = int'(value[7:0]);
     if (taps < 6 || taps > 14 || taps % 2 != 0) begin
       fail($sformatf("BUILD gives TAPS = %0d", taps));
@@ -1079,10 +1089,6 @@ module xpic_tb;
     wait_state(d, ST_RUN, 600, value);
     take_join(d);
     slow_core_ok = 0;
-  endtask
-
-  task automatic configure_loops(input int deadband, input int tkp);
-    write_config(ADDR_TIMING_LOOP, {8'(deadband), image.timing_loop[23:5], 5'(tkp)});
   endtask
 
   // a receiver reset in mid-traffic; words are offered on the first three edges after it ends
@@ -1526,9 +1532,8 @@ module xpic_tb;
   int bypass_symbol_scratch;
 
   // a receiver reset pauses one main stream and shifts it against the other direction's cross stream,
-  // so the dead band is widened and fades are kept off to leave both directions joined
+  // so fades are kept off to leave both directions joined
   task automatic configure_resets_test();
-    configure_loops(64, 12);
     write_config(ADDR_FADE_THRESHOLD, 32'hFFFF);
   endtask
 
@@ -1819,7 +1824,7 @@ module xpic_tb;
     identify();
 
     // reset values and writable fields
-    masks = '{0, 0, 32'h3F, 32'h77, 32'hFF, 32'h1FF, 32'h1FF, 32'h3FF, 32'h3FF, 32'hFF1F_1F1F, 32'h1F1F, 32'hFFFF, 32'hFFFF, 32'hFF_FFFF, 32'hF77, 0};
+    masks = '{0, 0, 32'h3F, 32'h77, 32'hFF, 32'h1FF, 32'h1FF, 32'h3FF, 32'h3FF, 32'hFF1F_1F00, 32'h1F1F, 32'hFFFF, 32'hFFFF, 32'hFF_FFFF, 32'hF77, 0};
     check_config_values();
     for (int a = ADDR_CONTROL; a <= ADDR_TAP_SET; a++) begin
       reg_write_word(16'(a), 32'hFFFF_FFFF);
@@ -2047,7 +2052,6 @@ module xpic_tb;
     power_up();
     identify();
     clear_tap_sets();
-    configure_loops(40, 12);
     write_config(ADDR_LOSS, {16'd0, 8'd255, 8'd32});
     start_streams("sustained");
     wait_symbols(0, 40);
@@ -2283,12 +2287,25 @@ module xpic_tb;
   // 11: a low rate with irregular strobe spacings
 
   task automatic test_lowrate();
-    int boundary[4];
+    int distance[5] = '{SEE_COEFFICIENTS - 1, SEE_COEFFICIENTS, SEE_FINE - 1, SEE_FINE, SEE_STEPS};
+    int boundary[5];
+    real keep_period;
+
+    // Each receiver cycle is close to two core cycles, so a strobe spacing is odd only when a receiver edge
+    // falls within some picoseconds of a core edge. The core runs 1% fast against the receivers here, so
+    // that odd spacings come at every phase and in every simulator.
+    keep_period = core_period;
+    core_period = rx_nominal / 2.02;
     power_up();
     identify();
     clear_tap_sets();
-    configure_loops(16, 3);
     write_config(ADDR_MU, 32'h55);
+
+    // The uneven words give W = 4.7, so both fills are raised to a cross target of 12 for the rate
+    // term's margin. TKI 0 and RATE_SHIFT 7 pass every step of the fine offset into the read position.
+    write_config(ADDR_MAIN_FILL, 12);
+    write_config(ADDR_MAIN_FILL + 1, 12);
+    write_config(ADDR_TIMING_LOOP, {8'd1, 3'd0, 5'd7, 3'd0, 5'd0, 8'd0});
     start_streams("low");
     wait_symbols(0, 30);
     join_both();
@@ -2299,20 +2316,17 @@ module xpic_tb;
     drain();
     check_all(1);
 
-    // the spacings must reach both sides of the coefficient and loop visibility limits
+    // the spacings must reach both sides of the coefficient, fine offset and phase step visibility limits
     foreach (boundary[k]) boundary[k] = 0;
     for (int d = 0; d < 2; d++) begin
-      for (int n = 2; n < model[d].strobe.size(); n++) begin
-        if (model[d].strobe[n] - model[d].strobe[n - 2] == SEE_COEFFICIENTS - 1) boundary[0]++;
-        if (model[d].strobe[n] - model[d].strobe[n - 2] == SEE_COEFFICIENTS) boundary[1]++;
-        for (int j = n - 1; j >= 0 && model[d].strobe[n] - model[d].strobe[j] <= SEE_STEPS; j--) begin
-          if (model[d].strobe[n] - model[d].strobe[j] == SEE_STEPS - 1) boundary[2]++;
-          if (model[d].strobe[n] - model[d].strobe[j] == SEE_STEPS) boundary[3]++;
-        end
+      for (int n = 1; n < model[d].strobe.size(); n++) begin
+        for (int j = n - 1; j >= 0 && model[d].strobe[n] - model[d].strobe[j] <= SEE_STEPS; j--)
+          foreach (distance[k]) if (model[d].strobe[n] - model[d].strobe[j] == distance[k]) boundary[k]++;
       end
     end
-    $display("strobe distances 11, 12, 26, 27: %0d %0d %0d %0d", boundary[0], boundary[1], boundary[2], boundary[3]);
-    foreach (boundary[k]) if (boundary[k] == 0) fail("the strobe spacings missed a visibility boundary");
+    $display("strobe distances 11, 12, 25, 26, 27: %0d %0d %0d %0d %0d", boundary[0], boundary[1], boundary[2], boundary[3], boundary[4]);
+    foreach (boundary[k]) if (boundary[k] == 0) fail($sformatf("no strobe spacing of %0d cycles", distance[k]));
+    core_period = keep_period;
   endtask
 
   // 12: the root and regional clock gates, counted by tb/gate_monitor.sv in the gates testbench
@@ -2392,7 +2406,7 @@ module xpic_tb;
     power_up();
     identify();
     reg_read(ADDR_BUILD, value);
-    if (value !== 32'h0000_0206) fail($sformatf("BUILD reads %h, expected 00000206", value));
+    if (value !== 32'h0000_0306) fail($sformatf("BUILD reads %h, expected 00000306", value));
     clear_tap_sets();
     start_streams("sustained");
     wait_symbols(0, 40);
@@ -2872,6 +2886,268 @@ module xpic_tb;
     drain();
   endtask
 
+  // 18: both directions cancel with the receivers 200 ppm apart, for 600,000 cycles
+
+  // rms distance of the main symbols from the symbols sent, the interference left without cancellation
+  function automatic real leakage(int d, int first, int count);
+    real sum;
+    real sent_i;
+    real sent_q;
+    cplx_t m;
+    sum = 0.0;
+    for (int n = first; n < first + count; n++) begin
+      sources[d].clean(d, 2 * sent_word[d][main_of[d][n]], sent_i, sent_q);
+      m = unpack_sample(logs[d].sample0(main_of[d][n]));
+      sum += (real'(m.i) - sent_i) * (real'(m.i) - sent_i) + (real'(m.q) - sent_q) * (real'(m.q) - sent_q);
+    end
+    return (count <= 0) ? -1.0 : $sqrt(sum / count);
+  endfunction
+
+  task automatic test_drift_cancel();
+    int window_edge[2][$];
+    int windows;
+    int count;
+    real level;
+    real uncanceled;
+    longint window_start;
+    windows = 6;
+    void'($value$plusargs("windows=%d", windows));
+    power_up();
+    identify();
+
+    // 4-QAM symbols, each word with 0.13 of the other polarization's symbol of the same instant
+    for (int d = 0; d < 2; d++) begin
+      sources[d].bits = 1;
+      sources[d].cross_gain = 0.13;
+      sources[d].channel = '{0.0, 1.0, 0.0};
+      sources[d].cross_delay = 0;
+      sources[d].cross_angle = 0.0;
+      sources[d].cross_drift = 0.0;
+    end
+    clear_tap_sets();
+    write_config(ADDR_QAM, 32'h11);
+    write_config(ADDR_MAIN_FILL, 17);
+    write_config(ADDR_MAIN_FILL + 1, 17);
+    write_config(ADDR_CROSS_OFFSET, 32'h3FF);
+    write_config(ADDR_CROSS_OFFSET + 1, 32'h3FF);
+    start_streams("sustained");
+    wait_symbols(0, 40);
+    join_both();
+    repeat (4) begin
+      wait_core_cycles(10000);
+      check_all(0);
+    end
+
+    // windows of 100,000 cycles, each edge taken at the symbol count of its cycle
+    for (int d = 0; d < 2; d++) window_edge[d].push_back(observed[d].size());
+    window_start = cycle;
+    repeat (windows) begin
+      repeat (10) begin
+        wait_core_cycles(10000);
+        check_all(0);
+      end
+      for (int d = 0; d < 2; d++) window_edge[d].push_back(observed[d].size());
+    end
+    stop_streams();
+    drain();
+    check_all(1);
+
+    for (int d = 0; d < 2; d++) begin
+      for (int w = 0; w <= windows; w++) begin
+        // the last entry is the whole run
+        int first;
+        int last;
+        first = (w < windows) ? window_edge[d][w] : window_edge[d][0];
+        last = (w < windows) ? window_edge[d][w + 1] : window_edge[d][windows];
+        if (last > main_of[d].size()) last = main_of[d].size();
+        count = 0;
+        for (int n = first; n < last; n++) if (model[d].canceled(n)) count++;
+        level = residual(d, first, last - first);
+        uncanceled = leakage(d, first, last - first);
+        if (w < windows)
+          $display("%s cycles %0d to %0d: residual %0.0f rms over %0d symbols, %0.0f without cancellation", direction_name[d],
+                   window_start + 100000 * w, window_start + 100000 * (w + 1), level, last - first, uncanceled);
+        else
+          $display("%s whole run: residual %0.0f rms over %0d symbols, %0.0f without cancellation", direction_name[d], level,
+                   last - first, uncanceled);
+        if (count != last - first)
+          fail_figure($sformatf("%s canceled %0d of %0d symbols from symbol %0d", direction_name[d], count, last - first, first));
+        if (level < 0.0 || level > 1000.0)
+          fail_figure($sformatf("%s residual %0.0f rms from symbol %0d to %0d, above 1000", direction_name[d], level, first, last - 1));
+      end
+    end
+  endtask
+
+  // 19: the cross fill of both directions under uneven words and a 200 ppm rate difference
+
+  // peak-to-peak deviation of a pattern's words from even spacing, in word periods
+  function automatic real pattern_spread(int d);
+    int words;
+    int k;
+    real period;
+    real deviation;
+    real low;
+    real high;
+    int first;
+    words = 0;
+    first = -1;
+    for (int i = 0; i < pattern[d].size(); i++) begin
+      if (!pattern[d][i]) continue;
+      if (first < 0) first = i;
+      words++;
+    end
+    period = real'(pattern[d].size()) / real'(words);
+    low = 0.0;
+    high = 0.0;
+    k = 0;
+    for (int i = 0; i < pattern[d].size(); i++) begin
+      if (!pattern[d][i]) continue;
+      deviation = real'(i - first) - real'(k) * period;
+      if (deviation < low) low = deviation;
+      if (deviation > high) high = deviation;
+      k++;
+    end
+    return (high - low) / period;
+  endfunction
+
+  real fill_lower;
+  real fill_upper;
+  int fill_next[2];
+  int fill_lowest[2];
+  int fill_highest[2];
+  int fill_count[2];
+  int fill_outside[2];
+
+  // the fills of processed strobes before a cycle against the bound, from the model's fill of each strobe
+  function automatic void check_fill_bound(int d, longint last_cycle);
+    int fill;
+    while (fill_next[d] < model[d].a_next && model[d].strobe[fill_next[d]] < last_cycle) begin
+      fill = model[d].fill_at[fill_next[d]];
+      if (fill >= 0) begin
+        fill_count[d]++;
+        if (fill < fill_lowest[d]) fill_lowest[d] = fill;
+        if (fill > fill_highest[d]) fill_highest[d] = fill;
+        if (real'(fill) < fill_lower || real'(fill) >= fill_upper) begin
+          fill_outside[d]++;
+          if (fill_outside[d] <= 10)
+            fail_figure($sformatf("%s cross fill %0d at symbol %0d (strobe cycle %0d), outside %0.2f to %0.2f", direction_name[d], fill,
+                                  fill_next[d], model[d].strobe[fill_next[d]], fill_lower, fill_upper));
+        end
+      end
+      fill_next[d]++;
+    end
+  endfunction
+
+  function automatic string event_names(logic [31:0] value);
+    string names[6] = '{"main overflow H", "main overflow V", "cross overflow H", "cross overflow V", "cross underflow H",
+                        "cross underflow V"};
+    string text;
+    text = "";
+    for (int k = 0; k < 6; k++) if (value[k]) text = (text == "") ? names[k] : {text, ", ", names[k]};
+    return text;
+  endfunction
+
+  task automatic test_fill_bound();
+    // the rate term's peak error under a 200 ppm drift at RATE_SHIFT 12, in words
+    real drift_peak = 0.60;
+    longint length;
+    longint start;
+    longint stop_cycle;
+    real spread[2];
+    real width;
+    real margin;
+    int target;
+    int events;
+    int read_direction[$];
+    int read_fill[$];
+    longint read_cycle[$];
+    int read_low[2];
+    int read_high[2];
+    logic [31:0] value;
+    logic [31:0] restart[2];
+    length = 4000000;
+    void'($value$plusargs("cycles=%d", length));
+    power_up();
+    identify();
+    for (int d = 0; d < 2; d++) for (int set = 0; set < 8; set++) write_tap_set(d, set, zero_coeffs());
+    write_config(ADDR_FADE_THRESHOLD, 32'hFFFF);
+    write_config(ADDR_TIMING_LOOP, {8'd0, 3'd0, 5'd12, 3'd0, 5'd6, 8'd0});
+    write_config(ADDR_CONTROL, 32'h0F);
+    set_pattern(0, "pairs");
+    set_pattern(1, "pairs");
+    wait_symbols(0, 40);
+    join_both();
+    for (int d = 0; d < 2; d++) reg_read(ADDR_RESTART_SYMBOL + d, restart[d]);
+
+    // W from the words of both receivers, FINE_RANGE 0
+    for (int d = 0; d < 2; d++) spread[d] = pattern_spread(d);
+    width = 1.0 + 0.5 + spread[0] + spread[1];
+    margin = drift_peak + 1.64 * width;
+    target = decode_config(image, 0, taps).cross_target;
+    fill_lower = real'(target) - margin;
+    fill_upper = real'(target) + margin + 1.0;
+    $display("word spread H %0.3f, V %0.3f word periods; W = %0.3f, B = %0.3f; bound %0.2f <= fill < %0.2f at T = %0d",
+             spread[0], spread[1], width, margin, fill_lower, fill_upper, target);
+
+    for (int d = 0; d < 2; d++) begin
+      fill_next[d] = 0;
+      fill_lowest[d] = 1 << 30;
+      fill_highest[d] = -1;
+      fill_count[d] = 0;
+      fill_outside[d] = 0;
+      read_low[d] = 1 << 30;
+      read_high[d] = -1;
+    end
+    events = 0;
+    start = cycle;
+    while (cycle < start + length) begin
+      wait_core_cycles(20000);
+      check_all(0);
+      for (int d = 0; d < 2; d++) begin
+        check_fill_bound(d, cycle);
+        reg_read(ADDR_FILL + d, value);
+        read_direction.push_back(d);
+        read_fill.push_back(int'(value[25:16]));
+        read_cycle.push_back(forward_cycle + 3);
+      end
+      reg_read(ADDR_EVENTS, value);
+      if (value[5:0] != 0) begin
+        events++;
+        if (events <= 10) fail_figure($sformatf("EVENTS %b (%s) after %0d cycles", value[5:0], event_names(value), cycle - start));
+        reg_write_word(ADDR_EVENTS, value);
+      end
+    end
+    if (events > 0) fail_figure($sformatf("EVENTS set in %0d of the reads", events));
+    for (int d = 0; d < 2; d++) begin
+      reg_read(ADDR_RESTART_SYMBOL + d, value);
+      if (value !== restart[d])
+        fail_figure($sformatf("%s restarted at symbol %0d after its first restart at %0d", direction_name[d], value, restart[d]));
+    end
+    stop_cycle = cycle;
+    stop_streams();
+    drain();
+    check_all(1);
+
+    // The zero taps keep the read position out of the outputs, so the fill registers stand in for them. The
+    // core takes a read three cycles after the forwarding edge, and each read must give the model's fill there.
+    foreach (read_fill[k]) begin
+      int d;
+      d = read_direction[k];
+      if (read_fill[k] < read_low[d]) read_low[d] = read_fill[k];
+      if (read_fill[k] > read_high[d]) read_high[d] = read_fill[k];
+      if (model[d].fill_in(read_cycle[k]) != read_fill[k])
+        fail($sformatf("FILL_%s reads cross fill %0d in cycle %0d, the model has %0d", direction_name[d], read_fill[k], read_cycle[k],
+                       model[d].fill_in(read_cycle[k])));
+    end
+    for (int d = 0; d < 2; d++) begin
+      check_fill_bound(d, stop_cycle);
+      $display("%s cross fill from %0d to %0d over %0d processed strobes in %0d cycles, %0d outside the bound; FILL_%s reads from %0d to %0d",
+               direction_name[d], fill_lowest[d], fill_highest[d], fill_count[d], stop_cycle - start, fill_outside[d], direction_name[d],
+               read_low[d], read_high[d]);
+      if (fill_count[d] == 0) fail_figure($sformatf("%s processed no strobe", direction_name[d]));
+    end
+  endtask
+
   // a run may list several tests, separated by commas, which follow each other in one simulation
   function automatic void split_tests(string list, ref string names[$]);
     int start;
@@ -2908,6 +3184,8 @@ module xpic_tb;
       "reset_answer": test_reset_answer();
       "config_copy": test_config_copy();
       "rx_realign": test_rx_realign();
+      "drift_cancel": test_drift_cancel();
+      "fill_bound": test_fill_bound();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2929,7 +3207,14 @@ module xpic_tb;
     reg_start_ps = 2300;
     split_tests(test, tests);
     limit_us = 0.0;
-    foreach (tests[k]) limit_us += (tests[k] == "idle") ? 4000.0 : 2000.0;
+    foreach (tests[k]) begin
+      case (tests[k])
+        "idle": limit_us += 4000.0;
+        "drift_cancel": limit_us += 10000.0;
+        "fill_bound": limit_us += 45000.0;
+        default: limit_us += 2000.0;
+      endcase
+    end
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       begin
