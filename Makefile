@@ -38,10 +38,10 @@ own-checks: trunk-report views-check model-check utilization xcheck scan-shift i
 # netlist check rebuilds the layout netlist, so the steps that read it share one lane. When
 # the flow fails, the layout checks run one by one, since each would try to build it again.
 CI_LOG_DIR = build/ci
-CI_FIRST_LANES = "function coverage" "final"
+CI_FIRST_LANES = "function coverage" "final" "long-bench"
 CI_LAYOUT_STEPS = early floorplan_check spares-fault utilization scan-shift xcheck equiv
 CI_LAYOUT_LANES = "early" "floorplan_check spares-fault utilization scan-shift xcheck" "equiv"
-CI_STEPS = function coverage final $(CI_LAYOUT_STEPS)
+CI_STEPS = function coverage long-bench final $(CI_LAYOUT_STEPS)
 
 define ci_lanes
 for lane in $(1); do \

@@ -168,9 +168,9 @@ ir-edges: $(CHECK_DIR)/power/sustained.vcd
 	done; exit $$failed
 
 # Testbench runs too long for the sign-off list, on the RTL: both directions cancel with the receivers
-# 200 ppm apart, and the cross fills under uneven words against their bound. A run passes only when the
-# last line it prints is BENCH PASS. The kit's SRAM models print every access, so the runs take copies
-# with those messages off.
+# 200 ppm apart and again after a save, a bypass and a restart, and the cross fills under uneven words
+# against their bound. A run passes only when the last line it prints is BENCH PASS. The kit's SRAM
+# models print every access, so the runs take copies with those messages off.
 LONG_TESTS = drift_cancel fill_bound
 LONG_DIR ?= build/long_bench
 LONG_SRAM_MODELS = $(foreach macro,$(VIEW_MACROS),$(LONG_DIR)/$(macro).v)

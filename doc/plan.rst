@@ -266,7 +266,8 @@ that symbol n used:
     A[k] = |c_I[k]| + |c_Q[k]|
     et = sum of A[k] for k < TAPS/2  -  sum of A[k] for k >= TAPS/2
 
-Once for each symbol whose tap update is enabled (Tap update):
+Once for each symbol whose tap update is enabled (Tap update), a symbol
+whose strobe underflows included:
 
     g = g + ((et + 2^(TKI - 1)) >>> TKI), clamped to [-FINE_RANGE 2^21, FINE_RANGE 2^21]
 
@@ -285,7 +286,10 @@ cross words through ``f(n)``.
 tf and g are cleared by the core reset alone. They describe the streams'
 rate difference and the place of the interference, which a bypass does not
 change, so a restart keeps them and the reloaded taps find the interference
-where they were saved.
+near where they were saved. The restart takes the write count of one strobe,
+which lies up to about half a word from the average that the rate term
+held, so the read position can come back that far off and the rate term
+then returns it over about 2^(R + 1) strobes while the taps adapt.
 
 Phase loop
 ~~~~~~~~~~

@@ -22,11 +22,10 @@ places it TAPS/4 symbols into the filter span.
 The bench has twelve runs, each selected by ``+test=NAME`` and each with a
 watchdog. A run may list several tests, separated by commas, which follow
 each other in one simulation, each starting again from all four resets. The
-twelve runs take 17 to 21 s together in the simulator that the sign-off
-command uses, and the sign-off bench check about five and a half minutes
-with its build. Every run passes on the RTL of commit f9b7fb0 (sign-off
-bench check, 18 of 18 items). Two longer tests run outside this list (Long
-runs, below).
+twelve runs take 10 to 19 s together in the simulator that the sign-off
+command uses, and the sign-off bench check six to seven minutes with its
+build. Every run passes on the RTL of commit eef1e3b (sign-off bench check,
+18 of 18 items). Two longer tests run outside this list (Long runs, below).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +50,7 @@ runs, below).
        receiver is reset for 6 cycles while its transmitter goes on, and the
        stream's own direction must show REALIGN, enter BYPASS at its first
        strobe after the reset, restart, join and cancel again (residual
-       under 1,000 rms against the symbols sent; 443 to 492 before and
+       under 1,000 rms against the symbols sent; 445 to 522 before and
        after each reset in the sign-off run)
    * - ``reset_transfer,reset_answer``
      - resets asserted in each cycle of a register transfer to the core and
@@ -98,11 +97,16 @@ runs, below).
    * - ``lowrate``
      - one word every five receiver cycles and irregular spacings, with the
        core clock 1% fast against the receivers so that odd strobe spacings
-       occur at every phase; cross target fill 12, ``RATE_SHIFT`` 7 and
-       ``TKI`` 0, so that the fine offset moves the read position at every
-       symbol; strobe pairs at spacings 11, 12, 25, 26 and 27 (57, 580,
-       156, 481 and 169 in the sign-off run) for the visibility of the
-       coefficients, the fine offset and the phase step
+       occur at every phase; ``MAIN_FILL_x`` 16, ``CROSS_OFFSET`` +1 in H
+       and -3 in V, ``RATE_SHIFT`` 7, ``TKI`` 0 and ``FINE_RANGE`` 2, so
+       that the fine offset moves the read position at every adapting
+       symbol and runs to +2 words in H and -2 words in V; strobe pairs at
+       spacings 11, 12, 25, 26 and 27 (94, 832, 220, 685 and 243 in the
+       sign-off run) for the visibility of the coefficients, the error
+       power, the fine offset and the phase step. Then both directions
+       save, bypass and restart from the saved taps, and the test fails
+       unless each restart fill differs from the cross target fill (16 at
+       17 in H and 15 at 13 in V in the sign-off run)
    * - ``saves,tap_access``
      - the exact save (Exact save, below). Then ``tap_access``: both
        directions frozen in RUN with automatic saves on every strobe
@@ -115,13 +119,14 @@ Timing loop
 -----------
 
 The model steps the rate term at every processed strobe and the fine term
-once for each processed symbol, with the fine offset and the phase step
-seen at the strobe spacings of the block plan (Loop visibility). It counts
-the cross fill from the bench's log of each stream. The bench notes the
-core cycle count at every receiver edge, and a word's writing edge is the
-receiver edge after the one that took it. The bench's clocks never share an
-edge, so a receiver edge between core edges c and c + 1 sees the count c.
-The model uses the rules below, with t(n) the strobe cycle of symbol n.
+once for each symbol whose tap update is enabled, with the fine offset and
+the phase step seen at the strobe spacings of the block plan (Loop
+visibility). It counts the cross fill from the bench's log of each stream.
+The bench notes the core cycle count at every receiver edge, and a word's
+writing edge is the receiver edge after the one that took it. The bench's
+clocks never share an edge, so a receiver edge between core edges c and
+c + 1 sees the count c. The model uses the rules below, with t(n) the
+strobe cycle of symbol n.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +134,8 @@ The model uses the rules below, with t(n) the strobe cycle of symbol n.
    * - value
      - words counted
    * - fill f(n) of the rate term at strobe n
-     - writing edge at a count of at most t(n) - 6, less the words the
-       cross reader has consumed
+     - writing edge before rising core edge t(n) - 5, which is a count of
+       at most t(n) - 6, less the words the cross reader has consumed
    * - cross fill of ``FILL_x`` in core cycle c
      - writing edge at a count of at most c - 6, less the reads done by
        cycle c - 1
@@ -139,24 +144,20 @@ The model uses the rules below, with t(n) the strobe cycle of symbol n.
        t(n) - 4 or t(n) - 3. Otherwise the strobe underflows, and the
        symbols up to the next restart are not predicted.
    * - ``CROSS_START`` of restart r, checked at every restart
-     - writing edge at a count of at most t(r) - 5, less the cross target
-       fill
+     - writing edge at a count of at most t(r) - 5, less the restart fill
 
-The restart strobe clears the loop states, so its own rate error is
-dropped and the next strobe steps by zero. A ``RATE_SHIFT`` outside 7 to 15
-is taken as the nearest end.
+The integral tf and the fine offset g are cleared by the core reset alone.
+The restart strobe r takes one word, sets p to g modulo 2^21 and drops its
+own rate error, so the next processed strobe steps by tf >>> 16. The
+restart fill is T - floor(g 2^-21), limited to 0 to 511, with g as it
+stands at r. g holds over every symbol whose update is not enabled, so the
+model carries it through bypassed, settling and frozen symbols. A symbol
+that underflows in RUN still steps g from the coefficients it used, which
+are known, although its own output and tap update are not. A
+``RATE_SHIFT`` outside 7 to 15 is taken as the nearest end.
 
-The block plan (Timing loop) counts the words whose writing edge comes
-before rising core edge t(n) - 4, which is a count of at most t(n) - 5. The
-RTL takes the rate error from the fill register, which is loaded from the
-synchronized write pointer of the cycle before the strobe, so it counts to
-t(n) - 6. A monitor in a scratch copy of the bench compared the RTL's fill
-with both counts at 4,832 strobes of ``sustained``. The count to t(n) - 6
-matched every one, and the count to t(n) - 5 missed 887. The model follows
-the RTL, and the plan's edge is left open.
-
-Each rule was changed by one cycle in a scratch copy of the model, and the
-twelve runs were run on each copy:
+Each rule was changed in a scratch copy of the model, and the twelve runs
+were run on each copy in the simulator:
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +166,40 @@ twelve runs were run on each copy:
      - runs that fail
    * - f(n) counted to t(n) - 5, or to t(n) - 7
      - 10 of 12 (all but ``idle`` and ``reset_transfer,reset_answer``)
-   * - fine offset seen from spacing 25
-     - ``resets,rx_realign`` and ``lowrate``
-   * - fine offset seen from spacing 27
-     - 9 of 12
+   * - fine offset seen from spacing 26
+     - 9 of 12 (all but ``idle``, ``reset_transfer,reset_answer`` and
+       ``saves,tap_access``)
+   * - fine offset seen from spacing 28
+     - ``lowrate`` alone
+   * - fine offset stepped on frozen taps too
+     - ``fade``, ``registers,config_copy``, ``lowrate`` and
+       ``saves,tap_access``
+   * - no fine step for a symbol that underflows in RUN
+     - ``faults`` alone
    * - phase step seen from spacing 26, or from 28
-     - 10 of 12, or 4 of 12 with ``lowrate``
+     - 10 of 12, or 4 of 12 (``sustained``, ``fade``,
+       ``registers,config_copy`` and ``lowrate``)
    * - coefficients seen from spacing 11, or from 13
      - ``lowrate`` alone, or 10 of 12
    * - reads finding their words one cycle earlier or later
      - none
+   * - restart with p = 0, with tf cleared or with g cleared
+     - 7 of 12 each (``resets,rx_realign``, ``loss``, ``fade``,
+       ``registers,config_copy``, ``faults``, ``bypass`` and ``lowrate``)
+   * - restart step of 0 in place of tf >>> 16
+     - 5 of 12 (``resets,rx_realign``, ``loss``, ``fade``, ``faults`` and
+       ``lowrate``)
+   * - restart fill taken as the cross target fill
+     - ``lowrate`` alone, by its ``CROSS_START`` check
+
+The outputs cannot show the restart fill, because the model takes the read
+position from ``CROSS_START``. The ``CROSS_START`` check at every restart
+covers it, and only ``lowrate`` restarts with g outside 0 to 2^21, where
+the fill differs from T.
 
 The register test writes ones to ``TIMING_LOOP`` and expects 0xFF1F_1F00,
-and every run expects revision 3 in ``BUILD``.
+reads the reset value 0x010C_0800 before that, and every run expects
+revision 3 in ``BUILD``.
 
 Long runs
 ---------
@@ -199,6 +221,16 @@ six, with every output compared with the model. Each figure must be at most
 symbols, which carry the uncanceled leakage, are measured the same way for
 comparison.
 
+After the six windows both directions save their taps by ``COMMAND`` (each
+stored set checked against the model) and are bypassed by ``CONTROL`` for
+20,000 cycles while the streams go on at 200 ppm. Released, both reload the
+saved set, restart, settle and join. The residual over the 500 symbols from
+each join must be at most 1,000 rms, again with every output compared with
+the model and every symbol canceled. The window is short because the taps
+adapt to a misplaced interference within a few hundred symbols. Over 2,000
+symbols the RTL of commit f9b7fb0, which clears g and tf at a restart, gave
+458 and 697 rms and passed.
+
 ``fill_bound`` keeps zero taps in every tap set of both directions, with
 ``FADE_THRESHOLD`` 0xFFFF, the reset fills (cross target fill 8),
 ``TIMING_LOOP`` 0x000C_0600 (``FINE_RANGE`` 0) and ``CONTROL`` 0x0C, so both
@@ -216,7 +248,7 @@ zero taps keep the read position out of the outputs. ``FILL_H`` and
 the model's fill of the cycle in which the core takes the read, three cycles
 after the forwarding edge.
 
-Both tests pass on the RTL of commit f9b7fb0:
+Both tests pass on the RTL of commit eef1e3b:
 
 .. list-table::
    :header-rows: 1
@@ -225,26 +257,42 @@ Both tests pass on the RTL of commit f9b7fb0:
      - figures
      - run time
    * - ``drift_cancel``
-     - residual 514 to 683 rms in the windows of H and 533 to 711 of V,
-       616 and 632 over the whole run; 2,463 without cancellation
-     - 21 s
+     - residual 510 to 696 rms in the windows of H and 546 to 673 of V,
+       624 and 634 over the whole run, 2,463 without cancellation; after
+       the restart 596 rms in H and 602 in V, 2,496 and 2,526 without
+       cancellation
+     - 17 s
    * - ``fill_bound``
      - f(n) from 7 to 10 in both directions at 995,241 (H) and 995,040 (V)
        strobes; ``FILL_x`` reads from 7 to 10
-     - 89 s
+     - 79 s
 
 The same tests in the simulator of the sign-off command give a whole-run
-residual of 618 and 638 rms and the same fills. On the RTL of commit
-b162e22, where the ``TIMING_LOOP`` that ``fill_bound`` writes gives ``TKP``
-0 and ``DEADBAND`` 0 and ``drift_cancel`` runs the old reset values, both
-fail by their own checks:
+residual of 623 and 640 rms, 521 and 576 rms after the restart, and the
+same fills, in 16 s and 91 s. Both restarts find g between 0 and 2^21, so
+they leave the cross target fill of 16.
+
+On the RTL of commit f9b7fb0 the windows pass (616 and 632 rms over the
+whole run) and the restart fails. Its outputs differ from the model from H
+symbol 543 on, and the fine offset and restart fill in these lines are the
+model's:
+
+.. code-block:: text
+
+   H restart at symbol 155676 with fine offset 142047, restart fill 16 at cross target 16: residual 587 rms over 500 symbols from the join at 155748, 2496 without cancellation
+   V restart at symbol 155647 with fine offset 1547586, restart fill 16 at cross target 16: residual 1194 rms over 500 symbols from the join at 155719, 2526 without cancellation
+   ERROR: 6278526120: V residual 1194 rms over the 500 symbols from its join at symbol 155719 after the restart, above 1000
+
+On the RTL of commit b162e22, where the ``TIMING_LOOP`` that ``fill_bound``
+writes gives ``TKP`` 0 and ``DEADBAND`` 0 and ``drift_cancel`` runs the old
+reset values, both fail by their own checks:
 
 .. code-block:: text
 
    H cycles 141545 to 241545: residual 2487 rms over 23533 symbols, 2473 without cancellation
-   ERROR: 6040399588: H residual 2487 rms from symbol 33098 to 56630, above 1000
-   ERROR: 6040399588: H residual 2079 rms from symbol 9565 to 150762, above 1000
-   ERROR: 6040399588: V residual 2385 rms from symbol 9563 to 150732, above 1000
+   ERROR: 6278526120: H residual 2487 rms from symbol 33098 to 56630, above 1000
+   ERROR: 6278526120: H residual 2079 rms from symbol 9565 to 150762, above 1000
+   ERROR: 6278526120: V residual 2385 rms from symbol 9563 to 150732, above 1000
    ERROR: 2128422303: EVENTS 100000 (cross underflow V) after 221099 cycles
    ERROR: 2507062303: EVENTS 010000 (cross underflow H) after 261332 cycles
    ERROR: 37701382303: EVENTS set in 34 of the reads
@@ -270,15 +318,30 @@ Weaknesses of the timing loop checks:
   to 4. With the ``sustained`` words (W = 2.32) the plan's margin needs at
   least 7.7, so both lie outside the plan's rule. Neither underflowed apart
   from the underflow that ``faults`` makes on purpose.
-- No run operates with ``RATE_SHIFT`` outside 7 to 15, ``TKI`` other than 0
-  and 6 or ``FINE_RANGE`` above 1, and no run reaches the saturation of tf
-  or the clamp of the step. Moving the reads' rule by a cycle fails no run,
-  so the underflow edge is not checked.
+- No run operates with ``RATE_SHIFT`` outside 7 to 15, ``TKI`` other than
+  0, 6 and 8 or ``FINE_RANGE`` above 2, and no run reaches the saturation
+  of tf or the clamp of the step. Only ``lowrate`` reaches the clamps of g
+  and restarts with g outside 0 to 2^21, and no restart fill reaches 0 or
+  511. Moving the reads' rule by a cycle fails no run, so the underflow
+  edge is not checked.
+- ``lowrate`` runs ``TKI`` 0 at ``RATE_SHIFT`` 7, which breaks the plan's
+  rule for the fine term's gain (2^TKI >= A 2^(R - 17)) at its leakage. The
+  setting is there to move g at every adapting symbol, not to settle it.
+- A restart sets the read position from the write count of one strobe,
+  while the saved taps were adapted at the loop's average over many
+  strobes, and the fill moves by about a word as the words arrive. In a
+  scratch copy of ``drift_cancel`` that logged the read position against
+  the main stream, the restart left H 0.36 word and V 0.11 word from their
+  averages over the 3,000 symbols before the bypass, and the residual over
+  the first 100 symbols after H's join was 1,243 rms. With ``MU_x`` 8 in
+  place of 6 the same restart moved H by 0.34 word and left 2,059 rms over
+  the 2,000 symbols after the join (4,293 over the first 250), because the
+  slower taps do not follow the interference in time. The 500-symbol
+  window at ``MU_x`` 6 passes with this error included.
 - The two simulators give ``drift_cancel`` residuals that differ by a few
-  rms, and the ``lowrate`` spacings of the bench before this change
-  differed between them too, with every output equal to the model in each.
-  Some stimulus timing therefore differs between them. The cause was not
-  found.
+  rms, and the ``lowrate`` spacings and fine offsets differ between them
+  too, with every output equal to the model in each. Some stimulus timing
+  therefore differs between them. The cause was not found.
 
 Coverage and mutants
 --------------------
@@ -292,13 +355,16 @@ pass edges while both directions run. Because it reaches inside the block,
 it counts for the coverage and mutation checks but not at a release, and it
 is not run on the netlists.
 
-The sign-off coverage check passes with 98.4% of lines and 97.7% of
-branches by the design's own bench (90% needed). The mutation check catches
-29 of 30 mutants of the full draw (85% needed) and 18 of 20 in control logic
-(70% needed), with the design's own bench alone, on the repaired RTL and
-bench of commit a3e0599. Neither check has been run since the rate term
-changed (commit f9b7fb0). Two survive, and neither changes an output, a
-register value or a strobe:
+The sign-off coverage check passes with 98.2% of lines (1,276 of 1,299)
+and 97.3% of branches (653 of 671) by the design's own bench (90% needed),
+on the RTL of commit eef1e3b with the bench described here. The mutation
+check catches 29 of 30 mutants of the full draw (85% needed) and 18 of 20
+in control logic (70% needed) with the design's own bench alone, and the
+``gates`` run catches one more in control logic. The two checks took 28
+minutes on three cores. Among the branches not reached are the clamps of
+the restart fill at 0 and 511, of tf and of the timing and phase steps.
+Two mutants survive, and neither changes an output, a register value or a
+strobe:
 
 - The core domain's register-reset flag left without reset. After a core
   reset it keeps its value from before for two cycles in place of 1. In

@@ -6,7 +6,7 @@ package xpic_model;
   // visibility of one symbol's updates, in core cycles after its strobe
   localparam int SEE_COEFFICIENTS = 12;
   localparam int SEE_POWER = 26;
-  localparam int SEE_FINE = 26;
+  localparam int SEE_FINE = 27;
   localparam int SEE_STEPS = 27;
 
   // coefficient commit, in core cycles after the strobe, one later when a strobe falls on STRADDLE
@@ -162,7 +162,7 @@ package xpic_model;
     image.main_fill[1] = 32'd8;
     image.cross_offset[0] = 32'd0;
     image.cross_offset[1] = 32'd0;
-    image.timing_loop = {8'd1, 3'd0, 5'd12, 3'd0, 5'd6, 8'd0};
+    image.timing_loop = {8'd1, 3'd0, 5'd12, 3'd0, 5'd8, 8'd0};
     image.phase_loop = {19'd0, 5'd10, 3'd0, 5'd4};
     image.fade_threshold = 32'h0000_2000;
     image.loss = {16'd0, 8'd16, 8'd32};
@@ -436,6 +436,10 @@ package xpic_model;
       b_next = 0;
       b_restart = -1;
       cross_next = 0;
+      phase = 0;
+      rate_filter = 0;
+      timing_step = 0;
+      fine_offset = 0;
       lost_from.delete();
       lost_to.delete();
       lost_reason.delete();
@@ -539,6 +543,30 @@ package xpic_model;
       return -1;
     endfunction
 
+    // The fine offset is kept across restarts and holds while the taps are frozen, so every symbol carries the
+    // value after its own update or hold, and a strobe sees the latest of them that is far enough back.
+    function longint fine_seen(longint cycle, int below);
+      for (int j = below - 1; j >= 0; j--) begin
+        if (cycle - strobe[j] >= SEE_FINE) begin
+          if (j >= fine_after.size()) begin
+            fail($sformatf("symbol %0d needed before its fine offset", j));
+            return 0;
+          end
+          return fine_after[j];
+        end
+      end
+      return 0;
+    endfunction
+
+    // words that restart r leaves in the cross buffer, from the fine offset as it stands
+    function int restart_fill(int r, int target);
+      int fill;
+      fill = target - int'(fine_seen(strobe[r], r) >>> 21);
+      if (fill < 0) return 0;
+      if (fill > 511) return 511;
+      return fill;
+    endfunction
+
     function bit is_lost(int symbol);
       foreach (lost_from[k]) if (symbol >= lost_from[k] && (lost_to[k] < 0 || symbol < lost_to[k])) return 1;
       return 0;
@@ -563,6 +591,7 @@ package xpic_model;
       longint step;
       longint sum;
       longint error;
+      longint fine;
       int consumed;
       int fill;
       longint mu;
@@ -596,7 +625,7 @@ package xpic_model;
         end
       end
 
-      // restart: realign the cross reader and clear the history and loops
+      // restart: realign the cross reader, clear the history and theta
       restart_index = find(restart_symbol, m);
       if (restart_index >= 0) begin
         next = ST_SETTLE;
@@ -604,10 +633,7 @@ package xpic_model;
         a_cfg = restart_cfg[restart_index];
         a_join = m + a_cfg.acq_symbols + 8;
         foreach (history[k]) history[k] = zero;
-        phase = 0;
         theta = 0;
-        rate_filter = 0;
-        timing_step = 0;
         cross_next = restart_cross[restart_index];
         end_losses(m);
       end
@@ -628,24 +654,30 @@ package xpic_model;
       // rate term, from the fill and the phase before this strobe's step
       fill = int'((cross_stream.counted_by(strobe[m] - FILL_LAG) - cross_next) & 1023);
       fill_at.push_back(fill);
-      step = timing_step;
-      if (m != a_restart) begin
-        seen = seen_by(strobe[m], a_restart, m, SEE_FINE);
-        error = (longint'(fill - a_cfg.cross_target) <<< 21) - phase + ((seen >= 0) ? fine_after[seen] : 0);
+      fine = fine_seen(strobe[m], m);
+
+      // The restart strobe takes one word and starts from the phase that the fine offset holds. Its own rate
+      // error is dropped, so the next strobe steps by the kept integral alone.
+      if (m == a_restart) begin
+        consumed = 1;
+        phase = fine & ((longint'(1) << 21) - 1);
+        timing_step = sat_symmetric(rate_filter >>> 16, (longint'(1) << 20) - 1);
+      end else begin
+        step = timing_step;
+        error = (longint'(fill - a_cfg.cross_target) <<< 21) - phase + fine;
         rate_filter = sat_symmetric(rate_filter + (error >>> (2 * a_cfg.rate_shift - 14)), (longint'(1) << 36) - 1);
         timing_step = sat_symmetric((rate_filter >>> 16) + (error >>> a_cfg.rate_shift), (longint'(1) << 20) - 1);
-      end
-
-      sum = phase + step;
-      if (sum >= (longint'(1) << 21)) begin
-        consumed = 2;
-        phase = sum - (longint'(1) << 21);
-      end else if (sum < 0) begin
-        consumed = 0;
-        phase = sum + (longint'(1) << 21);
-      end else begin
-        consumed = 1;
-        phase = sum;
+        sum = phase + step;
+        if (sum >= (longint'(1) << 21)) begin
+          consumed = 2;
+          phase = sum - (longint'(1) << 21);
+        end else if (sum < 0) begin
+          consumed = 0;
+          phase = sum + (longint'(1) << 21);
+        end else begin
+          consumed = 1;
+          phase = sum;
+        end
       end
 
       // the reads of cycles t + 1 and t + 2 must find their words
@@ -739,7 +771,6 @@ package xpic_model;
           acc_q[k] = longint'(reload_coeffs.q[k]) * 256;
         end
         foreach (line[k]) line[k] = zero;
-        fine_offset = 0;
         phase_filter = 0;
         power = 0;
       end
@@ -797,8 +828,6 @@ package xpic_model;
       coeffs_t after;
       longint gradient_r;
       longint gradient_i;
-      longint energy;
-      longint timing_error;
       longint z_round_i;
       longint z_round_q;
       longint detector;
@@ -814,9 +843,12 @@ package xpic_model;
       b_next = n + 1;
       commit_at = commit_cycle(n);
 
+      // A symbol that underflows in RUN still steps the fine offset from the coefficients it used, which are
+      // known. Its own output and tap update are not, and the restart that follows reloads the taps.
       if (!processed(n) || is_lost(n)) begin
+        if (processed(n) && state[n] == ST_RUN && !cfg.freeze) step_fine(coefficients_seen(n));
         coeffs_after.push_back(reload_coeffs);
-        fine_after.push_back(0);
+        fine_after.push_back(int'(fine_offset));
         freq_after.push_back(0);
         power_after.push_back(0);
         if (commit_at > committed_through) committed_through = commit_at;
@@ -848,15 +880,8 @@ package xpic_model;
         end
       end
 
-      // fine timing term
-      timing_error = 0;
-      for (int k = 0; k < cfg.taps; k++) begin
-        energy = magnitude(used.i[k]) + magnitude(used.q[k]);
-        if (k < cfg.taps / 2) timing_error += energy;
-        else timing_error -= energy;
-      end
-      if (cfg.tki > 0) timing_error += longint'(1) << (cfg.tki - 1);
-      fine_offset = sat_symmetric(fine_offset + (timing_error >>> cfg.tki), longint'(cfg.fine_range) << 21);
+      // fine timing term, held while the taps are frozen
+      if (update) step_fine(used);
       fine_after.push_back(int'(fine_offset));
 
       // phase loop
@@ -901,6 +926,17 @@ package xpic_model;
       end
       coeffs_after.push_back(coefficients_now());
       if (commit_at > committed_through) committed_through = commit_at;
+    endfunction
+
+    function void step_fine(coeffs_t used);
+      longint timing_error;
+      timing_error = 0;
+      for (int k = 0; k < cfg.taps; k++) begin
+        if (k < cfg.taps / 2) timing_error += magnitude(used.i[k]) + magnitude(used.q[k]);
+        else timing_error -= magnitude(used.i[k]) + magnitude(used.q[k]);
+      end
+      if (cfg.tki > 0) timing_error += longint'(1) << (cfg.tki - 1);
+      fine_offset = sat_symmetric(fine_offset + (timing_error >>> cfg.tki), longint'(cfg.fine_range) << 21);
     endfunction
 
     function coeffs_t coefficients_now();

@@ -808,6 +808,7 @@ module xpic_tb;
     end
     for (int k = 0; k < restart_log_symbol[d].size(); k++) begin
       int r;
+      int fill;
       longint aligned;
       if (restart_log_session[d][k] != session) continue;
       r = restart_log_symbol[d][k];
@@ -815,12 +816,13 @@ module xpic_tb;
         if (r < checked[d]) fail($sformatf("%s restart symbol %0d was never output", direction_name[d], r));
         continue;
       end
-      // the cross reader moves to the synchronized write pointer of the restart's strobe cycle
-      aligned = logs[1 - d].counted_by(model[d].strobe[r] - POINTER_LAG) - restart_log_target[d][k];
+      // the cross reader moves to the synchronized write pointer of the restart's strobe cycle, less the restart fill
+      fill = model[d].restart_fill(r, restart_log_target[d][k]);
+      aligned = logs[1 - d].counted_by(model[d].strobe[r] - POINTER_LAG) - fill;
       if (restart_log_index[d][k] != aligned)
-        fail($sformatf("%s restart at symbol %0d set the cross reader to word %0d, expected %0d", direction_name[d], r,
-                       restart_log_index[d][k], aligned));
-      if (restart_log_index[d][k] < logs[1 - d].epoch_of(restart_log_index[d][k] + restart_log_target[d][k]))
+        fail($sformatf("%s restart at symbol %0d set the cross reader to word %0d, expected %0d (restart fill %0d)", direction_name[d], r,
+                       restart_log_index[d][k], aligned, fill));
+      if (restart_log_index[d][k] < logs[1 - d].epoch_of(restart_log_index[d][k] + fill))
         fail($sformatf("%s restart at symbol %0d reads words from before the receiver reset", direction_name[d], r));
       if (restart_log_index[d][k] < logs[1 - d].written_by(session_start_cycle - LAG_MAX))
         fail($sformatf("%s restart at symbol %0d reads words from before the core reset", direction_name[d], r));
@@ -2287,9 +2289,13 @@ module xpic_tb;
   // 11: a low rate with irregular strobe spacings
 
   task automatic test_lowrate();
-    int distance[5] = '{SEE_COEFFICIENTS - 1, SEE_COEFFICIENTS, SEE_FINE - 1, SEE_FINE, SEE_STEPS};
-    int boundary[5];
+    int limits[4] = '{SEE_COEFFICIENTS, SEE_POWER, SEE_FINE, SEE_STEPS};
+    int distance[$];
+    int boundary[$];
+    string names;
     real keep_period;
+    coeffs_t saved;
+    int b;
 
     // Each receiver cycle is close to two core cycles, so a strobe spacing is odd only when a receiver edge
     // falls within some picoseconds of a core edge. The core runs 1% fast against the receivers here, so
@@ -2301,30 +2307,65 @@ module xpic_tb;
     clear_tap_sets();
     write_config(ADDR_MU, 32'h55);
 
-    // The uneven words give W = 4.7, so both fills are raised to a cross target of 12 for the rate
-    // term's margin. TKI 0 and RATE_SHIFT 7 pass every step of the fine offset into the read position.
-    write_config(ADDR_MAIN_FILL, 12);
-    write_config(ADDR_MAIN_FILL + 1, 12);
-    write_config(ADDR_TIMING_LOOP, {8'd1, 3'd0, 5'd7, 3'd0, 5'd0, 8'd0});
+    // The uneven words give W = 4.7, so the main fills are raised to 16 for the rate term's margin with
+    // FINE_RANGE 2. TKI 0 and RATE_SHIFT 7 pass every step of the fine offset into the read position. H reads
+    // its cross stream a word late and V three words early (cross target fills 17 and 13), so the fine
+    // offsets run to their upper and lower clamps.
+    write_config(ADDR_MAIN_FILL, 16);
+    write_config(ADDR_MAIN_FILL + 1, 16);
+    write_config(ADDR_CROSS_OFFSET, 32'h001);
+    write_config(ADDR_CROSS_OFFSET + 1, 32'h3FD);
+    write_config(ADDR_TIMING_LOOP, {8'd2, 3'd0, 5'd7, 3'd0, 5'd0, 8'd0});
     start_streams("low");
     wait_symbols(0, 30);
     join_both();
     wait_symbols(0, 1500);
     expect_power_below(0, 3000);
     expect_power_below(1, 3000);
+
+    // The saved taps come back with the fine offsets they were adapted with, more than a word either way, so
+    // the restarts leave other fills than the targets.
+    save_and_read(0, 32'h1, saved);
+    save_and_read(1, 32'h2, saved);
+    bypass_direction(0, b);
+    bypass_direction(1, b);
+    wait_symbols(0, 100);
+    join_both();
+    wait_symbols(0, 400);
+    expect_power_below(0, 3000);
+    expect_power_below(1, 3000);
     stop_streams();
     drain();
     check_all(1);
+    for (int d = 0; d < 2; d++) begin
+      int r;
+      int target;
+      int fill;
+      r = restart_log_symbol[d][restart_log_symbol[d].size() - 1];
+      target = restart_log_target[d][restart_log_target[d].size() - 1];
+      fill = model[d].restart_fill(r, target);
+      $display("%s restart at symbol %0d with fine offset %0d, restart fill %0d at cross target %0d", direction_name[d], r,
+               model[d].fine_seen(model[d].strobe[r], r), fill, target);
+      if (fill == target)
+        fail($sformatf("%s restarted at its cross target fill, so the fine offset's part in the restart is not checked", direction_name[d]));
+    end
 
-    // the spacings must reach both sides of the coefficient, fine offset and phase step visibility limits
-    foreach (boundary[k]) boundary[k] = 0;
+    // the spacings must reach both sides of the coefficient, error power, fine offset and phase step visibility limits
+    foreach (limits[k]) begin
+      if (!(limits[k] - 1 inside {distance})) distance.push_back(limits[k] - 1);
+      if (!(limits[k] inside {distance})) distance.push_back(limits[k]);
+    end
+    distance.sort();
+    foreach (distance[k]) boundary.push_back(0);
     for (int d = 0; d < 2; d++) begin
       for (int n = 1; n < model[d].strobe.size(); n++) begin
-        for (int j = n - 1; j >= 0 && model[d].strobe[n] - model[d].strobe[j] <= SEE_STEPS; j--)
+        for (int j = n - 1; j >= 0 && model[d].strobe[n] - model[d].strobe[j] <= distance[distance.size() - 1]; j--)
           foreach (distance[k]) if (model[d].strobe[n] - model[d].strobe[j] == distance[k]) boundary[k]++;
       end
     end
-    $display("strobe distances 11, 12, 25, 26, 27: %0d %0d %0d %0d %0d", boundary[0], boundary[1], boundary[2], boundary[3], boundary[4]);
+    names = "strobe distances";
+    foreach (distance[k]) names = {names, $sformatf(" %0d: %0d", distance[k], boundary[k])};
+    $display("%s", names);
     foreach (boundary[k]) if (boundary[k] == 0) fail($sformatf("no strobe spacing of %0d cycles", distance[k]));
     core_period = keep_period;
   endtask
@@ -2910,7 +2951,14 @@ module xpic_tb;
     real level;
     real uncanceled;
     longint window_start;
+    longint bypass_start;
+    coeffs_t saved[2];
+    logic [31:0] value;
+    int b;
+    int rejoin[2];
+    int rejoin_symbols;
     windows = 6;
+    rejoin_symbols = 500;
     void'($value$plusargs("windows=%d", windows));
     power_up();
     identify();
@@ -2948,6 +2996,39 @@ module xpic_tb;
       end
       for (int d = 0; d < 2; d++) window_edge[d].push_back(observed[d].size());
     end
+
+    // Both directions save, stay bypassed for 20,000 cycles while the streams go on drifting, and restart
+    // from the saved taps. The interference must be where the taps left it when they join. The residual is
+    // taken over the first 500 symbols after each join, because the taps adapt to a misplaced interference
+    // within a few hundred symbols and a longer window hides the restart's error.
+    slow_core_ok = 1;
+    command_save(2'b11);
+    read_tap_set(0, tap_set_of(0), saved[0]);
+    read_tap_set(1, tap_set_of(1), saved[1]);
+    slow_core_ok = 0;
+    wait_core_cycles(120);
+    check_before(last_save[0]);
+    for (int d = 0; d < 2; d++) check_saved(d, saved[d], last_save[d]);
+    check_all(0);
+    for (int d = 0; d < 2; d++) mirror_saved(d, saved[d]);
+    write_config(ADDR_CONTROL, image.control | 32'h3);
+    for (int d = 0; d < 2; d++) begin
+      wait_state(d, ST_BYPASS, 400, value);
+      take_bypass(d, 0, b);
+    end
+    bypass_start = cycle;
+    while (cycle < bypass_start + 20000) begin
+      wait_core_cycles(5000);
+      check_all(0);
+    end
+    join_both();
+    for (int d = 0; d < 2; d++) begin
+      rejoin[d] = expected_join[d];
+      while (observed[d].size() < rejoin[d] + rejoin_symbols) begin
+        wait_core_cycles(2000);
+        check_all(0);
+      end
+    end
     stop_streams();
     drain();
     check_all(1);
@@ -2975,6 +3056,26 @@ module xpic_tb;
         if (level < 0.0 || level > 1000.0)
           fail_figure($sformatf("%s residual %0.0f rms from symbol %0d to %0d, above 1000", direction_name[d], level, first, last - 1));
       end
+    end
+
+    for (int d = 0; d < 2; d++) begin
+      int r;
+      int target;
+      r = restart_log_symbol[d][restart_log_symbol[d].size() - 1];
+      target = restart_log_target[d][restart_log_target[d].size() - 1];
+      count = 0;
+      for (int n = rejoin[d]; n < rejoin[d] + rejoin_symbols && n < main_of[d].size(); n++) if (model[d].canceled(n)) count++;
+      level = residual(d, rejoin[d], rejoin_symbols);
+      uncanceled = leakage(d, rejoin[d], rejoin_symbols);
+      $display("%s restart at symbol %0d with fine offset %0d, restart fill %0d at cross target %0d: %s", direction_name[d], r,
+               model[d].fine_seen(model[d].strobe[r], r), model[d].restart_fill(r, target), target,
+               $sformatf("residual %0.0f rms over %0d symbols from the join at %0d, %0.0f without cancellation", level, rejoin_symbols,
+                         rejoin[d], uncanceled));
+      if (count != rejoin_symbols)
+        fail_figure($sformatf("%s canceled %0d of the %0d symbols from its join at symbol %0d", direction_name[d], count, rejoin_symbols, rejoin[d]));
+      if (level < 0.0 || level > 1000.0)
+        fail_figure($sformatf("%s residual %0.0f rms over the %0d symbols from its join at symbol %0d after the restart, above 1000",
+                              direction_name[d], level, rejoin_symbols, rejoin[d]));
     end
   endtask
 
