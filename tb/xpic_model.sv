@@ -226,19 +226,24 @@ package xpic_model;
       if (write_cycles.size() < words.size()) write_cycles.push_back(cycle);
     endfunction
 
-    // number of words whose writing edge saw a cycle count of at most cycle
-    function longint counted_by(longint cycle);
+    // number of entries of a sorted cycle list at or below a cycle
+    static function longint count_at_most(ref longint list[$], input longint cycle);
       longint low;
       longint high;
       longint middle;
       low = 0;
-      high = write_cycles.size();
+      high = list.size();
       while (low < high) begin
         middle = (low + high) / 2;
-        if (write_cycles[middle] <= cycle) low = middle + 1;
+        if (list[middle] <= cycle) low = middle + 1;
         else high = middle;
       end
       return low;
+    endfunction
+
+    // number of words whose writing edge saw a cycle count of at most cycle
+    function longint counted_by(longint cycle);
+      return count_at_most(write_cycles, cycle);
     endfunction
 
     // a receiver reset starts a new word count
@@ -260,17 +265,7 @@ package xpic_model;
 
     // number of words taken at or before a core cycle
     function longint written_by(longint cycle);
-      longint low;
-      longint high;
-      longint middle;
-      low = 0;
-      high = words.size();
-      while (low < high) begin
-        middle = (low + high) / 2;
-        if (cycles[middle] <= cycle) low = middle + 1;
-        else high = middle;
-      end
-      return low;
+      return count_at_most(cycles, cycle);
     endfunction
 
     // first epoch word counted from, for a word index

@@ -2855,6 +2855,17 @@ module xpic_tb;
     rx_rst_n[d] = 1;
   endtask
 
+  // one path of the other polarization, on time, with no rotation
+  function automatic void set_leakage(real gain);
+    for (int d = 0; d < 2; d++) begin
+      sources[d].cross_gain = gain;
+      sources[d].channel = '{0.0, 1.0, 0.0};
+      sources[d].cross_delay = 0;
+      sources[d].cross_angle = 0.0;
+      sources[d].cross_drift = 0.0;
+    end
+  endfunction
+
   task automatic test_rx_realign();
     logic [31:0] earlier[2];
     logic [31:0] value;
@@ -2865,20 +2876,13 @@ module xpic_tb;
     int b;
     bit restarted;
 
-    // Both receivers run at the same rate, so the interference keeps its place in the filter span. At the
-    // bench's usual +100 and -100 ppm it drifts out of the six taps within about 25,000 cycles.
+    // both receivers at the same rate, drift_cancel has them apart
     rx_ppm[1] = rx_ppm[0];
     power_up();
     identify();
 
     // each word holds its own symbol and 0.13 of the other polarization's symbol of the same instant
-    for (int d = 0; d < 2; d++) begin
-      sources[d].cross_gain = 0.13;
-      sources[d].channel = '{0.0, 1.0, 0.0};
-      sources[d].cross_delay = 0;
-      sources[d].cross_angle = 0.0;
-      sources[d].cross_drift = 0.0;
-    end
+    set_leakage(0.13);
     clear_tap_sets();
     write_config(ADDR_CROSS_OFFSET, 32'h3FF);
     write_config(ADDR_CROSS_OFFSET + 1, 32'h3FF);
@@ -2964,14 +2968,8 @@ module xpic_tb;
     identify();
 
     // 4-QAM symbols, each word with 0.13 of the other polarization's symbol of the same instant
-    for (int d = 0; d < 2; d++) begin
-      sources[d].bits = 1;
-      sources[d].cross_gain = 0.13;
-      sources[d].channel = '{0.0, 1.0, 0.0};
-      sources[d].cross_delay = 0;
-      sources[d].cross_angle = 0.0;
-      sources[d].cross_drift = 0.0;
-    end
+    set_leakage(0.13);
+    for (int d = 0; d < 2; d++) sources[d].bits = 1;
     clear_tap_sets();
     write_config(ADDR_QAM, 32'h11);
     write_config(ADDR_MAIN_FILL, 17);
