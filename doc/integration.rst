@@ -84,8 +84,8 @@ pins.
 .. include:: insertion.rst
 
 The table is generated from the trunk report (``make trunk-report``, script
-``checks/trunk_report.tcl``) on the routed layout of run r15 (commit
-ab79edc, with spares and decap), with each corner read in a session of its
+``checks/trunk_report.tcl``) on the routed layout of run r16 (commit
+10efa1f, with spares and decap), with each corner read in a session of its
 own. ``u_root_gate`` feeds only
 the regional gates, so no sink sits behind it alone. The tap gate's two
 copies count with ``u_gate_tap``.
@@ -248,23 +248,23 @@ at the same position. The chip runs no other met5 over the block.
      - value
      - source
    * - total, full load
-     - 216.9 mW, of which 81.6 mW is the SRAMs
-     - sign-off power, run r15, typical corner, bench run ``sustained``
+     - 218.2 mW, of which 81.6 mW is the SRAMs
+     - sign-off power, run r16, typical corner, bench run ``sustained``
        over its whole length
    * - standard cells, full load and idle
-     - 142.9 mW and 16.6 mW (11.6%, limit 15%)
-     - ``make idle-power`` in run r15, typical corner, bench runs
+     - 142.4 mW and 16.9 mW (11.9%, limit 15%)
+     - ``make idle-power`` in run r16, typical corner, bench runs
        ``sustained`` and ``idle`` from 40 us to 80 us
    * - static drop, a source on every met5 pin shape
      - 0.046% at most
-     - sign-off IR, run r15
+     - sign-off IR, run r16
    * - static drop, met5 straps fed only at the west and east edges, full load
-     - 0.595% VDD, 0.594% VSS (10.7 mV), at 0.103 A
-     - ``make ir-edges`` in run r15, bench run ``sustained`` from 40 us
+     - 0.596% VDD, 0.600% VSS (10.8 mV), at 0.103 A
+     - ``make ir-edges`` in run r16, bench run ``sustained`` from 40 us
        to 80 us
    * - the same, default activity
-     - 2.05% VDD, 2.05% VSS (36.9 mV), at 0.366 A
-     - ``make ir-edges`` in run r15
+     - 1.87% VDD, 1.86% VSS (33.6 mV), at 0.322 A
+     - ``make ir-edges`` in run r16
 
 The sign-off power adds the specified 5 mW for each 512 x 32 SRAM and 3 mW
 for the 256 x 32 one to what their typical-only Liberty views give, so the
@@ -290,18 +290,18 @@ a serpentine through columns 40 um wide, with its falling-edge flops first,
 and ends on a flop with a reset outside the synchronizers' first stages, so
 ``scan_out`` is known after reset. No chain mixes clocks.
 
-.. list-table:: Scan chains on the routed layout of run r15
+.. list-table:: Scan chains on the routed layout of run r16
    :header-rows: 1
 
    * - chain
      - clock
      - flops
-   * - 0 to 3
+   * - 0, 1 and 3
      - ``core_clk``
-     - 1971 each
-   * - 4
+     - 2013 each
+   * - 2 and 4
      - ``core_clk``
-     - 1972
+     - 2014 each
    * - 5
      - ``rxh_clk``
      - 87
@@ -310,7 +310,7 @@ and ends on a flop with a reset outside the synchronizers' first stages, so
      - 87
    * - 7
      - ``reg_clk``
-     - 254
+     - 249
 
 The lengths are those of the scan-shift check on that layout, which shifted a
 pattern through all eight chains. ``scan_en`` selects the scan input of every
@@ -321,7 +321,7 @@ runs every clock at its shift period (Clocks). No capture mode is
 constrained.
 
 The chains exist only in the layout. The RTL ties ``scan_out`` to 0, and the
-sign-off comparison of the routed netlist with the RTL (runs r13 and r15)
+sign-off comparison of the routed netlist with the RTL (runs r13, r15 and r16)
 held
 ``scan_en`` at 0 and left ``scan_out`` out. Chip-level scan simulation must
 use the routed netlist.
@@ -351,27 +351,27 @@ the tie cell are dont_touch. The spare flops are out of every scan chain.
      - count in the block
    * - ``tie``
      - ``sky130_fd_sc_hd__conb_1``
-     - 127
+     - 133
    * - ``flop_r0``, ``flop_r1``
      - ``sky130_fd_sc_hd__sdfrtp_1``
-     - 254
+     - 266
    * - ``flop_s``
      - ``sky130_fd_sc_hd__sdfstp_1``
-     - 127
+     - 133
    * - ``nand``, ``nor``, ``and``, ``or``
      - ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``
-     - 127 each
+     - 133 each
    * - ``mux``
      - ``mux2_2``
-     - 127
+     - 133
    * - ``inv``
      - ``inv_2``
-     - 127
+     - 133
    * - ``buf``
      - ``buf_4``
-     - 127
+     - 133
 
-.. list-table:: Spare modules by clock region (region of the nearest register), run r15
+.. list-table:: Spare modules by clock region (region of the nearest register), run r16
    :header-rows: 1
 
    * - region
@@ -379,31 +379,31 @@ the tie cell are dont_touch. The spare flops are out of every scan chain.
      - modules
    * - ``canc_h``
      - 1,363
-     - 17
+     - 14
    * - ``canc_v``
      - 1,363
-     - 13
+     - 11
    * - ``cross_h``
-     - 1,465
-     - 19
+     - 1,573
+     - 23
    * - ``cross_v``
-     - 1,465
-     - 19
+     - 1,573
+     - 20
    * - ``tap``
      - 2,592
-     - 26
+     - 29
    * - ungated branch
-     - 1,608
-     - 13
+     - 1,603
+     - 15
    * - ``reg`` (``reg_clk``)
-     - 254
-     - 4
+     - 249
+     - 5
    * - ``rx_h`` (``rxh_clk``)
      - 87
-     - 8
+     - 7
    * - ``rx_v`` (``rxv_clk``)
      - 87
-     - 8
+     - 9
 
 Instances are named ``spare_<index>_<role>`` and tie nets
 ``spare_<index>_lo`` and ``spare_<index>_hi``, so an ECO script finds the
@@ -414,23 +414,32 @@ Etesian-XPIC block plan (Spare cells and decoupling) works four fixes through
 a module.
 
 Every free site of the rows holds a decap cell where one fits and a fill cell
-elsewhere. In run r15 the block holds 189,504 decap cells (``decap_12``
-108,203, ``decap_8`` 29,705, ``decap_6`` 8,572, ``decap_4`` 12,747,
-``decap_3`` 30,277) over 2.16 mm2, and 39,837 ``fill_2`` and ``fill_1``
-cells. The Liberty leakage of the decap cells is 0.63 uW at the typical
-corner and that of the spares 8.6 nW. Decap, fill and taps are left out of
+elsewhere. In run r16 the block holds 189,286 decap cells (``decap_12``
+107,665, ``decap_8`` 29,610, ``decap_6`` 9,296, ``decap_4`` 12,947,
+``decap_3`` 29,768) over 2.16 mm2, and 40,447 ``fill_2`` and ``fill_1``
+cells. The Liberty leakage of the decap cells at the typical corner was
+0.63 uW in run r15, with 218 cells more, and that of the spares 8.6 nW for
+127 modules, so about 9 nW for these 133 (scaled, not computed anew). Decap, fill and taps are left out of
 the hand-off netlist and are in the DEF and GDS.
 
 Changes from release 1.2
 ------------------------
 
-The views of run r15 come from RTL changed in the register port, the tap
-store and the core's reset handling, laid out anew. Software and the chip
-see these changes (Etesian-XPIC interface, Register port, Register map,
-Requests that meet and Saves while adapting):
+The views of run r16 come from RTL changed in the register port, the tap
+store, the core's reset handling and the cross path's timing loop, laid out
+anew. Software and the chip see these changes (Etesian-XPIC interface,
+Register port, Register map, Requests that meet and Saves while adapting;
+block plan, Timing loop and Cross target fill):
 
-* ``BUILD`` reads 0x0206 (revision 2 in bits 15:8) where releases 1.0 to 1.2
-  read 0x0106. Software tells the designs apart by this field.
+* ``BUILD`` reads 0x0306 (revision 3 in bits 15:8) where releases 1.0 to 1.2
+  read 0x0106 and release 1.3 0x0206. Software tells the designs apart by
+  this field.
+* ``TIMING_LOOP`` holds ``TKI`` (12:8, reset 8), ``RATE_SHIFT`` (20:16, reset
+  12) and ``FINE_RANGE`` (31:24, reset 1). ``TKP`` and ``DEADBAND`` are gone
+  and bits 7:0 read 0. The rate term holds the cross fill at its target, so
+  software sets ``MAIN_FILL_x``, ``CROSS_OFFSET_x``, ``RATE_SHIFT`` and
+  ``FINE_RANGE`` by the plan's rule for the fill, and ``TKI`` by the
+  leakage.
 * A save of a direction that adapts stores one set of coefficients: the
   update of that direction is skipped in the cycles in which its taps are
   copied. Each such save loses one or two updates at full rate, so
@@ -499,8 +508,8 @@ with the kit's Liberty and LEF, and reads each corner's parasitics with one
 of the two constraint views, finding parasitics on every loaded driver and
 the four clocks. KLayout reads the GDS and finds one top cell with the
 abstract's outline, both SRAM layouts merged and the fill cells. The
-figures of that read-back on the layout of r15 are in its run record
-(run record r15, in runs/).
+figures of that read-back on the layout of r16 are in its run record
+(run record r16, in runs/).
 
 ``make model-check`` times each model in a chip top that wires the block's
 ports straight through, and the routed netlist with the same corner's
@@ -508,16 +517,17 @@ parasitics, under the functional boundary constraints with the port delays
 taken from the clock edge at the pin. Exceptions that name registers inside
 the block are left out on both sides. The model must give every data port's
 worst setup and hold slack within 0.05 ns of the netlist. On the views of
-r15 the largest difference was 0.013 ns at the slow corner, 0.006 ns at the
-typical and 0.004 ns at the fast one, over 590 slacks per corner.
+r16 the largest difference was 0.029 ns at the slow corner, 0.019 ns at the
+typical and 0.010 ns at the fast one (each a hold slack at ``reg_req``),
+over 590 slacks per corner.
 
 The reset inputs are the exception. They are timed only by the crossing's
 maximum delay of 9.0 ns from the pin, which ignores clock latency, and the
 models' recovery arcs cannot carry it. The models give the resets up to
-3.9 ns more slack than the netlist, so the chip must time the reset paths
+3.7 ns more slack than the netlist, so the chip must time the reset paths
 into the block with the netlist and ``xpic_func.sdc``, or hold them to the
 netlist's figures below (setup slack in ns under the maximum delay, from
-``make model-check``, run r15).
+``make model-check``, run r16).
 
 .. list-table::
    :header-rows: 1
@@ -528,34 +538,34 @@ netlist's figures below (setup slack in ns under the maximum delay, from
      - fast, model
      - fast, netlist
    * - ``core_rst_n``
-     - 10.547
-     - 6.631
-     - 9.537
-     - 8.189
+     - 10.603
+     - 6.944
+     - 9.569
+     - 8.278
    * - ``reg_rst_n``
-     - 10.013
-     - 5.866
-     - 9.350
-     - 7.941
+     - 10.707
+     - 7.625
+     - 9.581
+     - 8.508
    * - ``rxh_rst_n``
-     - 9.834
-     - 7.803
-     - 9.293
-     - 8.566
+     - 10.174
+     - 7.482
+     - 9.410
+     - 8.451
    * - ``rxv_rst_n``
-     - 10.157
-     - 7.816
-     - 9.402
-     - 8.564
+     - 10.239
+     - 7.791
+     - 9.435
+     - 8.549
 
 Open items
 ----------
 
-Every limit of the specification is met on the routed layout of run r15,
+Every limit of the specification is met on the routed layout of run r16,
 with spares and decap, core clock insertion at 3.71 ns of 4.0 ns included.
 The chip balances to the insertion in the table under Clocks, which it must
 rebalance to when it moves from release 1.2's views (3.61 ns) to these.
 
-The layout of run r15 is not released. Release 1.2 (commit 933d682, runs
+The layout of run r16 is not released. Release 1.2 (commit 933d682, runs
 r12 and r13) stays the released block, and these notes describe the views
 that ``make final`` builds from the current RTL.

@@ -1486,5 +1486,5 @@ estimate, not a planned size, and the block is held to no other bar.
 RTL freeze
 ----------
 
-The RTL is frozen at commit a3e0599. A later change to rtl/ needs a reason
+The RTL is frozen at commit eef1e3b. A later change to rtl/ needs a reason
 from a report, a review or a failing test, named in its commit message.

@@ -172,6 +172,17 @@ record of each run that decided something follows the table.
      - 0
      - 1.358 (sign-off cell area)
 
+   * - r16
+     - 10efa1f, two-term timing loop of eef1e3b
+     - GDS from scratch, whole sign-off passed, own checks passed, not released
+     - 105,207
+     - +0.143
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 1.362 (sign-off cell area)
+
 Records
 -------
 
@@ -187,6 +198,7 @@ Records
 - r13: release 1.2, the clean ``make signoff`` and the release run (runs/r13_release.rst)
 - r14: the release 1.3 metal-only fix, its first versions and its sign-off runs (runs/r14_metal_fix.rst)
 - r15: the repaired RTL, its layout trials and the clean ``make signoff`` (runs/r15_repairs.rst)
+- r16: the two-term timing loop, the antenna fix in the ECO stage and the clean ``make signoff`` (runs/r16_timing_loop.rst)
 
 Probe simulations are not flow runs and have no row in the table:
 

@@ -1,18 +1,18 @@
 name,figure,value
 xpic,bench_mbaud,26.56
-xpic,cell_area_um2,1.3579e+06
+xpic,cell_area_um2,1.36201e+06
 xpic,core_area_um2,6.20968e+06
 xpic,die_area_um2,6.31771e+06
-xpic,excepted_endpoints,7876
+xpic,excepted_endpoints,8124
 xpic,exceptions,16
-xpic,hold_slack_ns,0.100655
+xpic,hold_slack_ns,0.116579
 xpic,max_delays_ns,66
 xpic,period_ns,9.411
-xpic,power_mw,216.927
-xpic,setup_slack_ns,0.559074
-xpic,synth_cells,101776
-xpic,timed_endpoints,50254
-xpic,wire_length_um,5.02997e+06
+xpic,power_mw,218.187
+xpic,setup_slack_ns,0.143472
+xpic,synth_cells,105207
+xpic,timed_endpoints,51408
+xpic,wire_length_um,4.91381e+06
 xpic_eco,bench_mbaud,26.56
 xpic_eco,cell_area_um2,1.31938e+06
 xpic_eco,core_area_um2,6.20968e+06
