@@ -33,12 +33,12 @@ signoff: final
 
 own-checks: trunk-report views-check model-check utilization xcheck scan-shift idle-power ir-edges
 
-# The RTL steps run beside the flow, and the layout checks side by side once the flow is
-# built. A lane runs its steps in order, and every step runs even when another fails. The
+# The RTL steps run beside the flow, and the layout checks side by side as soon as the flow
+# is built, while the RTL steps go on. A lane runs its steps in order, and every step runs even when another fails. The
 # netlist check rebuilds the layout netlist, so the steps that read it share one lane. When
 # the flow fails, the layout checks run one by one, since each would try to build it again.
 CI_LOG_DIR = build/ci
-CI_FIRST_LANES = "function coverage" "final" "long-bench"
+CI_RTL_LANES = "function coverage" "long-bench"
 CI_LAYOUT_STEPS = early floorplan_check spares-fault utilization scan-shift xcheck equiv
 CI_LAYOUT_LANES = "early" "floorplan_check spares-fault utilization scan-shift xcheck" "equiv"
 CI_STEPS = function coverage long-bench final $(CI_LAYOUT_STEPS)
@@ -57,12 +57,14 @@ endef
 
 ci:
 	@rm -rf $(CI_LOG_DIR); mkdir -p $(CI_LOG_DIR); \
-	$(call ci_lanes,$(CI_FIRST_LANES)); \
-	if [ "$$(cat $(CI_LOG_DIR)/final.status)" = 0 ]; then \
-	  $(call ci_lanes,$(CI_LAYOUT_LANES)); \
-	else \
-	  $(call ci_lanes,"$(CI_LAYOUT_STEPS)"); \
-	fi; \
+	( $(call ci_lanes,$(CI_RTL_LANES)) ) & \
+	( $(call ci_lanes,"final"); \
+	  if [ "$$(cat $(CI_LOG_DIR)/final.status)" = 0 ]; then \
+	    $(call ci_lanes,$(CI_LAYOUT_LANES)); \
+	  else \
+	    $(call ci_lanes,"$(CI_LAYOUT_STEPS)"); \
+	  fi ) & \
+	wait; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
