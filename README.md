@@ -214,7 +214,7 @@ synthesis, layout, simulation and equivalence tools named in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants, and the long bench tests, beside the flow to GDS and views; then the early constraint check, floorplan, spare and decap checks with the spare fault injection, utilization, scan shift, four-state and equivalence checks side by side; prints each step's log and `N passed, N failed` |
+| `make ci` | the test command: bench on the RTL with the lock, coverage and mutants, and the long bench tests, beside the flow to GDS and views; as soon as the flow is built, the early constraint check, floorplan, spare and decap checks with the spare fault injection, utilization, scan shift, four-state and equivalence checks side by side; prints each step's log and `N passed, N failed` |
 | `make final` | synthesis to the routed layout with spares, decap and fill, GDS and hand-off views in `build/xpic/final/` |
 | `make floorplan_check`, `spares-fault` | floorplan, scan and spare checks; the spare check on a copy without one clock region's modules, which must fail |
 | `make signoff` | the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars) |
