@@ -188,6 +188,13 @@ Open:
   run left 2,059 rms over the 2,000 symbols after the join, which the
   bench's 500-symbol window at `MU_x` 6 does not show; `rx_realign` and
   `faults` run at cross target fills below the plan's rule.
+- The ECO stage's antenna buffer names its SRAM pin in the flow's settings,
+  because the router's antenna check credits the driver's diffusion where
+  sign-off's does not; a layout that changes must have that list checked
+  against sign-off's antenna report (runs/r16_timing_loop.rst, Layout).
+- The probe simulations behind the timing loop's figures in the run record
+  r16 (20 and 50 ppm, late leakage, the restart at `MU_x` 8) used a scratch
+  bench that is not in the repository.
 - Not checked by sign-off in any run (`runs/r10_release.rst`, Not checked):
   the inside of the SRAM macros, which are black boxes in LVS and DRC and
   have typical-only timing and power views, so timing, power and IR figures
